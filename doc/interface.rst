@@ -1,0 +1,581 @@
+Interface specification
+=======================
+
+The rake demodulator takes despread E-DPDCH symbols of 32 users on eight
+symbol streams at its west edge and delivers four max-log LLRs per 16QAM code
+symbol on two LLR streams at its east edge. It runs on ``clk`` (8.68 ns) and is
+configured through a byte-wide register ring on ``clk_ring`` (50 ns). This
+document gives everything that you can see at the ports and in the registers,
+cycle by cycle, so that you can verify the block from it. The reference model
+in ``model/`` implements exactly these rules.
+
+Numbers are two's complement unless called unsigned. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity), ``sat<N>(x)`` clamps ``x`` to the
+range of an ``N``-bit signed number and ``usat<N>(x)`` to ``0 .. 2**N - 1``.
+
+Ports
+-----
+
+Top level ``rake_top``.
+
+==================== ===== ===== ======= ==========================================
+Port                 Dir   Width Edge    Function
+==================== ===== ===== ======= ==========================================
+``clk``              in    1     west    main clock, 115.2 MHz (8.68 ns)
+``rst_n``            in    1     west    reset of the ``clk`` domain, active low
+``sym_valid``        in    8     west    one valid bit per symbol stream
+``sym_data``         in    320   west    stream ``s`` on bits ``40*s+39 .. 40*s``
+``llr_valid``        out   2     east    one valid bit per LLR stream
+``llr_data``         out   64    east    stream ``j`` on bits ``32*j+31 .. 32*j``
+``clk_ring``         in    1     north   ring clock, 20 MHz, asynchronous to ``clk``
+``rst_ring_n``       in    1     north   reset of the ``clk_ring`` domain, active low
+``ring_in_valid``    in    1     north   ring byte valid
+``ring_in_data``     in    8     north   ring byte
+``ring_out_valid``   out   1     north   ring byte valid
+``ring_out_data``    out   8     north   ring byte
+``scan_en``          in    1     south   scan shift enable
+``test_mode``        in    1     south   test mode
+``scan_in``          in    20    south   scan chain inputs
+``scan_out``         out   20    south   scan chain outputs
+==================== ===== ===== ======= ==========================================
+
+Every output is driven straight from a register. In functional mode
+``scan_en`` and ``test_mode`` must be 0.
+
+Slice ``rake_slice`` (four instances, ``u_slice_0`` to ``u_slice_3``).
+
+==================== ===== ===== ======= ==========================================
+Port                 Dir   Width Edge    Function
+==================== ===== ===== ======= ==========================================
+``clk``, ``rst_n``   in    1     west    as at the top
+``clk_ring``,        in    1     west    as at the top
+``rst_ring_n``
+``sym_valid``        in    2     west    streams ``2i`` and ``2i+1`` of the top
+``sym_data``         in    80    west    stream ``t`` on bits ``40*t+39 .. 40*t``
+``cmb_phase``        in    1     east    slot phase from the top
+``cmb_valid``        out   1     east    combined symbol valid
+``cmb_data``         out   58    east    combined symbol, see below
+``cmb_idle``         out   8     east    one bit per user, 1 while the user is idle
+``ring_in_valid``,   in    1, 8  north   ring from the previous node
+``ring_in_data``
+``ring_out_valid``,  out   1, 8  south   ring to the next node
+``ring_out_data``
+``scan_en``,         in    1, 1  south   as at the top
+``test_mode``
+``scan_in``          in    4     south   scan chain inputs
+``scan_out``         out   4     south   scan chain outputs
+==================== ===== ===== ======= ==========================================
+
+Slice ``i`` takes top streams ``2i`` (its stream 0) and ``2i+1`` (its stream 1).
+Its users 0 to 7 are users ``8i`` to ``8i+7`` of the block.
+
+Clocks, cycles and resets
+-------------------------
+
+A cycle of ``clk`` is the interval that ends at a rising edge. An input value
+"in cycle ``k``" is sampled at rising edge ``k``. An output "in cycle ``k``" was
+launched by rising edge ``k-1``. Latencies in this document count cycles from
+the cycle in which a value is at an input to the cycle in which the result is
+at an output.
+
+Each level has its own reset synchronizers. ``rst_n`` is asserted
+asynchronously. When it rises before rising edge ``k``, the ``clk`` logic of
+every level leaves reset so that registers take their first new value at
+edge ``k+2``: the synchronizer's second flop goes high at edge ``k+1``. The
+same holds for ``rst_ring_n`` and edges of ``clk_ring``. While a domain's
+logic is in reset its ports accept nothing: ``sym_valid`` and ring bytes are
+ignored, and all outputs of the domain are 0.
+
+A reset of one domain alone leaves the other domain's state as it was:
+
+* ``rst_n`` clears the finger and user states, the estimates, the settings
+  (back to their reset values), the status counters, the pipelines, the top's
+  phase register and the pending scale writes. SRAM contents are kept. A ring
+  transfer whose request is still high when the reset ends is carried out
+  afterwards as a new request.
+* ``rst_ring_n`` clears the ring nodes' byte pipelines and read buffers and the
+  ring side's request. The held address and data of a transfer are not reset,
+  so a transfer that the ``clk`` side has already seen completes with the
+  intended values. After the reset a node starts no transfer until its
+  synchronized acknowledge is low.
+
+Symbol streams
+--------------
+
+A stream word is 40 bits, valid in every cycle in which its ``sym_valid`` bit
+is 1.
+
+======= ======== ============================================================
+Bits    Field    Meaning
+======= ======== ============================================================
+31:0    data     samples (symbol word) or channel estimate (pilot word)
+34:32   user     user 0 to 7 of the slice
+37:35   finger   finger 0 to 7 of the user
+38      pair     symbol word: 0 for the SF2 codes, 1 for the SF4 codes.
+                 Pilot word: the slot parity
+39      kind     0 symbol word, 1 pilot word
+======= ======== ============================================================
+
+A symbol word holds one 8-bit I and Q sample for each of two codes: bits 7:0
+and 15:8 are I and Q of the first code, bits 23:16 and 31:24 I and Q of the
+second. The SF2 pair carries codes 0 and 1, the SF4 pair codes 2 and 3.
+
+A pilot word holds the finger's channel estimate for the slot that it starts:
+I in bits 15:0 and Q in bits 31:16. The slice keeps ``sat12`` of each as the
+finger's seed. Its pair bit is the parity of the slot number, so that a finger
+that has lost pilots rejoins its user at the right slot.
+
+Stream 0 of a slice carries fingers 0, 1, 4 and 5 of every user, and stream 1
+fingers 2, 3, 6 and 7 (finger bit 1 equals the stream). A word on the wrong
+stream is dropped and counted as a sequence error.
+
+Order of a finger's words
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is 2,560 chips and carries 1,920 symbol words per finger, numbered by
+the word index ``n`` from 0 to 1919. The pilot word comes before word 0. Word
+``n`` belongs to the SF4 pair when ``n mod 3 = 2`` and to the SF2 pair
+otherwise: over every 4 chips a finger sends two SF2 words and one SF4 word,
+and an SF2 word and an SF4 word complete on the same chip.
+
+Fingers of one user may be up to 40 chips (30 words) apart. The despreader
+must deliver each word at most 20 cycles after the chip on which it
+completes. The forced read below depends on this bound.
+
+Deskew buffer
+-------------
+
+Each slice holds four two-port SRAMs of 512 words of 32 bits. SRAM ``k`` holds
+fingers ``k`` and ``k+4`` of every user: word index ``n`` of finger ``f`` of
+user ``u`` is written at address ``{u, f[2], n mod 32}`` of SRAM ``f mod 4``.
+Each finger therefore has a ring of 32 words. Stream 0 writes only SRAMs 0 and
+1, and stream 1 only SRAMs 2 and 3, so writes never wait.
+
+Finger state
+~~~~~~~~~~~~
+
+Each of the 64 fingers of a slice has this state. All of it is cleared by
+``rst_n``.
+
+=========== ===== ===========================================================
+Field       Bits  Meaning
+=========== ===== ===========================================================
+``sync``    1     a pilot has been accepted and no sequence error since
+``par``     1     slot parity from the last pilot
+``cnt``     11    symbol words written since the last pilot (0 to 1920)
+``ph``      2     ``cnt mod 3``
+``ahead``   1     the finger has started the slot after its user's read slot
+``old``     1     the finger's words are from a slot that the user has left
+``seed``    24    I and Q of the last pilot, 12 bits each
+=========== ===== ===========================================================
+
+A word is accepted when it is valid, its slice is out of reset and it is on
+the right stream. For an accepted word of finger ``f`` of user ``u``:
+
+* Pilot word: ``seed`` takes the estimate, ``par`` the pair bit, ``cnt`` and
+  ``ph`` become 0, ``sync`` 1 and ``old`` 0. ``ahead`` becomes 1 if user ``u``
+  is running and the pair bit differs from the user's read parity ``rpar``,
+  else 0. If user ``u`` is idle, the pilot starts it (see User state).
+* Symbol word with ``sync`` = 0: dropped.
+* Symbol word with ``sync`` = 1 whose pair bit differs from ``(ph = 2)``, or
+  that arrives with ``cnt`` = 1920: dropped, ``sync`` becomes 0 and the
+  sequence error counter counts once.
+* Other symbol words: written at index ``cnt``, then ``cnt`` counts up and
+  ``ph`` steps modulo 3. If user ``u`` is running and the word's position (its
+  index, plus 1920 if ``ahead`` is 1) is at least ``ridx + 32``, the word has
+  overwritten an unread word, and the overflow counter counts once.
+
+Every accepted word of a user clears that user's idle timer.
+
+The state changes at the rising edge that ends the cycle after the word was
+at the port (the input register holds the word for one cycle). The SRAM write
+happens at the following edge, from registers at the SRAM pins.
+
+User state and readiness
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 8 users of a slice has a read state.
+
+=========== ===== ===========================================================
+Field       Bits  Meaning
+=========== ===== ===========================================================
+``run``     1     the user is running; 0 (idle) after reset
+``rpar``    1     parity of the slot being read
+``ridx``    11    word index being read
+``rcode``   1     0 for the first code of the word, 1 for the second
+``idle``    17    cycles since the user's last accepted word
+``wait``    3     cycles until the user may start another slot
+``force``   5     cycles for which the user has been led but not ready
+=========== ===== ===========================================================
+
+For finger ``f`` of a running user, with the user's active finger map ``M``:
+
+* ``pos(f) = cnt + (ahead ? 1920 : 0)``
+* ``has(f)`` is 1 when ``sync`` is 1, ``old`` is 0, and either ``ahead`` is 1 or
+  ``par = rpar`` and ``cnt > ridx``.
+* ``ready`` is 1 when ``M`` is not 0 and ``has(f)`` is 1 for every ``f`` in ``M``.
+* ``lead`` is 1 when some ``f`` in ``M`` has ``sync`` 1, ``old`` 0, either
+  ``ahead`` 1 or ``par = rpar``, and ``pos(f) > ridx + 30``.
+
+A user starts (``run`` becomes 1) on a pilot of any of its fingers while it is
+idle: ``rpar`` takes the pilot's parity, ``ridx`` and ``rcode`` become 0, and
+every finger of the user except those whose pilot with that parity is accepted
+in the same cycle gets ``old`` = 1. When the user has had no accepted word for
+76,800 cycles (one slot period), ``run`` becomes 0 and the user is idle:
+the idle timer of a running user becomes 0 at every edge that ends a cycle
+with an accepted word of the user and counts up at every other edge, and the
+edge at which it would reach 76,800 clears ``run`` and the timer instead.
+
+All conditions in a cycle are taken from the state at the start of the cycle,
+with one exception: a pilot accepted in the cycle in which its user's reader
+moves to a new slot compares its parity with the new ``rpar``, and its changes
+to its own finger win over those of the move.
+
+Settings
+~~~~~~~~
+
+Each user has a gain factor ``G`` (8 bits unsigned, reset 64) and a finger
+map ``M`` (8 bits, bit ``f`` maps finger ``f``, reset 0xFF). A ring write goes
+to a shadow copy. The active copy takes the shadow at the edge that ends the
+cycle in which the user's reader moves to a new slot, and in every cycle in
+which the user is idle. The scheduler reads the active copies at the pick.
+
+Scheduler
+~~~~~~~~~
+
+A slice starts user slots only in cycles in which its registered copy of
+``cmb_phase`` is 1, which is every second cycle. In such a cycle it picks one
+user among the candidates: a user is a candidate when it is running, its
+``wait`` is 0 and it is ready or forced. Forced users (``force`` = 24) go
+first; within a class the pick is round robin, starting from the user after
+the one picked last (user 0 after reset).
+
+At the pick, for the picked user:
+
+* the slot takes the user, ``ridx``, ``rcode``, ``G``, the contributing mask
+  ``C = M & has`` over the eight fingers, and the seed flag, which is 1 when
+  ``ridx`` = 0 and ``rcode`` = 0;
+* ``wait`` becomes 7, and counts down by one each cycle to 0, so the user's next
+  pick can come 8 cycles later at the earliest;
+* if ``rcode`` is 0 it becomes 1. Otherwise ``rcode`` becomes 0 and ``ridx``
+  counts up. After index 1919 the reader moves to a new slot: ``ridx`` becomes
+  0, ``rpar`` flips, every finger of the user with ``ahead`` = 1 gets
+  ``ahead`` = 0, and every other finger gets ``old`` = 1;
+* the missing finger counter counts once if ``C`` differs from ``M``, and the
+  forced read counter counts once if the user was not ready.
+
+``force`` counts the cycles in which the user is running, led and not ready,
+up to 24, and returns to 0 in any other cycle and when ``ridx`` steps: at each
+edge it becomes 0 if the pick in that cycle stepped ``ridx``, else
+``min(force + 1, 24)`` if the user was running, led and not ready in that
+cycle, else 0. The user is forced while ``force`` = 24. A
+leading finger writes word ``n+30`` about 40 chips after word ``n``, so a
+finger that is still within the 40-chip spread delivers ``n`` at most 20 cycles
+after that, before ``force`` reaches 24. A forced user is read with its missing
+fingers set to zero before the leading finger can reach word ``n+32``, which
+overwrites ``n``.
+
+An SRAM read in the same cycle as a write to the same address returns the
+written word.
+
+Lanes, combiner and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot lasts two cycles. Lane ``k`` (0 to 3) reads SRAM ``k`` for finger ``k``
+in the first cycle and finger ``k+4`` in the second, at the user's ring address
+``ridx mod 32``. It takes the I and Q samples ``s`` of code ``rcode`` from the
+word and the finger's estimate ``h``: the seed if the slot's seed flag is 1,
+else the running estimate. For each finger ``f`` with ``C[f]`` = 1:
+
+* ``y(f) = s * conj(h)``: ``yI = sI*hI + sQ*hQ``, ``yQ = sQ*hI - sI*hQ``
+* ``a(f) = hI*hI + hQ*hQ``
+
+Fingers with ``C[f]`` = 0 give 0. The combiner sums the eight fingers:
+``zI``, ``zQ`` (24 bits) and ``A`` (27 bits unsigned). The reference amplitude
+is ``R = (G * A) >> 8``. The slicer decides each axis ``v`` of ``z`` against
+the 16QAM levels ``-3, -1, 1, 3`` in units of ``R``:
+
+============================== =========== ====================
+Condition                      Level       Decision bits
+============================== =========== ====================
+``v >= 2R``                    3           sign 0, outer 1
+``0 <= v < 2R``                1           sign 0, outer 0
+``-2R <= v < 0``               -1          sign 1, outer 0
+``v < -2R``                    -3          sign 1, outer 1
+============================== =========== ====================
+
+Decision-directed update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the decision ``d = (dI, dQ)`` and ``D = dI*dI + dQ*dQ`` (2, 10 or 18),
+each finger with ``C[f]`` = 1 updates its estimate from the value ``h`` that
+the slot used:
+
+* ``p = s * conj(d)``: ``pI = sI*dI + sQ*dQ``, ``pQ = sQ*dI - sI*dQ``
+* ``eI = 256*pI - G*hI*D``, ``eQ = 256*pQ - G*hQ*D``
+* ``h <- (sat12(hI + (eI >>> 10)), sat12(hQ + (eQ >>> 10)))``
+
+Fingers with ``C[f]`` = 0 keep their estimates. A finger that misses the
+first slot of a slot period therefore keeps its estimate from the previous
+slot until its next seed.
+
+Combined output
+~~~~~~~~~~~~~~~
+
+====== ============ ==========================================================
+Bits   Field        Value
+====== ============ ==========================================================
+15:0   ``z_i``      ``sat16(zI >>> 6)``
+31:16  ``z_q``      ``sat16(zQ >>> 6)``
+47:32  ``r``        ``usat16(R >> 6)``
+48     ``di_sign``  decision bits of I
+49     ``di_outer``
+50     ``dq_sign``  decision bits of Q
+51     ``dq_outer``
+54:52  ``user``     user of the slice
+56:55  ``code``     code 0 to 3: ``rcode``, plus 2 for the SF4 pair
+57     ``first``    first symbol of this user and code in the slot (``ridx < 3``)
+====== ============ ==========================================================
+
+Slice timing
+~~~~~~~~~~~~
+
+Cycle numbers below count from the pick cycle ``S`` of a slot.
+
+======== =======================================================================
+Cycle    Step
+======== =======================================================================
+S        pick; ready and lead see finger states updated up to the end of S-1
+S+1      read address of the first half (fingers 0 to 3) at the SRAMs
+S+2      read address of the second half (fingers 4 to 7)
+S+3      first half read data registered at the SRAM pins; its estimates read
+S+4      first half data registered at the region edge; second half estimates read
+S+5, S+6 multiply (first half)
+S+6, S+7 multiply (second half)
+S+7      sum
+S+8      slice
+S+9      output formatting; update, first step
+S+10     ``cmb_valid`` and ``cmb_data`` at the outputs; update, second step, whose
+         last edge writes the estimates
+======== =======================================================================
+
+An estimate written at the end of cycle ``S+10`` is read by the user's next
+slot, 8 cycles later at the earliest, in its cycle ``S+3``. A word whose last
+finger is at the west edge in cycle 0 changes its finger state at the end of
+cycle 1, so the earliest pick is cycle 2.
+
+Top level
+---------
+
+Phase
+~~~~~
+
+A top register toggles every cycle and is 0 in the first cycle after reset.
+It drives ``cmb_phase`` of slices 0 and 2, and its inverse that of slices 1
+and 3, so the two slices that share an LLR unit never deliver in the same
+cycle.
+
+LLR units
+~~~~~~~~~
+
+Unit ``j`` serves slices ``2j`` and ``2j+1``. In the cycle after a slice
+delivers, the word is held in the unit's band register (cycle ``t``). The unit
+keeps one state word ``{scale[31:16], noise[15:0]}`` for each of its 64
+user-codes at address ``{s, user, code}`` of its two-port 256x32 SRAM, where
+``s`` is the slice's bit 0 (addresses 64 to 255 are unused). Port B reads the
+word in cycle ``t``.
+
+For each axis ``v`` of ``z`` (16 bits) with ``r`` (16 bits unsigned):
+
+* ``L_sign = v`` if ``|v| <= 2r``, else ``2*(v - r)`` if ``v > 0``, else ``2*(v + r)``
+* ``L_outer = 2r - |v|``
+
+Each of the four values is multiplied by ``scale`` (unsigned) and
+``sat8((L * scale) >>> 12)`` is sent. A positive LLR favours bit 0.
+
+========== =============================
+LLR bits   Value
+========== =============================
+7:0        I sign bit
+15:8       I outer bit
+23:16      Q sign bit
+31:24      Q outer bit
+========== =============================
+
+The unit also updates the noise average. With the decision levels
+``lI``, ``lQ`` (-3, -1, 1 or 3):
+
+* ``eI = z_i - r*lI``, ``eQ = z_q - r*lQ``
+* ``n = usat16((eI*eI + eQ*eQ) >> 12)``
+* ``noise <- noise + ((n - noise) >>> 4)``
+
+Top timing, from the band register cycle ``t``:
+
+======== ==================================================================
+Cycle    Step
+======== ==================================================================
+t        band register; port B read; LLR values and errors
+t+1      state word at port B output; products with ``scale``; squares
+t+2      saturation; new noise
+t+3      port A write of the new noise, from registers at the pins
+t+4      ``llr_valid`` and ``llr_data`` at the outputs
+======== ==================================================================
+
+Latency
+~~~~~~~
+
+With no other word waiting, a word whose last finger is at the west edge in
+cycle 0 is picked in cycle 2 (cycle 3 if its slice's phase does not allow
+cycle 2). The slice delivers in cycle ``S+10``, the band register holds it in
+``S+11``, and the LLRs leave in cycle ``S+15``: 17 or 18 cycles for the
+first code. The second code is picked 8 cycles after the first and leaves 25
+or 26 cycles after the word. The limit is 26 cycles for both codes. The
+latency from the pick to the east edge is always 15 cycles, because nothing
+after the deskew read stalls.
+
+Port A of the state SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A serves, in this order of priority in each cycle:
+
+1. a noise write that carries a merged scale (see Scale writes);
+2. a ring read of a state word;
+3. a plain noise write. If a ring read takes the cycle, the noise update of
+   that symbol is skipped and the unit's skip counter counts once;
+4. a direct scale write to an idle user.
+
+A direct write never goes to the word that port B reads in the same cycle.
+Noise writes cannot collide with port B, because a user-code returns at least
+16 cycles after its last symbol.
+
+Scale writes
+~~~~~~~~~~~~
+
+A ring write of a scale goes to the unit's one-entry pending register. The
+ring transfer completes when the pending register takes it, so the ring sees
+the unit busy while the register is full. The pending scale is applied in one
+of two ways:
+
+* Merged: in a cycle ``t`` in which the band register holds a symbol of the
+  pending user-code with ``first`` = 1, that symbol uses the pending scale for
+  its LLRs, its noise write in ``t+3`` writes the whole word with the new
+  scale, and the pending register is free from cycle ``t+1``.
+* Direct: in a cycle in which the target user is idle (its ``cmb_idle`` bit,
+  registered in the top) and port A is free, port A writes ``{scale, 0}`` and
+  the pending register is free from the next cycle.
+
+A scale therefore takes effect at the first symbol of its user-code after
+the user's next slot boundary, or at once while the user is idle. The SRAM is
+not initialized: write the scale of every user-code before its first symbol.
+
+Register ring
+-------------
+
+The ring carries 4-byte frames from ``ring_in`` through slice 0, slice 1, the
+top node, slice 2 and slice 3 to ``ring_out``. A frame is four consecutive
+valid bytes; frames may follow each other without a gap.
+
+====== ===================================================================
+Byte   Contents
+====== ===================================================================
+0      bits 7:6 command (1 write, 2 read, 0 and 3 none), bits 5:3 hop
+       count, bit 2 done, bit 1 busy, bit 0 reserved
+1      register address
+2      data bits 15:8
+3      data bits 7:0
+====== ===================================================================
+
+A node takes a frame whose hop count is 0, whose command is a read or a write
+and whose done and busy bits are 0. It passes any other frame on, with the hop
+count less one where it is not 0. Slice 0 is hop 0, slice 1 hop 1, the top
+hop 2, slice 2 hop 3 and slice 3 hop 4.
+
+Node timing. Each node registers the ring input. Byte ``b`` of a frame is in
+the input register one cycle after it was at the node's input. When byte 3 is
+in the input register, the node decides the frame and, at the end of that
+cycle, loads its output register with the frame, which leaves on
+``ring_out`` one byte per cycle over the next four cycles. A frame is thus
+delayed by 5 ``clk_ring`` cycles in each node.
+
+Transfers. Each node has one transfer to its ``clk`` side at a time. It is idle
+when its request and its synchronized acknowledge are both low.
+
+* A write that the node takes starts a transfer if the node is idle and
+  leaves with done = 1. Otherwise it leaves with busy = 1 and you send it again.
+* A read that the node takes returns the read buffer with done = 1 if the
+  buffer holds data for the frame's address. Otherwise, if the node is idle,
+  it starts a read transfer of that address; either way the frame leaves with
+  busy = 1 and you send it again later.
+
+A transfer raises the request from a register, with address, data and
+direction in registers that have no reset and stay stable until the
+acknowledge. The ``clk`` side synchronizes the request through two flops.
+In the first cycle in which the synchronized request is high and its
+acknowledge low, it carries out the transfer and raises the acknowledge. For a
+read, the data is held with the acknowledge. The ring side synchronizes the
+acknowledge through two flops, drops the request when it sees it high (and
+fills the read buffer for a read), and is idle once the synchronized
+acknowledge is low again. The ``clk`` side drops the acknowledge in the first
+cycle in which the synchronized request is low.
+
+A ring write takes effect in the shadow copy at the end of the ``clk`` cycle in
+which the ``clk`` side carries it out. A top scale write waits there until the
+pending register is free.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+============ ========= =================================================
+Address      Access    Contents
+============ ========= =================================================
+0x00 + u     RW        gain factor ``G`` of user ``u`` (bits 7:0)
+0x08 + u     RW        finger map ``M`` of user ``u`` (bits 7:0)
+0x10         RO        sequence errors
+0x11         RO        missing finger slots
+0x12         RO        forced reads
+0x13         RO        overflows
+============ ========= =================================================
+
+Reads of ``G`` and ``M`` return the shadow copy. Counters are 16 bits and
+stop at 0xFFFF. Writes to read-only or unused addresses are taken and have no
+effect. Unused addresses read 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+============ ========= =================================================
+Address      Access    Contents
+============ ========= =================================================
+0x00-0x7F    W         scale of user-code ``{s, user, code}`` = address bits
+                       5:0 of unit address bit 6
+0x00-0x7F    R         noise of that user-code
+0x80 + j     RO        skipped noise updates of unit ``j``
+============ ========= =================================================
+
+A noise read takes port A for one cycle when port A is not carrying a merged
+write, and the data is taken the cycle after.
+
+Where requests meet
+-------------------
+
+=================================== ===========================================
+Case                                Outcome
+=================================== ===========================================
+Write and read of one deskew         The read returns the written word. This
+address in one cycle                 happens only after an overflow.
+Leading finger about to overwrite    The user is forced: it is read with the
+an unread word                       missing fingers at zero
+Pilot of a running user's finger     ``ahead`` = 1; the finger counts as having
+with the other parity                written the user's whole read slot
+Two pilots of an idle user in one    The user starts with the parity of stream
+cycle                                0's pilot
+Noise write and ring read of port A  The ring read wins; the noise update is
+                                     skipped and counted
+Merged scale write and ring read     The merged write wins; the ring read waits
+Scale write while one is pending     The ring transfer waits, and the ring sees
+                                     the top busy
+Ring write and the user's slot       The active copy takes the shadow as it
+boundary in one cycle                was in that cycle, so the write applies
+                                     from the next boundary
+Two slices of a unit in one cycle    Cannot happen: the phases alternate
+=================================== ===========================================
