@@ -273,7 +273,9 @@ leading finger writes word ``n+30`` about 40 chips after word ``n``, so a
 finger that is still within the 40-chip spread delivers ``n`` at most 20 cycles
 after that, before ``force`` reaches 24. A forced user is read with its missing
 fingers set to zero before the leading finger can reach word ``n+32``, which
-overwrites ``n``.
+overwrites ``n``. This holds while at most three users of a slice are forced
+at the same time, which needs fingers far outside the 40-chip bound. Beyond
+that, a late read can meet the overwrite, and the overflow counter counts it.
 
 An SRAM read in the same cycle as a write to the same address returns the
 written word.
@@ -334,35 +336,45 @@ Bits   Field        Value
 51     ``dq_outer``
 54:52  ``user``     user of the slice
 56:55  ``code``     code 0 to 3: ``rcode``, plus 2 for the SF4 pair
-57     ``first``    first symbol of this user and code in the slot (``ridx < 3``)
+57     ``first``    first symbol of this user and code in the slot (``ridx`` 0 or 2)
 ====== ============ ==========================================================
 
 Slice timing
 ~~~~~~~~~~~~
 
-Cycle numbers below count from the pick cycle ``S`` of a slot.
+Cycle numbers below count from the pick cycle ``S`` of a slot. A step's
+logic works in the cycle given, and its register holds the result in the
+next cycle.
 
-======== =======================================================================
-Cycle    Step
-======== =======================================================================
-S        pick; ready and lead see finger states updated up to the end of S-1
-S+1      read address of the first half (fingers 0 to 3) at the SRAMs
-S+2      read address of the second half (fingers 4 to 7)
-S+3      first half read data registered at the SRAM pins; its estimates read
-S+4      first half data registered at the region edge; second half estimates read
-S+5, S+6 multiply (first half)
-S+6, S+7 multiply (second half)
-S+7      sum
-S+8      slice
-S+9      output formatting; update, first step
-S+10     ``cmb_valid`` and ``cmb_data`` at the outputs; update, second step, whose
-         last edge writes the estimates
-======== =======================================================================
+================ ==================================================================
+Logic in cycle   Step
+================ ==================================================================
+S                pick; ready and lead see finger states updated up to the end of S-1
+S+1              slot register holds the pick; read address of the first half
+                 (fingers 0 to 3) at the SRAMs
+S+2              read address of the second half (fingers 4 to 7); first half read
+                 data at the SRAM outputs, taken by the registers at the pins
+S+3              first half at the pin registers, taken by the region edge
+                 registers; first half estimates read; second half data at the
+                 SRAM outputs
+S+4, S+5         multiply, first half (products held in S+6); second half estimates
+                 read in S+4
+S+5, S+6         multiply, second half (products held in S+7)
+S+7              sum of both halves (held in S+8)
+S+8              slice (held in S+9)
+S+9              output formatting, held in the output register, so that
+                 ``cmb_valid`` and ``cmb_data`` are at the outputs in S+10; first
+                 step of the update
+S+10             second step of the update; the edge that ends S+10 writes the
+                 estimates
+================ ==================================================================
 
-An estimate written at the end of cycle ``S+10`` is read by the user's next
-slot, 8 cycles later at the earliest, in its cycle ``S+3``. A word whose last
-finger is at the west edge in cycle 0 changes its finger state at the end of
-cycle 1, so the earliest pick is cycle 2.
+The deskew words reach the datapath from the pin registers: lane ``k`` holds
+finger ``k`` in cycle S+3 and finger ``k+4`` in cycle S+4. An estimate written
+at the end of cycle ``S+10`` is read by the user's next slot, 8 cycles later at
+the earliest, in its cycle ``S+3``. A word whose last finger is at the west
+edge in cycle 0 changes its finger state at the end of cycle 1, so the
+earliest pick is cycle 2.
 
 Top level
 ---------
@@ -546,8 +558,8 @@ Top registers
 ============ ========= =================================================
 Address      Access    Contents
 ============ ========= =================================================
-0x00-0x7F    W         scale of user-code ``{s, user, code}`` = address bits
-                       5:0 of unit address bit 6
+0x00-0x7F    W         scale of a user-code: bit 6 selects the unit, bits
+                       5:0 give ``{s, user, code}``
 0x00-0x7F    R         noise of that user-code
 0x80 + j     RO        skipped noise updates of unit ``j``
 ============ ========= =================================================

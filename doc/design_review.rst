@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and kept only faults that they could show. Findings 1 to 12 come
+from the review of the architecture, and findings 13 to 16 from a second
+review of the plan after those fixes. The fixes are in the Design plan and
+the Interface specification. IR runs marked "to be run" do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 35 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The taps are on the north and south edges only and TopMetal1 is the
+       only north-south layer. On the slices' stock TopMetal1 straps (2.2 um
+       every 75.6 um), slices 0 and 1 carry 115 mA and 65 mA towards the
+       middle, about 28 mV at the band against 19.2 mV for both levels. The
+       slice analysis feeds the slice along its pins and the top analysis may
+       treat each pin as one node, so neither sees this drop.
+     - Critical
+     - The top runs full-height TopMetal1 straps of its own through columns
+       that each slice leaves free, sized from the top's budget and tied to
+       the slice pins with TopMetal2. A run establishes how the top's
+       analysis treats a slice pin, and the plan states the result.
+     - Top IR run with the six taps as sources (to be run)
+   * - 2
+     - The top's drop peaks at the band, where the SRAMs of slices 1 and 2
+       next to it see 93 to 98% of it. With 1.0% for the top (11.1 to
+       11.8 mV there), a slice drop of 3.3 mV at those pins already exceeds
+       the 14.4 mV allowed at SRAM pins at virus power.
+     - High
+     - The split is 0.8% for the top, and 0.8% overall and 0.4% at the SRAM
+       pins for a slice. A script of the project adds both levels for each
+       slice instance, for the rail and for the SRAM pins.
+     - Top IR run and slice IR run (to be run)
+   * - 3
+     - The pilot word was written into the ring. A finger 40 chips ahead
+       across a slot boundary wrote word ``n+32`` over word ``n`` on the chip
+       on which the lagging finger wrote ``n``, in each slot. Away from slot
+       boundaries the ring's shortest span is 42.0 chips, so the slack is 60
+       cycles, not 80.
+     - High
+     - Pilot estimates go to a seed register per finger (64 of 24 bits a
+       slice) and never into the ring. The despreader's delivery delay is
+       bounded at 20 cycles, within the 60.
+     - ``slot_boundary``, ``overwrite``
+   * - 4
+     - With two state banks, a scale written to the inactive bank in slot
+       ``s`` was used in slot ``s+1`` and lost in slot ``s+2``. The scale
+       alternated from slot to slot and the noise average split into two.
+     - High
+     - One ``{scale, noise}`` word per user-code. A ring scale waits in a
+       pending register and is merged into the first noise write of its
+       user-code after the user's next slot boundary, with a bypass to that
+       symbol's LLRs. Port A does not write the word that port B reads in
+       the same cycle.
+     - ``slot_boundary``
+   * - 5
+     - A scheduler that passed over the last three users picked stopped with
+       fewer than four users. With users 0, 1 and 2 only, after picks 0, 1
+       and 2 each user was among the last three, idle slots changed nothing,
+       and the rings overflowed.
+     - High
+     - A user is eligible when its previous slot started at least 8 cycles
+       earlier, counted in cycles.
+     - ``few_users``
+   * - 6
+     - The latency table held only for a word's first code. The second code
+       runs in the user's next slot, at least 8 cycles later, and a word
+       ready out of its phase waits one more cycle, which reached 26 cycles
+       with no margin. A seed slot at the start of a slot pushed it to 32.
+     - High
+     - Seeds take no slot and one top register was removed. The table gives
+       both codes, 17 or 18 cycles for the first and 25 or 26 for the second,
+       and both count against 26.
+     - ``latency``
+   * - 7
+     - ``rst_n`` is released in mid-traffic while finger 0 sends word 730
+       and finger 7, 40 chips behind, word 700. Both were written at index 0
+       and combined 30 words apart, and the real pilots were taken as data.
+       One lost pilot shifted a finger for good, and a stopped finger held
+       its user forever.
+     - Medium
+     - After a reset or a sequence error a finger drops words until its next
+       pilot, which starts it at index 0 of a slot. A user is ready for an
+       index only when all mapped fingers have written it in the same slot.
+       A word about to be overwritten is read with the missing fingers at
+       zero, and the event is counted.
+     - ``clk_reset``, ``pilot_loss``, ``overwrite``
+   * - 8
+     - The ring node raises a request with address and data held, and the
+       first ``clk`` synchronizer flop has seen it when ``rst_ring_n``
+       clears request, address and data. The ``clk`` side then writes 0 to
+       address 0, the gain factor of user 0.
+     - Medium
+     - The held address and data have no reset. After its reset the ring
+       side raises no new request until the synchronized acknowledge is low.
+     - ``ring_reset``
+   * - 9
+     - All signal pins of both SRAM types are on Metal2 at the bottom edge in
+       R0. The north row in MX faced the slice's north edge about 10 um away,
+       and the south row faced the south edge, so no pins faced the channel.
+     - Medium
+     - SRAMs 0 and 1 are placed in R0 and SRAMs 2 and 3 in MX.
+     - Floorplan check
+   * - 10
+     - At 2,420 um wide the top is 3,146 um tall. Four slices of 660 um and
+       a 300 um band leave 206 um for four channels and two margins, which is
+       3 um at each edge with 50 um channels.
+     - Medium
+     - The outline follows the stack. Channels of 60 um and margins of 20 um
+       give 3,220 um by about 2,480 um, derived again from the first placed
+       netlist.
+     - Floorplan check
+   * - 11
+     - Lanes and streams both carry 57.6 Msym/s. Across a slot boundary each
+       finger's pilot word takes a stream cycle, so the workload gives
+       57.6 x 1,920 / 1,921 = 57.57 Msym/s.
+     - Medium
+     - Seeds take no user slot, and the throughput figure counts from the
+       first full rotation to the end of the run, within one slot period.
+     - ``workload``
+   * - 12
+     - The plan said that the limits cap synthesis at twice each estimate.
+       The limit's cell count is the planned size, and the size check allows
+       1.5 times that.
+     - Low
+     - The planned size stays at twice each estimate, as the ceiling that
+       synthesis settings need, and the wording was corrected.
+     - None, wording only
+   * - 13
+     - A user that was not running never took new settings, because they
+       moved to the active copy only at its slot boundary. One pending scale
+       write for such a user held the top's pending register and blocked
+       scale writes to all 16 users of the unit.
+     - High
+     - Users are idle after reset and after one slot period (76,800 cycles)
+       without an accepted word. While a user is idle, its settings apply at
+       once and scale writes go directly through port A. A scale pending for
+       a user that goes idle is then written directly.
+     - ``idle``
+   * - 14
+     - A lost pilot, or a reset in mid-traffic, put a finger's slot parity out
+       of step with its user for good.
+     - High
+     - The pair bit of the pilot word carries the slot parity, and the finger
+       takes it with the seed.
+     - ``pilot_loss``, ``clk_reset``
+   * - 15
+     - The forced read of an incomplete word could come too late to beat the
+       overwrite of that word by the leading finger.
+     - High
+     - A user whose leading finger has written word ``n+30`` is forced 24
+       cycles later, beyond the despreader's 20-cycle delivery bound, and
+       forced users are picked ahead of ready users. Both code reads of word
+       ``n`` then end before word ``n+32`` can arrive.
+     - ``overwrite``, ``pilot_loss``
+   * - 16
+     - A finger that stopped looked current again two slots later, when its
+       parity matched its user's again, and its old words were combined.
+     - High
+     - When a user's reader moves to a new slot, each finger that has not
+       started that slot is marked old until its next pilot.
+     - ``pilot_loss``
