@@ -174,8 +174,12 @@ the right stream. For an accepted word of finger ``f`` of user ``u``:
 
 * Pilot word: ``seed`` takes the estimate, ``par`` the pair bit, ``cnt`` and
   ``ph`` become 0, ``sync`` 1 and ``old`` 0. ``ahead`` becomes 1 if user ``u``
-  is running and the pair bit differs from the user's read parity ``rpar``,
-  else 0. If user ``u`` is idle, the pilot starts it (see User state).
+  is running, the pair bit differs from the user's read parity ``rpar``, and
+  the finger had written the whole slot being read (before the pilot ``sync``
+  was 1, ``old`` 0, ``par`` equal to ``rpar`` and ``cnt`` 1920); else 0. A
+  finger that lost words of the slot being read thus counts as missing for
+  the rest of that slot and as current from the next. If user ``u`` is idle,
+  the pilot starts it (see User state).
 * Symbol word with ``sync`` = 0: dropped.
 * Symbol word with ``sync`` = 1 whose pair bit differs from ``(ph = 2)``, or
   that arrives with ``cnt`` = 1920: dropped, ``sync`` becomes 0 and the
@@ -259,8 +263,8 @@ At the pick, for the picked user:
   pick can come 8 cycles later at the earliest;
 * if ``rcode`` is 0 it becomes 1. Otherwise ``rcode`` becomes 0 and ``ridx``
   counts up. After index 1919 the reader moves to a new slot: ``ridx`` becomes
-  0, ``rpar`` flips, every finger of the user with ``ahead`` = 1 gets
-  ``ahead`` = 0, and every other finger gets ``old`` = 1;
+  0, ``rpar`` flips, every finger of the user whose ``par`` equals the new
+  ``rpar`` gets ``ahead`` = 0, and every other finger gets ``old`` = 1;
 * the missing finger counter counts once if ``C`` differs from ``M``, and the
   forced read counter counts once if the user was not ready.
 
