@@ -266,7 +266,8 @@ At the pick, for the picked user:
   0, ``rpar`` flips, every finger of the user whose ``par`` equals the new
   ``rpar`` gets ``ahead`` = 0, and every other finger gets ``old`` = 1;
 * the missing finger counter counts once if ``C`` differs from ``M``, and the
-  forced read counter counts once if the user was not ready.
+  forced read counter counts once if the user was not ready. Both change at
+  the end of the pick cycle.
 
 ``force`` counts the cycles in which the user is running, led and not ready,
 up to 24, and returns to 0 in any other cycle and when ``ridx`` steps: at each
@@ -368,15 +369,20 @@ S+7              sum of both halves (held in S+8)
 S+8              slice (held in S+9)
 S+9              output formatting, held in the output register, so that
                  ``cmb_valid`` and ``cmb_data`` are at the outputs in S+10; first
-                 step of the update
-S+10             second step of the update; the edge that ends S+10 writes the
-                 estimates
+                 step of the update of fingers 0 to 3
+S+10             second step of the update of fingers 0 to 3, whose estimates the
+                 edge that ends S+10 writes; first step of the update of fingers
+                 4 to 7
+S+11             second step of the update of fingers 4 to 7, whose estimates the
+                 edge that ends S+11 writes
 ================ ==================================================================
 
 The deskew words reach the datapath from the pin registers: lane ``k`` holds
-finger ``k`` in cycle S+3 and finger ``k+4`` in cycle S+4. An estimate written
-at the end of cycle ``S+10`` is read by the user's next slot, 8 cycles later at
-the earliest, in its cycle ``S+3``. A word whose last finger is at the west
+finger ``k`` in cycle S+3 and finger ``k+4`` in cycle S+4. The user's next
+slot, 8 cycles later at the earliest, reads fingers 0 to 3 in its cycle
+``S+3`` and fingers 4 to 7 in its ``S+4``, one cycle after each half's
+estimates were written. Each lane's update logic serves finger ``k`` and then
+finger ``k+4``. A word whose last finger is at the west
 edge in cycle 0 changes its finger state at the end of cycle 1, so the
 earliest pick is cycle 2.
 
@@ -422,7 +428,7 @@ The unit also updates the noise average. With the decision levels
 ``lI``, ``lQ`` (-3, -1, 1 or 3):
 
 * ``eI = z_i - r*lI``, ``eQ = z_q - r*lQ``
-* ``n = usat16((eI*eI + eQ*eQ) >> 12)``
+* ``n = usat16((eI*eI + eQ*eQ) >> 4)``
 * ``noise <- noise + ((n - noise) >>> 4)``
 
 Top timing, from the band register cycle ``t``:
@@ -431,11 +437,17 @@ Top timing, from the band register cycle ``t``:
 Cycle    Step
 ======== ==================================================================
 t        band register; port B read; LLR values and errors
-t+1      state word at port B output; products with ``scale``; squares
-t+2      saturation; new noise
-t+3      port A write of the new noise, from registers at the pins
+t+1      state word at port B output; scale select and the first part of
+         the products with ``scale``; first part of the squares
+t+2      rest of the products and squares; new noise
+t+3      port A write of the new noise, from registers at the pins;
+         products joined and saturated
 t+4      ``llr_valid`` and ``llr_data`` at the outputs
 ======== ==================================================================
+
+The state SRAM's read takes more than half of the cycle at the slow corner,
+so the products with ``scale`` start in ``t+1`` and are split over three
+cycles.
 
 Latency
 ~~~~~~~
@@ -519,7 +531,7 @@ when its request and its synchronized acknowledge are both low.
 * A write that the node takes starts a transfer if the node is idle and
   leaves with done = 1. Otherwise it leaves with busy = 1 and you send it again.
 * A read that the node takes returns the read buffer with done = 1 if the
-  buffer holds data for the frame's address. Otherwise, if the node is idle,
+  buffer holds data for the frame's address, and empties the buffer. Otherwise, if the node is idle,
   it starts a read transfer of that address; either way the frame leaves with
   busy = 1 and you send it again later.
 
@@ -569,7 +581,13 @@ Address      Access    Contents
 ============ ========= =================================================
 
 A noise read takes port A for one cycle when port A is not carrying a merged
-write, and the data is taken the cycle after.
+write, and the data is taken the cycle after. The skip counters are 16 bits
+and stop at 0xFFFF. Writes to 0x80 and above are taken and have no effect,
+and unused addresses read 0.
+
+A scale write is taken (done) when the top node starts its transfer. While
+the unit's pending register is full, that transfer stays open, so the frames
+that follow it to the top come back busy.
 
 Where requests meet
 -------------------
@@ -584,7 +602,8 @@ an unread word                       missing fingers at zero
 Pilot of a running user's finger     ``ahead`` = 1; the finger counts as having
 with the other parity                written the user's whole read slot
 Two pilots of an idle user in one    The user starts with the parity of stream
-cycle                                0's pilot
+cycle                                0's pilot. A pilot of the other parity on
+                                     stream 1 leaves its finger old
 Noise write and ring read of port A  The ring read wins; the noise update is
                                      skipped and counted
 Merged scale write and ring read     The merged write wins; the ring read waits

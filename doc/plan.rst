@@ -113,7 +113,10 @@ Update, whose last edge writes the estimate    2
 Total                                          8
 ============================================== ======
 
-The loop has no spare cycle. For this reason the estimates are kept in
+The table follows fingers 0 to 3. Fingers 4 to 7 are read one cycle later
+and written one cycle later, so for them the wait falls in the update, which
+lets each lane's update logic serve both of its fingers. The loop has no
+spare cycle. For this reason the estimates are kept in
 registers (64 pairs of 12 bits a slice, read through a 16-to-1 multiplexer per
 lane) and the multipliers are built to finish in two cycles. The cycle of each
 step is given in the Interface specification (section Slice timing).

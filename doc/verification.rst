@@ -6,8 +6,10 @@ The block is verified at the top level by one self-checking testbench,
 every byte that leaves the register ring, with the reference model in
 ``model/rake_model.py``. The slices are tested where they stand, inside the
 top. Test inputs are written by ``tests/cases/gen_cases.py`` and the expected
-outputs by the model. Both are generated files, committed together with their
-generators, and ``make cases`` writes them again.
+outputs by the model. ``make cases`` writes them, with one process for each
+run, in about a minute and a half. They take about 37 MB, so they are not
+kept in the repository, and every build and CI run writes them again from the
+generator and the model, which are.
 
 Test case files
 ---------------
@@ -49,3 +51,108 @@ simulation.
 
 The model simulates both clocks edge by edge in time order with these
 figures.
+
+Test runs
+---------
+
+The testbench runs once for each test, named by ``+test=NAME``. Every test
+starts with ``rst_n`` low for 8 cycles and ``rst_ring_n`` low for 2 ring
+cycles, writes the scale of each user-code that it uses while the users are
+still idle, and then starts its traffic. The testbench judges no output before
+the first reset of its domain.
+
+``tests/cases/gen_cases.py`` builds the stimulus of every test from a fixed
+seed and runs the model on it, so all five files of a test come from one
+invocation. Run ``python3 tests/cases/gen_cases.py`` from the repository root
+to write them all again, or give test names to write only those. The script
+stops with an error when a stimulus breaks a rule of the interface
+specification (the model rejects it) or when the expected outputs do not show
+what the test is for, and it prints the status counters and ring read results
+of each test. Ring frames that come back busy are found by running the model
+and are sent again.
+
+Every finger sends its words in order, with the pilot before word 0 and the
+SF2 and SF4 words in the pattern of the word index. Tests at real chip timing
+use 30 cycles a chip, deliver each word at most 20 cycles after its chip, and
+keep the fingers of a user within 40 chips unless the test is about breaking
+that bound. The paced tests send one word index of a user every 16 cycles, so
+that the user is read every 8 cycles. They correspond to 12-cycle chips with
+every symbol word out at most 19 cycles after its chip. The workload sends one
+word in every cycle on every stream, which is above the rate of the
+despreader, so it keeps the word order but not the chip timing.
+
+=============== ========= =========================================================
+Test            Cycles    Purpose and stimulus
+=============== ========= =========================================================
+workload        11,596    The power virus and the throughput. All 32 users with
+                          all 8 fingers, one word a cycle on all eight streams
+                          for 200 words a finger, random 16QAM data, so that every
+                          lane and every SRAM works in every cycle. Prints
+                          ``FIGURE slice_msym_per_s``.
+latency         3,509     Isolated words at real chip timing: two users a slice,
+                          one with 8 and one with 4 fingers, both codes and both
+                          phases. Prints ``FIGURE llr_latency_cycles``.
+four_users      5,251     Four users a slice, each read every 8 cycles for 160
+                          words, so that the decision loop runs back to back.
+few_users       3,428     One, two and three users a slice, and two users with
+                          partial finger maps, each read every 8 cycles. A scale
+                          write carried out after a user starts is merged into
+                          its first code-2 symbol.
+slot_boundary   88,642    One user a slice through slot 0 into slot 1 at real chip
+                          timing, fingers 40 chips apart. Map, gain and scale
+                          writes in the middle of slot 0, a gain write carried
+                          out in the cycle of the move, scale writes one cycle
+                          before the first symbol of slot 1 reaches the band
+                          register and in that cycle, a noise read in the cycle
+                          of a merged write, and a lagging finger whose pilot is
+                          accepted in the cycle of the move.
+pilot_loss      158,089   Three slots at real chip timing. A lost pilot (the finger
+                          rejoins with the next slot), a lost word that makes the
+                          next one arrive with the wrong pair bit, and fingers
+                          that stop in the middle of slot 0 and of slot 1. The
+                          status counters are read three times.
+overwrite       14,892    Fingers beyond the 40-chip bound: one 50 chips behind,
+                          one that jumps 45 chips ahead, one that drifts from 30 to
+                          50 chips behind. Forced reads and overflows are read
+                          back.
+ring            28,795    Every register of every node written and read back,
+                          writes to read-only and unused addresses, busy frames
+                          sent again, frames that no node takes, noise reads
+                          during traffic that skip noise updates, and a scale
+                          write held pending with the top busy behind it.
+ring_reset      8,053     ``rst_ring_n`` falling in each ring cycle from one before
+                          to nine after the cycle in which a node opens a
+                          gain-write transfer, one transfer for each offset, and
+                          in three read transfers. A ring reset in the middle of
+                          ring traffic to every node, with a write in the first
+                          line that the ring accepts afterwards.
+clk_reset       6,027     ``rst_n`` alone in the middle of traffic, with a symbol
+                          word and a pilot in the first accepted cycle, a scale
+                          write pending and a gain transfer requested during the
+                          reset. Settings and counters are read back afterwards.
+idle            82,357    Settings and scales written to idle users, a user that
+                          stops and goes idle after 76,800 cycles, a scale held
+                          pending until then with the top busy behind it, the
+                          user started again with a new gain factor, and an idle
+                          user started by two pilots of different parity in one
+                          cycle.
+=============== ========= =========================================================
+
+The throughput figure is taken from each LLR stream from its 17th word to its
+last, as ``(words - 1) / (last cycle - first cycle)``, divided by 2 for the two
+slices of a stream and by the ``clk`` period. The slower stream is printed.
+The latency figure is the largest difference, over all LLR words, between the
+cycle of the word and the source cycle of its line in ``llr.hex``.
+
+A run fails on any LLR word or ring byte that differs in cycle, stream or
+data from the next expected one, on a missing or an extra word or byte, and on
+a case file whose length does not match ``meta.hex``. It prints the first
+eight differences of each kind with their cycles and a progress line every
+20,000 cycles, and it ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+ends a run that overruns its case in simulated time.
+
+You build the testbench with Verilator 5 (``--binary --timing``, timescale
+``1ns/1ps``) from ``tb/rake_tb.sv``, the RTL, and the PDK's Verilog models of
+the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
+Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
+eleven runs take about 25 s together on the RTL.

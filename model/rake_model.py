@@ -739,7 +739,7 @@ class LlrUnit:
             if noise is not None:
                 error_i = band.z_i - band.r * band.level_i
                 error_q = band.z_q - band.r * band.level_q
-                sample = usat((error_i * error_i + error_q * error_q) >> 12, 16)
+                sample = usat((error_i * error_i + error_q * error_q) >> 4, 16)
                 new_noise = noise + ((sample - noise) >> 4)
             self.noise_writes.append((edge + 3, address, new_noise, scale if merged else None))
 

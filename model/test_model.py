@@ -98,9 +98,10 @@ def test_isolated_word_latency_and_arithmetic():
     assert second[0] - first[0] == 8
     assert second[3] == 0xB87F0680
 
-    # Noise of code 1: e = (-563 + 294, 880 - 882), (72361 + 4) >> 12 = 17 and 0 + (17 >> 4) = 1
+    # Noise of code 1: e = (-563 + 294, 880 - 882), (72361 + 4) >> 4 = 4522 and
+    # 0 + (4522 >> 4) = 282
     assert frames[185] == [0x82, 0x01, 0x00, 0x00]
-    assert frames[225] == [0x84, 0x01, 0x00, 0x01]
+    assert frames[225] == [0x84, 0x01, 0x01, 0x1A]
 
 
 def test_missing_scale_is_an_error():

@@ -1,0 +1,110 @@
+// Slice settings and status registers
+
+module rake_slice_regs (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            bus_valid,
+  input  logic            bus_write,
+  input  logic [7:0]      bus_addr,
+  input  logic [15:0]     bus_wdata,
+  output logic            bus_done,
+  output logic [15:0]     bus_rdata,
+  input  logic [7:0]      user_run,
+  input  logic [7:0]      user_move,
+  input  logic [1:0]      sequence_error,
+  input  logic [1:0]      overflow,
+  input  logic            missing,
+  input  logic            forced,
+  output logic [7:0][7:0] active_gain,
+  output logic [7:0][7:0] active_map
+);
+
+  logic [7:0][7:0] shadow_gain;
+  logic [7:0][7:0] shadow_map;
+
+  logic [15:0] sequence_count;
+  logic [15:0] missing_count;
+  logic [15:0] forced_count;
+  logic [15:0] overflow_count;
+
+  logic bus_write_gain;
+  logic bus_write_map;
+
+  // Add up to two events, with the sums formed ahead of the late event bits
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [1:0] events);
+    logic [15:0] plus_one;
+    logic [15:0] plus_two;
+    plus_one = (count == 16'hFFFF) ? 16'hFFFF : count + 16'd1;
+    plus_two = (count >= 16'hFFFE) ? 16'hFFFF : count + 16'd2;
+    case (events)
+      2'd0: return count;
+      2'd1: return plus_one;
+      default: return plus_two;
+    endcase
+  endfunction
+
+  // Every slice transfer completes in the cycle it is presented
+  assign bus_done = bus_valid;
+
+  assign bus_write_gain = bus_valid && bus_write && (bus_addr[7:3] == 5'h00);
+  assign bus_write_map = bus_valid && bus_write && (bus_addr[7:3] == 5'h01);
+
+  // Keep shadow and active copies of every user
+  for (genvar u = 0; u < 8; u++) begin : g_user
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_gain[u] <= 8'd64;
+        shadow_map[u] <= 8'hFF;
+        active_gain[u] <= 8'd64;
+        active_map[u] <= 8'hFF;
+      end else begin
+        if (bus_write_gain && (bus_addr[2:0] == 3'(u))) begin
+          shadow_gain[u] <= bus_wdata[7:0];
+        end
+        if (bus_write_map && (bus_addr[2:0] == 3'(u))) begin
+          shadow_map[u] <= bus_wdata[7:0];
+        end
+
+        // Take the shadow as it was before this cycle's write
+        if (user_move[u] || !user_run[u]) begin
+          active_gain[u] <= shadow_gain[u];
+          active_map[u] <= shadow_map[u];
+        end
+      end
+    end
+  end
+
+  // Count status events, stopping at full scale
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_count <= 16'd0;
+      missing_count <= 16'd0;
+      forced_count <= 16'd0;
+      overflow_count <= 16'd0;
+    end else begin
+      sequence_count <= count_up(sequence_count, 2'(sequence_error[0]) + 2'(sequence_error[1]));
+      missing_count <= count_up(missing_count, {1'b0, missing});
+      forced_count <= count_up(forced_count, {1'b0, forced});
+      overflow_count <= count_up(overflow_count, 2'(overflow[0]) + 2'(overflow[1]));
+    end
+  end
+
+  // Select read data
+  always_comb begin
+    case (bus_addr[7:3])
+      5'h00: bus_rdata = {8'd0, shadow_gain[bus_addr[2:0]]};
+      5'h01: bus_rdata = {8'd0, shadow_map[bus_addr[2:0]]};
+      5'h02: begin
+        case (bus_addr[2:0])
+          3'd0: bus_rdata = sequence_count;
+          3'd1: bus_rdata = missing_count;
+          3'd2: bus_rdata = forced_count;
+          3'd3: bus_rdata = overflow_count;
+          default: bus_rdata = 16'd0;
+        endcase
+      end
+      default: bus_rdata = 16'd0;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+include = "signoff/rake_slice.limits.toml"
+design = "designs/rake_slice.json"
+patience = 3
+
+[files]
+synth = "build/rake_slice/synth.v"
+odb = "build/rake_slice/final.odb"
+gds = "build/rake_slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rake_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rake_slice.shift.sdc"]
+
+# Port budgets of the slice, derived from the top's in its constraints
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "cmb_phase"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "cmb_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "clk*"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20

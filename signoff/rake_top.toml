@@ -1,0 +1,28 @@
+include = "signoff/rake_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rake_top/synth.v"
+odb = "build/rake_top/final.odb"
+gds = "build/rake_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rake_slice"
+lef = "build/rake_slice/views/rake_slice.lef"
+gds = "build/rake_slice/final.gds"
+lib = { slow = "build/rake_slice/views/rake_slice_slow.lib", typical = "build/rake_slice/views/rake_slice_typ.lib", fast = "build/rake_slice/views/rake_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rake_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rake_top.shift.sdc"]

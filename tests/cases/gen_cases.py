@@ -1,0 +1,1184 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import heapq
+import math
+import os
+import random
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import rake_model  # noqa: E402
+
+CLK_PS = 8680
+RING_PS = 50000
+RING_APPLY_PS = 1111
+RING_EDGE_PS = 26111
+
+SLICES = 4
+USERS = 8
+FINGERS = 8
+SLOT_WORDS = 1920
+SLOT_CHIPS = 2560
+REAL_CHIP = 30
+IDLE_CYCLES = 76800
+DELIVERY_LIMIT = 20
+
+HOPS = {"slice0": 0, "slice1": 1, "top": 2, "slice2": 3, "slice3": 4}
+NODE_DELAY = 5
+RING_DELAY = 5 * NODE_DELAY
+WRITE = 1
+READ = 2
+DONE = 0x04
+BUSY = 0x02
+
+GAIN_BASE = 0x00
+MAP_BASE = 0x08
+SEQUENCE_ERRORS = 0x10
+MISSING_FINGERS = 0x11
+FORCED_READS = 0x12
+OVERFLOWS = 0x13
+SKIP_BASE = 0x80
+
+LEVELS = (-3, -1, 1, 3)
+
+
+def word_chip(n):
+    """Chip after the pilot on which word n of a slot completes."""
+    return 4 * (n // 3) + (2 if n % 3 == 0 else 4)
+
+
+def word_pair(n):
+    return 1 if n % 3 == 2 else 0
+
+
+def ring_at(cycle):
+    """First ring cycle whose line is applied at or after clk line `cycle`."""
+    return max(0, -(-(CLK_PS * cycle - RING_APPLY_PS) // RING_PS))
+
+
+def clk_at(ring_cycle):
+    """First clk cycle whose line is applied at or after ring line `ring_cycle`."""
+    return -(-(RING_APPLY_PS + RING_PS * ring_cycle) // CLK_PS)
+
+
+def transfer_cycle(node, start):
+    """clk cycle in which the clk side carries out a transfer that a frame
+    entering the ring at `start` opens in an idle node, from the interface
+    specification's node timing and two-flop synchronizer."""
+    decide = start + NODE_DELAY * HOPS[node] + 4
+    request_ps = RING_EDGE_PS + RING_PS * decide
+    first_edge = -(-(request_ps - CLK_PS // 2) // CLK_PS)
+    return first_edge + 2
+
+
+def scale_address(slice_, user, code):
+    return (slice_ >> 1) << 6 | (slice_ & 1) << 5 | user << 2 | code
+
+
+def slice_node(slice_):
+    return "slice%d" % slice_
+
+
+def to_byte(value):
+    return max(-128, min(127, value)) & 0xFF
+
+
+class Finger:
+    """One finger of one user: its stream, channel and symbol samples."""
+
+    def __init__(self, case, slice_, user, finger, gain, noisy=False):
+        self.case = case
+        self.slice = slice_
+        self.user = user
+        self.finger = finger
+        self.stream = 2 * slice_ + (finger >> 1 & 1)
+        self.alpha = gain / 256.0
+
+        # Size the channel so that the outer points use most of the 8 bits
+        rng = case.rng
+        limit = 124.0 * 256.0 / (3.0 * math.sqrt(2.0) * gain)
+        magnitude = limit * rng.uniform(0.55, 1.0)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        self.channel = complex(magnitude * math.cos(angle), magnitude * math.sin(angle))
+        self.noise = rng.uniform(3.0, 8.0)
+        if noisy:
+            self.noise = rng.uniform(25.0, 35.0)
+
+    def pilot(self, parity):
+        rng = self.case.rng
+        error = complex(rng.gauss(0.0, 0.02), rng.gauss(0.0, 0.02))
+        estimate = self.channel * (1.0 + error)
+        data = (int(round(estimate.imag)) & 0xFFFF) << 16 | (int(round(estimate.real)) & 0xFFFF)
+        return 1 << 39 | (parity & 1) << 38 | self.finger << 35 | self.user << 32 | data
+
+    def symbol(self, slot, n):
+        rng = self.case.rng
+        pair = word_pair(n)
+        data = 0
+        for half in range(2):
+            point = self.case.point(self.slice, self.user, slot, n, 2 * pair + half)
+            sample = point * self.channel * self.alpha
+            sample_i = int(round(sample.real + rng.gauss(0.0, self.noise)))
+            sample_q = int(round(sample.imag + rng.gauss(0.0, self.noise)))
+            data |= (to_byte(sample_q) << 8 | to_byte(sample_i)) << (16 * half)
+        return pair << 38 | self.finger << 35 | self.user << 32 | data
+
+
+class RingOp:
+    """One ring access, sent again for as long as it comes back busy."""
+
+    def __init__(self, byte0, address, data, earliest, label, pinned=False, resend=True, tries=1):
+        self.byte0 = byte0
+        self.address = address
+        self.data = data
+        self.earliest = earliest
+        self.label = label
+        self.pinned = pinned
+        self.resend = resend
+        self.tries = tries
+        self.attempts = []
+        self.outcomes = []
+        self.reply = None
+
+    def frame(self):
+        return [self.byte0, self.address, self.data >> 8 & 0xFF, self.data & 0xFF]
+
+    @property
+    def command(self):
+        return self.byte0 >> 6
+
+    def gap(self):
+        """Ring cycles from one attempt to the next: a read waits for its
+        transfer, a write for its busy frame to come back."""
+        return 12 if self.command == READ else RING_DELAY + 4
+
+
+class Case:
+    def __init__(self, name, seed, cycles):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.cycles = cycles
+        self.ring_cycles = (CLK_PS * cycles - RING_APPLY_PS) // RING_PS
+        self.rst = bytearray(b"\x01") * cycles
+        self.words = [dict() for _ in range(2 * SLICES)]
+        self.pending = [[] for _ in range(2 * SLICES)]
+        self.sequence = 0
+        self.ring_rst = bytearray(b"\x01") * self.ring_cycles
+        self.ring_busy = bytearray(self.ring_cycles)
+        self.ops = []
+        self.points = {}
+        self.notes = []
+        self.checks = []
+        self.result = None
+
+        # Reset both domains at the start
+        self.reset_main(0, 8)
+        self.reset_ring(0, 2)
+
+    # Resets
+
+    def reset_main(self, start, length):
+        for cycle in range(start, start + length):
+            self.rst[cycle] = 0
+
+    def reset_ring(self, start, length):
+        """Hold rst_ring_n low for `length` lines and return the first line
+        that the ring accepts again. The two lines after the release are
+        still ignored, because the reset synchronizer releases the nodes
+        at the second edge."""
+        for cycle in range(start, start + length):
+            self.ring_rst[cycle] = 0
+        for cycle in range(start, min(start + length + 2, self.ring_cycles)):
+            self.ring_busy[cycle] = 1
+        return start + length + 2
+
+    # Symbol streams
+
+    def point(self, slice_, user, slot, n, code):
+        key = (slice_, user, slot, n, code)
+        if key not in self.points:
+            self.points[key] = complex(self.rng.choice(LEVELS), self.rng.choice(LEVELS))
+        return self.points[key]
+
+    def place(self, stream, cycle, word):
+        if cycle in self.words[stream]:
+            raise ValueError("%s: stream %d cycle %d used twice" % (self.name, stream, cycle))
+        if cycle >= self.cycles:
+            raise ValueError("%s: stream %d cycle %d beyond the run" % (self.name, stream, cycle))
+        self.words[stream][cycle] = word
+
+    def release(self, stream, cycle, word, slack=DELIVERY_LIMIT):
+        """Hand a word to the despreader queue of its stream: it goes out
+        at `cycle` or within `slack` cycles after it."""
+        self.sequence += 1
+        heapq.heappush(self.pending[stream], (cycle, cycle + slack, self.sequence, word))
+
+    def finger_slot(self, finger, slot, start, chip, first=0, last=SLOT_WORDS - 1, pilot=True,
+                    slack=DELIVERY_LIMIT, delays=None):
+        """Release the pilot and words `first` to `last` of one finger's slot,
+        whose pilot completes at cycle `start`, with `chip` cycles a chip."""
+        if pilot:
+            self.release(finger.stream, start, finger.pilot(slot & 1), slack)
+        for n in range(first, last + 1):
+            cycle = start + int(round(chip * word_chip(n)))
+            extra = delays(n) if delays else 0
+            self.release(finger.stream, cycle + extra, finger.symbol(slot, n), slack)
+
+    def deliver(self):
+        """Send every released word in deadline order, one a cycle a stream."""
+        for stream in range(2 * SLICES):
+            queue = self.pending[stream]
+            ready = []
+            cycle = 0
+            while queue or ready:
+                if not ready:
+                    cycle = max(cycle, queue[0][0])
+                while queue and queue[0][0] <= cycle:
+                    release, deadline, sequence, word = heapq.heappop(queue)
+                    heapq.heappush(ready, (deadline, sequence, release, word))
+                if cycle not in self.words[stream]:
+                    deadline, sequence, release, word = heapq.heappop(ready)
+                    if cycle > deadline:
+                        raise ValueError("%s: stream %d word released at %d goes out at %d, after %d"
+                                         % (self.name, stream, release, cycle, deadline))
+                    self.place(stream, cycle, word)
+                cycle += 1
+            self.pending[stream] = []
+
+    # Register ring
+
+    def ring_op(self, node, command, address, data=0, earliest=0, label="", **options):
+        byte0 = command << 6 | HOPS[node] << 3
+        op = RingOp(byte0, address, data, earliest, label or "%s %s 0x%02x" % (
+            node, "write" if command == WRITE else "read", address), **options)
+        if command == READ:
+            op.tries = max(op.tries, 2)
+        self.ops.append(op)
+        return op
+
+    def write(self, node, address, data, earliest=0, **options):
+        return self.ring_op(node, WRITE, address, data, earliest, **options)
+
+    def read(self, node, address, earliest=0, **options):
+        return self.ring_op(node, READ, address, 0, earliest, **options)
+
+    def raw_frame(self, byte0, address, data, earliest, label, **options):
+        op = RingOp(byte0, address, data, earliest, label, resend=False, **options)
+        self.ops.append(op)
+        return op
+
+    def free_at(self, start):
+        return start + 4 <= self.ring_cycles and not any(self.ring_busy[start:start + 4])
+
+    def occupy(self, op, start):
+        for index, byte in enumerate(op.frame()):
+            self.ring_busy[start + index] = 1
+        op.attempts.append(start)
+
+    def lay_out(self):
+        """Give every attempt that has none yet the first free frame slot."""
+        for op in self.ops:
+            while len(op.attempts) < op.tries:
+                start = op.earliest if not op.attempts else max(op.earliest, op.attempts[-1] + op.gap())
+                if op.pinned and not op.attempts:
+                    if not self.free_at(start):
+                        raise ValueError("%s: pinned frame %s at ring cycle %d collides"
+                                         % (self.name, op.label, start))
+                else:
+                    while not self.free_at(start):
+                        start += 1
+                        if start + 4 > self.ring_cycles:
+                            raise ValueError("%s: no room on the ring for %s" % (self.name, op.label))
+                self.occupy(op, start)
+
+    def ring_bytes(self):
+        data = {}
+        for op in self.ops:
+            for start in op.attempts:
+                for index, byte in enumerate(op.frame()):
+                    data[start + index] = byte
+        return data
+
+    # Lines and the model
+
+    def stim_lines(self, cycles=None):
+        cycles = self.cycles if cycles is None else cycles
+        lines = []
+        words = self.words
+        for cycle in range(cycles):
+            line = self.rst[cycle] << 328
+            for stream in range(2 * SLICES):
+                word = words[stream].get(cycle)
+                if word is not None:
+                    line |= 1 << (320 + stream) | word << (40 * stream)
+            lines.append(line)
+        return lines
+
+    def ring_lines(self, ring_cycles=None):
+        ring_cycles = self.ring_cycles if ring_cycles is None else ring_cycles
+        data = self.ring_bytes()
+        lines = []
+        for cycle in range(ring_cycles):
+            line = self.ring_rst[cycle] << 9
+            if cycle in data:
+                line |= 0x100 | data[cycle]
+            lines.append(line)
+        return lines
+
+    def simulate(self, ring_cycles=None):
+        ring_cycles = self.ring_cycles if ring_cycles is None else min(ring_cycles, self.ring_cycles)
+        cycles = self.cycles if ring_cycles == self.ring_cycles else min(self.cycles, clk_at(ring_cycles) + 1)
+        return rake_model.simulate(self.stim_lines(cycles), self.ring_lines(ring_cycles))
+
+    def judge_ring(self, result):
+        """Read each attempt's frame back from the ring output."""
+        returned = dict(result.ring_out)
+        for op in self.ops:
+            op.outcomes = []
+            for start in op.attempts:
+                frame = [returned.get(start + RING_DELAY + index) for index in range(4)]
+                if None in frame:
+                    op.outcomes.append(("lost", None))
+                elif frame[0] & DONE:
+                    op.outcomes.append(("done", frame))
+                elif frame[0] & BUSY:
+                    op.outcomes.append(("busy", frame))
+                else:
+                    op.outcomes.append(("passed", frame))
+            op.reply = next((frame for state, frame in op.outcomes if state == "done"), None)
+
+    def settle_ring(self, rounds=40):
+        """Send busy frames again, found by running the model, until every
+        access that should complete has."""
+        self.lay_out()
+        for round_ in range(rounds):
+            last = max((start for op in self.ops for start in op.attempts), default=0)
+            result = self.simulate(last + RING_DELAY + 8)
+            self.judge_ring(result)
+            again = [op for op in self.ops if op.resend and op.command in (WRITE, READ)
+                     and op.reply is None and op.outcomes and op.outcomes[-1][0] == "busy"]
+            if not again:
+                return
+            for op in again:
+                op.tries = len(op.attempts) + 1
+                if op.tries > 16:
+                    raise ValueError("%s: %s still busy after 16 frames" % (self.name, op.label))
+            print("%s: round %d, %d busy frames sent again" % (self.name, round_ + 1, len(again)), flush=True)
+            self.lay_out()
+        raise ValueError("%s: ring accesses did not settle" % self.name)
+
+    def check(self, text, test):
+        """Keep a fact about the expected outputs that the run exists to show."""
+        self.checks.append((text, test))
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stim.hex"), "w") as handle:
+            handle.writelines("%083x\n" % line for line in self.stim_lines())
+        with open(os.path.join(folder, "ring.hex"), "w") as handle:
+            handle.writelines("%03x\n" % line for line in self.ring_lines())
+        print("%s: wrote %s and %s" % (self.name, os.path.join(folder, "stim.hex"), os.path.join(folder, "ring.hex")),
+              flush=True)
+        started = time.time()
+        self.result = self.simulate()
+        self.judge_ring(self.result)
+        rake_model.write_case(folder, self.result)
+        print("%s: the model wrote llr.hex, ring_out.hex and meta.hex" % self.name, flush=True)
+        for op in self.ops:
+            if op.command == READ and op.reply:
+                self.notes.append("%s at ring cycle %d: 0x%04x" % (op.label, op.attempts[-1], reply_value(op)))
+            elif op.pinned or not op.resend or op.reply is None:
+                self.notes.append("%s: %s" % (op.label, ", ".join(state for state, frame in op.outcomes)))
+        print("%s: %d clk cycles, %d ring cycles, %d LLR words, %d ring bytes, model %.1f s"
+              % (self.name, self.cycles, self.ring_cycles, len(self.result.llr),
+                 len(self.result.ring_out), time.time() - started), flush=True)
+        print("%s: status counters %s, skipped noise updates %s"
+              % (self.name, self.result.counters, self.result.skips), flush=True)
+        for text, test in self.checks:
+            if not test(self.result):
+                raise ValueError("%s: expected outputs do not show that %s" % (self.name, text))
+            print("%s: shows that %s" % (self.name, text), flush=True)
+
+    # Building blocks of the runs
+
+    def configure(self, start, writes, spacing=6):
+        """Queue ring writes from ring cycle `start`, at least `spacing`
+        cycles apart on one node, and return the cycle after the last."""
+        last = {}
+        end = start
+        for node, address, data in writes:
+            op = self.write(node, address, data, max(start, last.get(node, -spacing) + spacing))
+            self.lay_out()
+            last[node] = op.attempts[0]
+            end = max(end, op.attempts[0] + 4)
+        return end
+
+    def read_block(self, start, reads, spacing=24):
+        """Queue ring reads from ring cycle `start`, one node's reads
+        `spacing` cycles apart so that each finds its own data in the read
+        buffer, and return the list of reads."""
+        last = {}
+        ops = []
+        for node, address in reads:
+            op = self.read(node, address, max(start, last.get(node, -spacing) + spacing))
+            self.lay_out()
+            last[node] = op.attempts[0]
+            ops.append(op)
+        return ops
+
+    def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=()):
+        """Make the fingers of users given as (slice, user, map) and return
+        them with the ring writes of their gain factors and scales. Users
+        in `noisy` get samples with so much noise that their noise average
+        leaves 0."""
+        users = {}
+        writes = []
+        for slice_, user, finger_map in members:
+            gain = self.rng.randint(*gains)
+            fingers = [Finger(self, slice_, user, finger, gain, (slice_, user) in noisy)
+                       for finger in range(FINGERS)]
+            users[slice_, user] = fingers
+            writes.append((slice_node(slice_), GAIN_BASE + user, gain))
+            if finger_map != 0xFF:
+                writes.append((slice_node(slice_), MAP_BASE + user, finger_map))
+            for code in range(4):
+                writes.append(("top", scale_address(slice_, user, code), self.rng.randint(*scales)))
+        return users, interleave(writes)
+
+    def trim(self, tail=64):
+        """End the run `tail` cycles after the last word or ring frame."""
+        last_word = max((max(words) for words in self.words if words), default=0)
+        last_frame = max((start for op in self.ops for start in op.attempts), default=0)
+        cycles = max(last_word + tail, clk_at(last_frame + RING_DELAY + 8) + 1)
+        if cycles > self.cycles:
+            raise ValueError("%s: needs %d cycles, has %d" % (self.name, cycles, self.cycles))
+        self.cycles = cycles
+        self.ring_cycles = (CLK_PS * cycles - RING_APPLY_PS) // RING_PS
+        del self.rst[cycles:]
+        del self.ring_rst[self.ring_cycles:]
+        del self.ring_busy[self.ring_cycles:]
+
+
+# Traffic and checks
+
+def reply_value(op):
+    return None if op.reply is None else op.reply[2] << 8 | op.reply[3]
+
+
+def latencies(result):
+    return {cycle - source for cycle, source, stream, data in result.llr}
+
+
+def steps(words):
+    """Cycles between consecutive words of a list."""
+    return {later[0] - earlier[0] for earlier, later in zip(words, words[1:])}
+
+
+def interleave(writes):
+    """Alternate the top's writes with the slices' writes."""
+    top = [write for write in writes if write[0] == "top"]
+    others = [write for write in writes if write[0] != "top"]
+    merged = []
+    while top or others:
+        if top:
+            merged.append(top.pop(0))
+        if others:
+            merged.append(others.pop(0))
+    return merged
+
+
+def llr_rate(llr, stream, skipped=16):
+    """Slice throughput of one LLR stream in Msym/s, as the testbench measures it."""
+    cycles = [cycle for cycle, source, index, data in llr if index == stream][skipped:]
+    if len(cycles) < 2:
+        return 0.0
+    return (len(cycles) - 1) / (cycles[-1] - cycles[0]) / 2.0 / (CLK_PS * 1e-6)
+
+
+def paced_words(case, users, groups, start, words, period):
+    """Send each user's words at one index every `period` cycles, its
+    fingers back to back on both streams, users in turn. With `period`
+    16 and 12 cycles a chip every word goes out 0 to 19 cycles after its
+    chip."""
+    for n in range(words):
+        for slice_, group in groups.items():
+            for order, user in enumerate(group):
+                fingers = users[slice_, user]
+                for half in range(2):
+                    chosen = [finger for finger in fingers if (finger.finger >> 1 & 1) == half]
+                    for index, finger in enumerate(chosen):
+                        case.place(finger.stream, start + period * n + 4 * order + index, finger.symbol(0, n))
+
+
+def send_pilots(case, users, start, parity=0):
+    """Send the pilots of the given users' fingers from `start`, one a
+    cycle on each stream, and return the first free cycle."""
+    cycles = {}
+    for fingers in users.values():
+        for finger in fingers:
+            cycle = cycles.get(finger.stream, start)
+            case.place(finger.stream, cycle, finger.pilot(parity))
+            cycles[finger.stream] = cycle + 1
+    return max(cycles.values())
+
+
+def status_reads(slices):
+    """Reads of every status counter of the given slices, node by node in turn."""
+    return [(slice_node(slice_), address) for address in (SEQUENCE_ERRORS, MISSING_FINGERS, FORCED_READS, OVERFLOWS)
+            for slice_ in slices]
+
+
+def slice_words(result, slice_):
+    """LLR words of one slice, in pick order. The slices that share an LLR
+    stream deliver on opposite cycle parities: slices 0 and 2 on odd
+    cycles while the top phase follows the first reset."""
+    stream = slice_ >> 1
+    parity = 1 - (slice_ & 1)
+    return [(cycle, source, data) for cycle, source, index, data in result.llr
+            if index == stream and cycle % 2 == parity]
+
+
+def align(node, target, lowest):
+    """Choose a ring start from `lowest` on and an even shift of the user's
+    traffic so that a transfer to `node` is carried out exactly in cycle
+    `target` plus the shift."""
+    best = None
+    for start in range(max(lowest, ring_at(target) - 12), ring_at(target) + 6):
+        shift = transfer_cycle(node, start) - target
+        if shift % 2 == 0 and (best is None or abs(shift) < abs(best[1])):
+            best = (start, shift)
+    return best
+
+
+def spread_offsets(case, leader, lagger, chips=40):
+    """Finger offsets in cycles within `chips` chips, `leader` at 0 and
+    `lagger` exactly `chips` behind."""
+    offsets = [case.rng.randint(0, REAL_CHIP * chips) for _ in range(FINGERS)]
+    offsets[leader] = 0
+    offsets[lagger] = REAL_CHIP * chips
+    return offsets
+
+
+def run_user(case, fingers, origin, offsets, slots, last_words=SLOT_WORDS, dropped=(), stops=None, lost=None):
+    """Release a user's fingers at real chip timing from slot 0 to slot
+    `slots` - 1, the last slot up to word `last_words` - 1. Pilots listed in
+    `dropped` as (finger, slot) are not sent, a finger in `stops` sends
+    nothing from (slot, word) on, and one in `lost` skips (slot, word)."""
+    stops = stops or {}
+    for finger, offset in zip(fingers, offsets):
+        for slot in range(slots):
+            begin = origin + offset + REAL_CHIP * SLOT_CHIPS * slot
+            last = last_words - 1 if slot == slots - 1 else SLOT_WORDS - 1
+            stop_slot, stop_word = stops.get(finger.finger, (slots, 0))
+            if slot > stop_slot:
+                break
+            if slot == stop_slot:
+                last = min(last, stop_word - 1)
+            pilot = finger.pilot(slot & 1)
+            if (finger.finger, slot) not in dropped and (slot < stop_slot or stop_word > 0):
+                case.release(finger.stream, begin, pilot)
+            skipped = lost.get(finger.finger) if lost else None
+            if skipped and skipped[0] == slot:
+                case.finger_slot(finger, slot, begin, REAL_CHIP, last=skipped[1] - 1, pilot=False)
+                case.finger_slot(finger, slot, begin, REAL_CHIP, first=skipped[1] + 1, last=last, pilot=False)
+            else:
+                case.finger_slot(finger, slot, begin, REAL_CHIP, last=last, pilot=False)
+
+
+# Runs
+
+def case_workload():
+    case = Case("workload", 101, 16000)
+    members = [(slice_, user, 0xFF) for slice_ in range(SLICES) for user in range(USERS)]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Pilots of all 32 fingers of every stream, then one word a cycle.
+    # Users come in two groups of four, finger by finger, so that four
+    # users complete a word together and the reader never waits out the
+    # 8-cycle spacing of one user, not even after the last word.
+    start = clk_at(end + RING_DELAY) + 16
+    order = [(user, finger) for group in ((0, 1, 2, 3), (4, 5, 6, 7))
+             for finger in (0, 1, 4, 5) for user in group]
+    for slot_index, (user, finger) in enumerate(order):
+        for slice_ in range(SLICES):
+            for half in range(2):
+                chosen = users[slice_, user][finger | half << 1]
+                case.place(chosen.stream, start + slot_index, chosen.pilot(0))
+    words = 200
+    first = start + len(order)
+    for n in range(words):
+        for slot_index, (user, finger) in enumerate(order):
+            for slice_ in range(SLICES):
+                for half in range(2):
+                    chosen = users[slice_, user][finger | half << 1]
+                    case.place(chosen.stream, first + 32 * n + slot_index, chosen.symbol(0, n))
+    case.settle_ring()
+    case.trim(200)
+    case.check("both LLR streams carry at least 57.6 Msym/s a slice",
+               lambda result: min(llr_rate(result.llr, 0), llr_rate(result.llr, 1)) >= 57.6)
+    case.check("no read is forced", lambda result: all(counters[2] == 0 for counters in result.counters))
+    return case
+
+
+def case_latency():
+    case = Case("latency", 102, 16000)
+    pairs = ((1, 6), (0, 3), (2, 7), (4, 5))
+    members = []
+    for slice_, (first_user, second_user) in enumerate(pairs):
+        members += [(slice_, first_user, 0xFF), (slice_, second_user, 0x0F)]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Real chip timing, one user word at a time in each slice. The SF4 word
+    # that completes with an SF2 word is held back for 17 cycles, so that it
+    # never waits for the SF2 word's second code.
+    start = clk_at(end + RING_DELAY) + 16
+    words = 48
+    for slice_, pair in enumerate(pairs):
+        for order, user in enumerate(pair):
+            fingers = users[slice_, user][:8 if order == 0 else 4]
+            begin = start + 7 * slice_ + 34 * order
+            jitter = [case.rng.randint(0, 1) if n % 3 == 0 else 0 for n in range(words)]
+            for finger in fingers:
+                case.finger_slot(finger, 0, begin, REAL_CHIP, last=words - 1, slack=3,
+                                 delays=lambda n: jitter[n] + (17 if n % 3 == 2 else 0))
+    case.deliver()
+    case.settle_ring()
+    case.trim(100)
+    case.check("every word takes 17 or 18 cycles for its first code and 25 or 26 for its second",
+               lambda result: latencies(result) == {17, 18, 25, 26})
+    return case
+
+
+def case_four_users():
+    case = Case("four_users", 103, 16000)
+    groups = {0: (0, 2, 5, 7), 1: (1, 3, 4, 6), 2: (0, 1, 2, 3), 3: (4, 5, 6, 7)}
+    members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Four users a slice, each read every 8 cycles
+    start = clk_at(end + RING_DELAY) + 16
+    first = send_pilots(case, users, start) + 8
+    paced_words(case, users, groups, first, 160, 16)
+    case.settle_ring()
+    case.trim(100)
+    case.check("every slice picks in every phase cycle after the first rotation",
+               lambda result: min(llr_rate(result.llr, 0), llr_rate(result.llr, 1)) >= 57.5)
+    return case
+
+
+def case_few_users():
+    case = Case("few_users", 104, 16000)
+    groups = {0: (3,), 1: (1, 6), 2: (0, 4, 7), 3: (2, 5)}
+    maps = {(3, 2): 0x81, (3, 5): 0x3C}
+    members = [(slice_, user, maps.get((slice_, user), 0xFF)) for slice_, group in groups.items() for user in group]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # One to three users a slice, each read every 8 cycles. User 2 of
+    # slice 3 sends only its two mapped fingers, user 5 all eight.
+    users[3, 2] = [finger for finger in users[3, 2] if maps[3, 2] >> finger.finger & 1]
+    start = clk_at(end + RING_DELAY) + 16
+    first = send_pilots(case, users, start) + 8
+    paced_words(case, users, groups, first, 120, 16)
+    case.settle_ring()
+
+    # A new scale for code 2 of the lone user of slice 0, carried out after
+    # the user has started and before the band register holds its first
+    # code-2 symbol, which takes it as a merged write
+    before = slice_words(case.simulate(), 0)
+    band = before[4][0] - 4
+    start_cycle = next(start for start in range(ring_at(band) - 30, ring_at(band))
+                       if band - 12 <= transfer_cycle("top", start) <= band - 2 and case.free_at(start))
+    case.write("top", scale_address(0, 3, 2), 0x0400, start_cycle, pinned=True,
+               label="scale merged into the first code-2 symbol")
+    case.settle_ring()
+    case.trim(100)
+    case.check("the scale write after the start is merged into the first code-2 symbol",
+               lambda result: slice_words(result, 0)[4][2] != before[4][2]
+               and slice_words(result, 0)[:4] == before[:4])
+    case.check("every word of every user is read without a forced read",
+               lambda result: len(result.llr) == 8 * 120 * 2
+               and all(counters[2] == 0 for counters in result.counters))
+    case.check("a user alone in its slice is read every 8 cycles",
+               lambda result: steps(slice_words(result, 0)) == {8})
+    return case
+
+
+def build_slot_boundary(shifts, pins):
+    case = Case("slot_boundary", 105, 90000)
+    probes = {0: 2, 1: 5, 2: 0, 3: 6}
+    users, writes = case.add_users([(slice_, user, 0xFF) for slice_, user in probes.items()], noisy={(1, 5)})
+    end = case.configure(4, writes)
+
+    # One user a slice, whose fingers span 40 chips across the boundary
+    # from slot 0 to slot 1. Its lagging finger sends the pilot of slot 1
+    # nine cycles after its last word of slot 0, or where it is pinned.
+    start = clk_at(end + RING_DELAY) + 32
+    laggers = {}
+    for slice_, user in probes.items():
+        fingers = users[slice_, user]
+        leader, lagger = case.rng.sample(range(FINGERS), 2)
+        laggers[slice_] = lagger
+        offsets = spread_offsets(case, leader, lagger)
+        origin = start + 150 * slice_ + shifts.get(slice_, 0)
+        for finger, offset in zip(fingers, offsets):
+            begin = origin + offset
+            case.finger_slot(finger, 0, begin, REAL_CHIP)
+            pilot = finger.pilot(1)
+            if finger.finger == lagger:
+                at = pins.get(("pilot", slice_), begin + REAL_CHIP * SLOT_CHIPS + 9)
+                case.release(finger.stream, at, pilot, slack=0)
+            else:
+                case.release(finger.stream, begin + REAL_CHIP * SLOT_CHIPS, pilot)
+            case.finger_slot(finger, 1, begin + REAL_CHIP * SLOT_CHIPS, REAL_CHIP, last=59, pilot=False)
+    case.deliver()
+
+    # Settings for slot 1, written in the middle of slot 0: slice 0 drops
+    # a finger from its map, slice 3 changes its gain factor, and a scale
+    # for slice 1 waits as pending for the first code-0 symbol of slot 1
+    middle = ring_at(start + REAL_CHIP * SLOT_CHIPS // 2)
+    case.write("slice0", MAP_BASE + probes[0], 0xFF & ~(1 << (laggers[0] ^ 1)), middle)
+    case.write("slice3", GAIN_BASE + probes[3], 41, middle + 8)
+    case.write("top", scale_address(1, probes[1], 0), 0x0222, middle + 16, label="scale pending for slot 1")
+
+    # Accesses pinned next to the boundary
+    for (kind, slice_), start_cycle in pins.items():
+        address = scale_address(slice_, probes[slice_], 0)
+        if kind == "gain":
+            case.write(slice_node(slice_), GAIN_BASE + probes[slice_], 47, start_cycle,
+                       pinned=True, resend=False, label="gain at the move of slice %d" % slice_)
+        if kind == "scale":
+            case.write("top", address, 333, start_cycle,
+                       pinned=True, resend=False, label="scale at the first symbol of slice %d" % slice_)
+        if kind == "noise":
+            case.read("top", address, start_cycle, pinned=True, label="noise read at the merged write of slice %d" % slice_)
+    case.lay_out()
+    return case, probes
+
+
+def case_slot_boundary():
+    # Find each slice's boundary without the pinned writes
+    case, probes = build_slot_boundary({}, {})
+    case.settle_ring()
+    result = case.simulate()
+    moves = {}
+    for slice_ in range(SLICES):
+        words = slice_words(result, slice_)
+        if len(words) != 2 * (SLOT_WORDS + 60):
+            raise ValueError("slot_boundary: slice %d delivered %d words" % (slice_, len(words)))
+        moves[slice_] = (words[2 * SLOT_WORDS - 1][0] - 15, words[2 * SLOT_WORDS][0] - 4)
+
+    # Slice 0: gain write carried out in the cycle of the move, so it waits
+    # for the next boundary. Slice 1: noise read in the cycle of the merged
+    # write of its pending scale, 3 cycles after the band holds the first
+    # code-0 symbol of slot 1, so the read waits one cycle. Slice 2: scale
+    # write one cycle before the band holds that symbol, so it is merged
+    # there. Slice 3: in that cycle itself, so it misses the merge and stays
+    # pending.
+    lowest = max(start for op in case.ops for start in op.attempts) + 40
+    targets = {0: ("gain", "slice0", moves[0][0]), 1: ("noise", "top", moves[1][1] + 3),
+               2: ("scale", "top", moves[2][1] - 1), 3: ("scale", "top", moves[3][1])}
+    shifts = {}
+    pins = {}
+    for slice_, (kind, node, target) in targets.items():
+        start_cycle, shift = align(node, target, lowest)
+        shifts[slice_] = shift
+        pins[kind, slice_] = start_cycle
+        pins["pilot", slice_] = moves[slice_][0] + shift - 1
+        case.notes.append("slice %d: move at cycle %d, %s transfer at cycle %d"
+                          % (slice_, moves[slice_][0] + shift, kind, target + shift))
+
+    case2, probes = build_slot_boundary(shifts, pins)
+    case2.notes = case.notes
+    case2.settle_ring()
+    result = case2.simulate()
+    for slice_ in range(SLICES):
+        words = slice_words(result, slice_)
+        move = words[2 * SLOT_WORDS - 1][0] - 15
+        if move != moves[slice_][0] + shifts[slice_]:
+            raise ValueError("slot_boundary: slice %d moved at %d, not %d"
+                             % (slice_, move, moves[slice_][0] + shifts[slice_]))
+    case2.read_block(case2.ring_cycles - 400, status_reads(range(SLICES)))
+    case2.settle_ring()
+    case2.trim(100)
+    case2.check("the 40-chip spread costs no missing finger, forced read or overflow",
+                lambda result: all(counters == [0, 0, 0, 0] for counters in result.counters))
+    return case2
+
+
+def case_pilot_loss():
+    case = Case("pilot_loss", 106, 170000)
+    members = [(0, 1, 0xFF), (1, 4, 0xFF), (2, 7, 0xFF), (3, 3, 0xFF), (3, 6, 0xFF)]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Three slots at real chip timing, the last one cut short. Slice 0
+    # loses the pilot of finger 3 for slot 1. Slice 2 loses word 700 of
+    # finger 5 in slot 0, so that the next word has the wrong pair bit.
+    # Slice 1's finger 6 stops in the middle of slot 0 and slice 3's finger 2
+    # of user 3 in the middle of slot 1.
+    start = clk_at(end + RING_DELAY) + 32
+    plans = {
+        (0, 1): dict(dropped={(3, 1)}),
+        (1, 4): dict(stops={6: (0, 1000)}),
+        (2, 7): dict(lost={5: (0, 700)}),
+        (3, 3): dict(stops={2: (1, 900)}),
+        (3, 6): dict(),
+    }
+    for index, (key, plan) in enumerate(plans.items()):
+        offsets = [case.rng.randint(0, REAL_CHIP * 12) for _ in range(FINGERS)]
+        run_user(case, users[key], start + 97 * index, offsets, 3, 60, **plan)
+    case.deliver()
+
+    # Status counters after the stop, in slot 1 and at the end
+    slot = REAL_CHIP * SLOT_CHIPS
+    for moment in (start + slot // 2 + 3000, start + slot + 6000, start + 2 * slot + 2600):
+        case.read_block(ring_at(moment), status_reads(range(SLICES)))
+    case.settle_ring()
+    case.trim(100)
+    case.check("slices 0 and 2 count one sequence error each",
+               lambda result: [counters[0] for counters in result.counters] == [1, 0, 1, 0])
+    case.check("every slice reads with missing fingers, and nothing overflows",
+               lambda result: all(counters[2] > 0 and counters[3] == 0 for counters in result.counters))
+    return case
+
+
+def case_overwrite():
+    case = Case("overwrite", 107, 30000)
+    members = [(0, 0, 0xFF), (1, 2, 0xFF), (2, 5, 0xFF), (3, 7, 0xFF)]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Real chip timing for 300 words. Slice 0: finger 6 lags by 50 chips.
+    # Slice 1: finger 2 jumps 45 chips ahead after word 120 and sends the
+    # words it skipped at once. Slice 2: finger 1 drifts from 30 to 50
+    # chips behind. Slice 3 stays within the bound.
+    start = clk_at(end + RING_DELAY) + 32
+    words = 300
+    for slice_, user in ((0, 0), (1, 2), (2, 5), (3, 7)):
+        offsets = [case.rng.randint(0, REAL_CHIP * 8) for _ in range(FINGERS)]
+        origin = start + 41 * slice_
+        for finger, offset in zip(users[slice_, user], offsets):
+            begin = origin + offset
+            delays = None
+            slack = DELIVERY_LIMIT
+            if slice_ == 0 and finger.finger == 6:
+                begin = origin + REAL_CHIP * 50
+            if slice_ == 1 and finger.finger == 2:
+                jump = REAL_CHIP * 45
+                delays = lambda n, jump=jump, begin=begin: (
+                    0 if n <= 120 else max(-jump, REAL_CHIP * (word_chip(120) - word_chip(n))))
+                slack = 2000
+            if slice_ == 2 and finger.finger == 1:
+                begin = origin + REAL_CHIP * 30
+                delays = lambda n: REAL_CHIP * 20 * min(n, 240) // 240
+            case.release(finger.stream, begin, finger.pilot(0))
+            case.finger_slot(finger, 0, begin, REAL_CHIP, last=words - 1, pilot=False, slack=slack, delays=delays)
+    case.deliver()
+
+    case.read_block(ring_at(start + REAL_CHIP * word_chip(words - 1)) + 200, status_reads(range(SLICES)))
+    case.settle_ring()
+    case.trim(100)
+    case.check("slices 0 to 2 force reads and slice 3 does not",
+               lambda result: [counters[2] > 0 for counters in result.counters] == [True, True, True, False])
+    case.check("the finger that jumps ahead overflows its ring", lambda result: result.counters[1][3] > 0)
+    return case
+
+
+def case_ring():
+    case = Case("ring", 108, 40000)
+    groups = {0: (2, 6), 1: (0, 5), 2: (3, 4), 3: (1, 7)}
+    members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
+    users, writes = case.add_users(members, noisy={(0, 6), (1, 5), (2, 3), (3, 1)})
+
+    # Scales of every user-code while all users are idle, then traffic:
+    # two users a slice, each read every 8 cycles, so that port A of each
+    # state SRAM carries a noise write in about half of the cycles
+    busy_users = {(slice_, user) for slice_, user, _ in members}
+    for slice_ in range(SLICES):
+        for user in range(USERS):
+            if (slice_, user) not in busy_users:
+                for code in range(4):
+                    writes.append(("top", scale_address(slice_, user, code), case.rng.randint(1, 0xFFFF)))
+    end = case.configure(4, interleave(writes))
+    start = clk_at(end + RING_DELAY) + 16
+    first = send_pilots(case, users, start) + 8
+    paced_words(case, users, groups, first, 1500, 16)
+    ring_start = ring_at(first) + 40
+
+    # Every slice register: settings, read-only and unused addresses. The
+    # first writes of each slice follow each other closely, so that some
+    # come back busy and are sent again.
+    slice_writes = []
+    for slice_ in range(SLICES):
+        node = slice_node(slice_)
+        for user in range(USERS):
+            slice_writes.append((node, GAIN_BASE + user, case.rng.randint(0, 0xFFFF)))
+            slice_writes.append((node, MAP_BASE + user, case.rng.randint(1, 0xFFFF)))
+        for address in (SEQUENCE_ERRORS, MISSING_FINGERS, FORCED_READS, OVERFLOWS, 0x14, 0x80, 0xFF):
+            slice_writes.append((node, address, case.rng.randint(1, 0xFFFF)))
+    cursor = case.configure(ring_start, slice_writes[:12], spacing=4)
+    cursor = case.configure(cursor, slice_writes[12:], spacing=6)
+    slice_reads = [(slice_node(slice_), address) for address in
+                   list(range(0x10)) + [SEQUENCE_ERRORS, MISSING_FINGERS, FORCED_READS, OVERFLOWS, 0x14, 0x80, 0xFF]
+                   for slice_ in range(SLICES)]
+
+    # Noise of every user-code and the skip counters, between the slice reads
+    top_reads = [("top", address) for address in list(range(0x80)) + [SKIP_BASE, SKIP_BASE + 1]]
+    noise_reads = case.read_block(cursor + 8, top_reads, spacing=16)
+    reads = case.read_block(cursor + 8, slice_reads, spacing=24)
+
+    # Frames that no node takes: hop counts beyond the last node, commands
+    # 0 and 3, frames already marked done or busy
+    cursor = max(op.attempts[-1] for op in case.ops) + 8
+    raw = [(WRITE << 6 | 5 << 3, 0x01, 0x1234), (READ << 6 | 6 << 3, 0x10, 0), (WRITE << 6 | 7 << 3, 0x08, 0xABCD),
+           (0 << 6 | 2 << 3, 0x05, 0x5555), (3 << 6 | 4 << 3, 0x06, 0xAAAA), (WRITE << 6 | DONE, 0x00, 0x0042),
+           (READ << 6 | 2 << 3 | BUSY, 0x11, 0), (WRITE << 6 | 1 << 3 | 1, 0x02, 0x0077)]
+    for index, (byte0, address, data) in enumerate(raw):
+        case.raw_frame(byte0, address, data, cursor + 4 * index, "frame 0x%02x" % byte0, pinned=True)
+    case.lay_out()
+
+    # Skip counters once more. Then a scale write to a running user-code,
+    # which stays pending, and a second one, whose transfer waits for the
+    # pending register, so that a read finds the top busy.
+    cursor += 4 * len(raw) + 40
+    case.read_block(cursor, [("top", SKIP_BASE), ("top", SKIP_BASE + 1)], spacing=16)
+    case.write("top", scale_address(1, 5, 3), 0x0321, cursor + 40, label="scale write held pending")
+    case.write("top", scale_address(0, 4, 0), 0x0456, cursor + 60, label="scale write behind it")
+    waiting = case.read("top", SKIP_BASE, cursor + 80, resend=False, label="read while the top waits")
+    case.lay_out()
+    case.settle_ring()
+    case.trim(100)
+    case.check("ring reads of port A skip noise updates in both units",
+               lambda result: min(result.skips) > 0 and all(reply_value(op) for op in noise_reads[-2:]))
+    case.check("the noisy users' noise averages leave 0",
+               lambda result: any(reply_value(op) for op in noise_reads[:-2]))
+    case.check("the top answers busy behind a pending scale",
+               lambda result: [state for state, frame in waiting.outcomes] == ["busy", "busy"])
+    return case
+
+
+def case_ring_reset():
+    case = Case("ring_reset", 109, 30000)
+    groups = {0: (0, 3), 1: (2, 7), 2: (1, 6), 3: (4, 5)}
+    members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Pilots now, traffic through the whole run once its length is known
+    start = clk_at(end + RING_DELAY) + 16
+    first = send_pilots(case, users, start) + 8
+
+    # Traffic goes on through the trials, one index every 32 cycles a user.
+    # One gain write a trial, with rst_ring_n falling at each offset from
+    # the cycle in which the node opens the transfer, then a read-back.
+    # Three more trials cut a read transfer.
+    cursor = ring_at(first) + 20
+    trials = [("write", offset) for offset in range(-1, 10)] + [("read", offset) for offset in (1, 3, 5)]
+    outcomes = []
+    for index, (kind, offset) in enumerate(trials):
+        slice_ = index % SLICES
+        node = slice_node(slice_)
+        user = groups[slice_][index // SLICES % 2]
+        if kind == "write":
+            op = case.write(node, GAIN_BASE + user, 0x20 + index, cursor, pinned=True, resend=False,
+                            label="gain write cut at offset %d" % offset)
+        else:
+            op = case.read(node, SEQUENCE_ERRORS + index % 4, cursor, pinned=True, resend=False, tries=1,
+                           label="read cut at offset %d" % offset)
+        case.lay_out()
+        opened = cursor + NODE_DELAY * HOPS[node] + 4
+        accepted = case.reset_ring(opened + offset, 2)
+        back = case.read(node, GAIN_BASE + user, accepted + 12, label="gain read-back after offset %d" % offset)
+        case.lay_out()
+        if kind == "write":
+            outcomes.append((op.data, back))
+        cursor = max(op.attempts[-1] for op in case.ops) + 24
+
+    # A reset alone in the middle of ring traffic to every node, and a
+    # write in the first line that the ring accepts after it
+    traffic = [(slice_node(slice_), GAIN_BASE + groups[slice_][0], 0x70 + slice_) for slice_ in range(SLICES)]
+    traffic.append(("top", scale_address(0, 5, 1), 0x0155))
+    cursor = case.configure(cursor, traffic, spacing=6)
+    accepted = case.reset_ring(cursor + 2, 3)
+    case.write("slice0", MAP_BASE + 1, 0x5A, accepted, pinned=True, label="write in the first line after the reset")
+    case.lay_out()
+    case.read_block(accepted + 40, [("slice0", MAP_BASE + 1)] + [(slice_node(slice_), GAIN_BASE + groups[slice_][0])
+                                                                   for slice_ in range(SLICES)])
+    case.settle_ring()
+    last = clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY + 8)
+    paced_words(case, users, groups, first, (last - first) // 32 + 4, 32)
+    case.settle_ring()
+    case.trim(100)
+    case.check("some cut gain writes complete and some are lost",
+               lambda result: len({reply_value(back) == data for data, back in outcomes}) == 2)
+    return case
+
+
+def case_clk_reset():
+    case = Case("clk_reset", 110, 30000)
+    groups = {0: (0, 6), 1: (3, 4), 2: (2, 5), 3: (1, 7)}
+    members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
+    users, writes = case.add_users(members)
+    end = case.configure(4, writes)
+
+    # Traffic before the reset, one index every 32 cycles a user
+    start = clk_at(end + RING_DELAY) + 16
+    first = send_pilots(case, users, start) + 8
+    paced_words(case, users, groups, first, 60, 32)
+
+    # A scale write that waits in the pending register when the reset
+    # comes, and a gain write whose request is raised while rst_n is low
+    reset = first + 32 * 60 - 200
+    case.write("top", scale_address(0, 0, 1), 0x0777, ring_at(reset) - 20, label="scale write pending at the reset")
+    gain_start = next(start for start in range(ring_at(reset) - 12, ring_at(reset) + 2)
+                      if reset + 1 <= transfer_cycle("slice1", start) <= reset + 4)
+    case.write("slice1", GAIN_BASE + 3, 0x66, gain_start, pinned=True, label="gain write during the reset")
+    case.lay_out()
+
+    # rst_n alone in the middle of the traffic. The words at the release
+    # line and the line after are ignored; the first accepted line carries
+    # a symbol word, which is dropped because no finger has a pilot, and a
+    # pilot, which starts its user.
+    case.reset_main(reset, 6)
+    accepted = reset + 6 + 2
+    for stream in range(2 * SLICES):
+        for cycle in [cycle for cycle in case.words[stream] if cycle >= reset]:
+            del case.words[stream][cycle]
+    chosen = users[0, 0]
+    case.place(chosen[0].stream, reset + 6, chosen[0].symbol(0, 59))
+    case.place(chosen[1].stream, reset + 7, chosen[1].symbol(0, 59))
+    case.place(chosen[0].stream, accepted, chosen[0].symbol(0, 0))
+    case.place(chosen[2].stream, accepted, chosen[2].pilot(1))
+
+    # Traffic after the reset, with the pilots of a new slot
+    restart = send_pilots(case, users, accepted + 20, parity=1) + 8
+    paced_words(case, users, groups, restart, 60, 32)
+
+    # Settings and counters after the reset
+    after = ring_at(restart + 32 * 60)
+    reads = [(slice_node(slice_), address) for slice_ in range(SLICES)
+             for address in (GAIN_BASE + groups[slice_][0], MAP_BASE + groups[slice_][0], MISSING_FINGERS)]
+    reads += [("slice1", GAIN_BASE + 3), ("slice0", SEQUENCE_ERRORS)]
+    checked = case.read_block(after, reads)
+    case.write("top", scale_address(2, 5, 2), 0x0123, after + 8, label="scale write after the reset")
+    case.settle_ring()
+    case.trim(100)
+    case.check("settings return to their reset values, except the write held over the reset",
+               lambda result: [reply_value(op) for op in checked[:2]] == [64, 0xFF]
+               and reply_value(checked[-2]) == 0x66)
+    return case
+
+
+def case_idle():
+    case = Case("idle", 111, 90000)
+    members = [(0, 3, 0xFF), (1, 6, 0x7F), (2, 0, 0xFF)]
+    users, writes = case.add_users(members, noisy={(0, 3)})
+
+    # Settings of idle users take effect at once
+    writes.append(("slice2", MAP_BASE + 0, 0x3C))
+    end = case.configure(4, interleave(writes))
+
+    # User 3 of slice 0 and user 6 of slice 1 run 100 words, then user 3
+    # stops. User 6 stays running on the words of finger 7, which is not
+    # in its map, one every 20,000 cycles.
+    start = clk_at(end + RING_DELAY) + 16
+    running = {key: users[key] for key in ((0, 3), (1, 6))}
+    first = send_pilots(case, running, start) + 8
+    paced_words(case, running, {0: (3,), 1: (6,)}, first, 100, 16)
+    last_word = first + 16 * 100
+    keeper = users[1, 6][7]
+    for index in range(4):
+        case.place(keeper.stream, last_word + 20000 * (index + 1), keeper.symbol(0, 100 + index))
+
+    # A scale write for the stopped user waits as pending until the user
+    # goes idle. A second one for the same LLR unit waits behind it, and
+    # the top answers busy meanwhile.
+    quiet = ring_at(last_word) + 60
+    case.read("top", scale_address(0, 3, 0), quiet, label="noise of the stopped user")
+    case.lay_out()
+    case.write("top", scale_address(0, 3, 0), 0x0B0B, quiet + 40, label="scale write held until idle")
+    case.write("top", scale_address(1, 2, 1), 0x0C0C, quiet + 60, label="scale write behind it")
+    waiting = case.read("top", SKIP_BASE, quiet + 400, resend=False, label="read while the top waits")
+    case.lay_out()
+
+    # After the slot period the user is idle: the pending scale goes in
+    # directly, and a new gain factor applies at once
+    idle_at = last_word + IDLE_CYCLES + 400
+    case.write("slice0", GAIN_BASE + 3, 0x30, ring_at(idle_at))
+    released = case.read_block(ring_at(idle_at) + 20, [("top", scale_address(0, 3, 0)),
+                                                        ("top", scale_address(1, 2, 1))])
+    restart = clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY) + 40
+
+    # Start user 3 again, and user 0 of slice 2, which was idle throughout.
+    # That user gets two pilots in one cycle, parity 1 on stream 0 and
+    # parity 0 on stream 1, so it starts with parity 1, and the finger on
+    # stream 1 then sends a pilot of parity 1.
+    fresh = {key: users[key] for key in ((0, 3), (2, 0))}
+    fresh[2, 0] = [finger for finger in fresh[2, 0] if 0x3C >> finger.finger & 1]
+    second = send_pilots(case, {(0, 3): fresh[0, 3]}, restart, parity=1) + 8
+    stream0 = [finger for finger in fresh[2, 0] if not finger.finger >> 1 & 1]
+    stream1 = [finger for finger in fresh[2, 0] if finger.finger >> 1 & 1]
+    case.place(stream0[0].stream, restart, stream0[0].pilot(1))
+    case.place(stream1[0].stream, restart, stream1[0].pilot(0))
+    case.place(stream0[1].stream, restart + 1, stream0[1].pilot(1))
+    case.place(stream1[1].stream, restart + 1, stream1[1].pilot(1))
+    case.place(stream1[0].stream, restart + 2, stream1[0].pilot(1))
+    paced_words(case, fresh, {0: (3,), 2: (0,)}, second, 40, 16)
+    case.settle_ring()
+    case.trim(100)
+    case.check("the top answers busy while the scale waits for its user to go idle",
+               lambda result: [state for state, frame in waiting.outcomes] == ["busy", "busy"])
+    case.check("the user started by pilots of both parities in one cycle is read",
+               lambda result: len(slice_words(result, 2)) == 80)
+    case.check("the released scale writes clear the noise",
+               lambda result: [reply_value(op) for op in released] == [0, 0])
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "four_users": case_four_users,
+    "few_users": case_few_users,
+    "slot_boundary": case_slot_boundary,
+    "pilot_loss": case_pilot_loss,
+    "overwrite": case_overwrite,
+    "ring": case_ring,
+    "ring_reset": case_ring_reset,
+    "clk_reset": case_clk_reset,
+    "idle": case_idle,
+}
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected outputs.")
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--folder", default=HERE, help="where the case folders go")
+    options = parser.parse_args(argv)
+    names = options.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error("unknown run %s" % name)
+    for name in names:
+        started = time.time()
+        print("%s: building" % name, flush=True)
+        case = CASES[name]()
+        case.write_files(os.path.join(options.folder, name))
+        for note in case.notes:
+            print("%s: %s" % (name, note))
+        print("%s: done in %.1f s" % (name, time.time() - started), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
