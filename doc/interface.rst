@@ -279,8 +279,12 @@ finger that is still within the 40-chip spread delivers ``n`` at most 20 cycles
 after that, before ``force`` reaches 24. A forced user is read with its missing
 fingers set to zero before the leading finger can reach word ``n+32``, which
 overwrites ``n``. This holds while at most three users of a slice are forced
-at the same time, which needs fingers far outside the 40-chip bound. Beyond
-that, a late read can meet the overwrite, and the overflow counter counts it.
+at the same time. Beyond that, a late read can meet the overwrite, and the
+overflow counter counts it. A finger that rejoins at a pilot while its user
+is still forced through the previous slot can also overwrite its own unread
+words, even with all fingers within the 40-chip bound: its new words count
+toward the lead only from the slot move, and by then the reader can be up to
+31 words behind. The overflow counter counts these cases too.
 
 An SRAM read in the same cycle as a write to the same address returns the
 written word.

@@ -7,9 +7,9 @@ every byte that leaves the register ring, with the reference model in
 ``model/rake_model.py``. The slices are tested where they stand, inside the
 top. Test inputs are written by ``tests/cases/gen_cases.py`` and the expected
 outputs by the model. ``make cases`` writes them, with one process for each
-run, in about a minute and a half. They take about 37 MB, so they are not
-kept in the repository, and every build and CI run writes them again from the
-generator and the model, which are.
+run, in under a minute. They take about 33 MB, so they are not kept in the
+repository, and every build and CI run writes them again from the generator
+and the model, which are.
 
 Test case files
 ---------------
@@ -75,11 +75,17 @@ Every finger sends its words in order, with the pilot before word 0 and the
 SF2 and SF4 words in the pattern of the word index. Tests at real chip timing
 use 30 cycles a chip, deliver each word at most 20 cycles after its chip, and
 keep the fingers of a user within 40 chips unless the test is about breaking
-that bound. The paced tests send one word index of a user every 16 cycles, so
-that the user is read every 8 cycles. They correspond to 12-cycle chips with
-every symbol word out at most 19 cycles after its chip. The workload sends one
-word in every cycle on every stream, which is above the rate of the
-despreader, so it keeps the word order but not the chip timing.
+that bound. Where a test needs only the end of a slot at real chip timing, the
+chips before it take 12 cycles each. The paced tests send one word index of a
+user every 16 cycles, so that the user is read every 8 cycles. They correspond
+to 12-cycle chips with every symbol word out at most 19 cycles after its chip.
+The workload sends one word in every cycle on every stream, which is above the
+rate of the despreader, so it keeps the word order but not the chip timing.
+
+In every test a stream whose ``sym_valid`` bit is 0 carries random data, and
+while ``rst_n`` is low the valid bits are random too, as on a real bus. This
+data comes from a generator of its own, seeded from the test's seed, so it
+changes no word of the test.
 
 =============== ========= =========================================================
 Test            Cycles    Purpose and stimulus
@@ -98,19 +104,24 @@ few_users       3,428     One, two and three users a slice, and two users with
                           partial finger maps, each read every 8 cycles. A scale
                           write carried out after a user starts is merged into
                           its first code-2 symbol.
-slot_boundary   88,642    One user a slice through slot 0 into slot 1 at real chip
-                          timing, fingers 40 chips apart. Map, gain and scale
-                          writes in the middle of slot 0, a gain write carried
-                          out in the cycle of the move, scale writes one cycle
-                          before the first symbol of slot 1 reaches the band
-                          register and in that cycle, a noise read in the cycle
-                          of a merged write, and a lagging finger whose pilot is
-                          accepted in the cycle of the move.
-pilot_loss      158,089   Three slots at real chip timing. A lost pilot (the finger
-                          rejoins with the next slot), a lost word that makes the
-                          next one arrive with the wrong pair bit, and fingers
-                          that stop in the middle of slot 0 and of slot 1. The
-                          status counters are read three times.
+slot_boundary   41,465    One user a slice through slot 0 into slot 1, fingers
+                          40 chips apart, at real chip timing from chip 2,300 of
+                          slot 0 on. Map, gain and scale writes in the middle of
+                          slot 0, a gain write carried out in the cycle of the
+                          move, scale writes one cycle before the first symbol of
+                          slot 1 reaches the band register and in that cycle, a
+                          noise read in the cycle of a merged write, and a
+                          lagging finger whose pilot is accepted in the cycle of
+                          the move.
+pilot_loss      118,504   Three slots, at real chip timing from chip 2,200 of slot
+                          0 on. In every slice and on both streams, a lost pilot
+                          (the finger's first word of that slot finds its count
+                          full, and the finger rejoins with the next slot) and a
+                          lost word (the next one arrives with the wrong pair
+                          bit). Symbol words before the first pilot, symbol words
+                          and pilots on the wrong stream, and fingers that stop
+                          late in slot 0 and in the middle of slot 1. The status
+                          counters are read three times.
 overwrite       14,892    Fingers beyond the 40-chip bound: one 50 chips behind,
                           one that jumps 45 chips ahead, one that drifts from 30 to
                           50 chips behind. Forced reads and overflows are read
@@ -119,23 +130,41 @@ ring            28,795    Every register of every node written and read back,
                           writes to read-only and unused addresses, busy frames
                           sent again, frames that no node takes, noise reads
                           during traffic that skip noise updates, and a scale
-                          write held pending with the top busy behind it.
+                          write held pending with the top busy behind it. The
+                          users also reach the corners of both LLR units: samples
+                          of pure noise, whose noise samples saturate at 65535
+                          while the average climbs through many values, read
+                          back once it has settled; small channels with scales
+                          from 0x0C00 to 0x8600, whose LLRs of both signs stay
+                          inside the 8 bits; and full-size channels with scales
+                          up to 0xFFFF, whose LLRs saturate both ways.
 ring_reset      8,053     ``rst_ring_n`` falling in each ring cycle from one before
                           to nine after the cycle in which a node opens a
                           gain-write transfer, one transfer for each offset, and
                           in three read transfers. A ring reset in the middle of
                           ring traffic to every node, with a write in the first
                           line that the ring accepts afterwards.
-clk_reset       6,027     ``rst_n`` alone in the middle of traffic, with a symbol
-                          word and a pilot in the first accepted cycle, a scale
-                          write pending and a gain transfer requested during the
-                          reset. Settings and counters are read back afterwards.
+clk_reset       8,959     ``rst_n`` alone in the middle of the traffic of all 32
+                          users, with a scale write pending and a gain transfer
+                          requested during the reset. Every finger that was in
+                          sync sends symbol words after the reset and before its
+                          next pilot, and the first accepted line carries such a
+                          word and a pilot. Before and after the reset the users
+                          of every slice are started one at a time, each by a
+                          pilot on stream 1 alone, and one user of each round
+                          with the other parity. After the reset each user's
+                          first slot is a forced read with its leading finger
+                          alone, and the other fingers join later in the slot
+                          with their running estimates. Settings and every
+                          status counter are read back afterwards.
 idle            82,357    Settings and scales written to idle users, a user that
                           stops and goes idle after 76,800 cycles, a scale held
                           pending until then with the top busy behind it, the
                           user started again with a new gain factor, and an idle
                           user started by two pilots of different parity in one
-                          cycle.
+                          cycle. While the stopped user waits, 27 other users,
+                          six or seven in each slice, run through a whole slot
+                          into the next one.
 =============== ========= =========================================================
 
 The throughput figure is taken from each LLR stream from its 17th word to its
@@ -155,4 +184,5 @@ You build the testbench with Verilator 5 (``--binary --timing``, timescale
 ``1ns/1ps``) from ``tb/rake_tb.sv``, the RTL, and the PDK's Verilog models of
 the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
 Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
-eleven runs take about 25 s together on the RTL.
+eleven runs take about 21 s together on the RTL, as the sign-off bench check
+measures them.

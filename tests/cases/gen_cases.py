@@ -46,6 +46,8 @@ OVERFLOWS = 0x13
 SKIP_BASE = 0x80
 
 LEVELS = (-3, -1, 1, 3)
+WORD_BITS = (1 << 40) - 1
+DATA_BITS = (1 << 320) - 1
 
 
 def word_chip(n):
@@ -92,7 +94,7 @@ def to_byte(value):
 class Finger:
     """One finger of one user: its stream, channel and symbol samples."""
 
-    def __init__(self, case, slice_, user, finger, gain, noisy=False):
+    def __init__(self, case, slice_, user, finger, gain, noisy=False, size=1.0, noise=None):
         self.case = case
         self.slice = slice_
         self.user = user
@@ -100,15 +102,18 @@ class Finger:
         self.stream = 2 * slice_ + (finger >> 1 & 1)
         self.alpha = gain / 256.0
 
-        # Size the channel so that the outer points use most of the 8 bits
+        # Size the channel so that the outer points use most of the 8 bits,
+        # or the given fraction of that
         rng = case.rng
         limit = 124.0 * 256.0 / (3.0 * math.sqrt(2.0) * gain)
-        magnitude = limit * rng.uniform(0.55, 1.0)
+        magnitude = limit * rng.uniform(0.55, 1.0) * size
         angle = rng.uniform(0.0, 2.0 * math.pi)
         self.channel = complex(magnitude * math.cos(angle), magnitude * math.sin(angle))
         self.noise = rng.uniform(3.0, 8.0)
         if noisy:
             self.noise = rng.uniform(25.0, 35.0)
+        if noise is not None:
+            self.noise = rng.uniform(*noise)
 
     def pilot(self, parity):
         rng = self.case.rng
@@ -159,9 +164,53 @@ class RingOp:
         return 12 if self.command == READ else RING_DELAY + 4
 
 
+class Probe:
+    """Record what the model does inside a run, for the checks of a case:
+    every slot as (slice, user, ridx, rcode, mask, seed, pick cycle), and
+    every symbol of the LLR units as (unit, user-code, noise before, noise
+    sample, saturated, scale, LLR values)."""
+
+    def __init__(self):
+        self.slots = []
+        self.symbols = []
+
+    def __enter__(self):
+        self.combine = rake_model.Slice.combine
+        self.clock = rake_model.LlrUnit.clock
+        probe = self
+
+        def combine(slice_, slot):
+            probe.combine(slice_, slot)
+            probe.slots.append((slice_.index, slot.user, slot.ridx, slot.rcode, slot.mask, slot.seed, slot.pick))
+
+        def clock(unit, edge, *others):
+            band = unit.band
+            if band is not None:
+                scale, noise = unit.sram[band.address]
+                if unit.pending is not None and unit.pending[0] == band.address and band.first:
+                    scale = unit.pending[1]
+                error_i = band.z_i - band.r * band.level_i
+                error_q = band.z_q - band.r * band.level_q
+                sample = (error_i * error_i + error_q * error_q) >> 4
+                values = rake_model.axis_llrs(band.z_i, band.r) + rake_model.axis_llrs(band.z_q, band.r)
+                probe.symbols.append((unit.index, band.address, noise, min(sample, 0xFFFF), sample > 0xFFFF,
+                                      scale, values))
+            return probe.clock(unit, edge, *others)
+
+        rake_model.Slice.combine = combine
+        rake_model.LlrUnit.clock = clock
+        return self
+
+    def __exit__(self, *failure):
+        rake_model.Slice.combine = self.combine
+        rake_model.LlrUnit.clock = self.clock
+        return False
+
+
 class Case:
     def __init__(self, name, seed, cycles):
         self.name = name
+        self.seed = seed
         self.rng = random.Random(seed)
         self.cycles = cycles
         self.ring_cycles = (CLK_PS * cycles - RING_APPLY_PS) // RING_PS
@@ -220,15 +269,16 @@ class Case:
         heapq.heappush(self.pending[stream], (cycle, cycle + slack, self.sequence, word))
 
     def finger_slot(self, finger, slot, start, chip, first=0, last=SLOT_WORDS - 1, pilot=True,
-                    slack=DELIVERY_LIMIT, delays=None):
+                    slack=DELIVERY_LIMIT, delays=None, clock=None):
         """Release the pilot and words `first` to `last` of one finger's slot,
-        whose pilot completes at cycle `start`, with `chip` cycles a chip."""
+        whose pilot completes at cycle `start`, with `chip` cycles a chip.
+        A `clock` gives instead the cycle of each chip after the pilot."""
+        clock = clock or (lambda chips: start + int(round(chip * chips)))
         if pilot:
-            self.release(finger.stream, start, finger.pilot(slot & 1), slack)
+            self.release(finger.stream, clock(0), finger.pilot(slot & 1), slack)
         for n in range(first, last + 1):
-            cycle = start + int(round(chip * word_chip(n)))
             extra = delays(n) if delays else 0
-            self.release(finger.stream, cycle + extra, finger.symbol(slot, n), slack)
+            self.release(finger.stream, clock(word_chip(n)) + extra, finger.symbol(slot, n), slack)
 
     def deliver(self):
         """Send every released word in deadline order, one a cycle a stream."""
@@ -308,15 +358,23 @@ class Case:
     # Lines and the model
 
     def stim_lines(self, cycles=None):
+        """Lines of stim.hex. A stream that is not valid carries random data,
+        and while rst_n is low the valid bits are random too, from a
+        generator of its own so that the words stay as they are."""
         cycles = self.cycles if cycles is None else cycles
+        garbage = random.Random(self.seed * 1000003 + 17)
         lines = []
         words = self.words
         for cycle in range(cycles):
-            line = self.rst[cycle] << 328
+            fill = garbage.getrandbits(328)
+            if not self.rst[cycle]:
+                lines.append(fill)
+                continue
+            line = 1 << 328 | fill & DATA_BITS
             for stream in range(2 * SLICES):
                 word = words[stream].get(cycle)
                 if word is not None:
-                    line |= 1 << (320 + stream) | word << (40 * stream)
+                    line = line & ~(WORD_BITS << (40 * stream)) | 1 << (320 + stream) | word << (40 * stream)
             lines.append(line)
         return lines
 
@@ -331,10 +389,18 @@ class Case:
             lines.append(line)
         return lines
 
-    def simulate(self, ring_cycles=None):
+    def simulate(self, ring_cycles=None, probe=False):
+        """Run the model. With `probe` the result also holds the slots and
+        LLR unit symbols that the model went through."""
         ring_cycles = self.ring_cycles if ring_cycles is None else min(ring_cycles, self.ring_cycles)
         cycles = self.cycles if ring_cycles == self.ring_cycles else min(self.cycles, clk_at(ring_cycles) + 1)
-        return rake_model.simulate(self.stim_lines(cycles), self.ring_lines(ring_cycles))
+        if not probe:
+            return rake_model.simulate(self.stim_lines(cycles), self.ring_lines(ring_cycles))
+        with Probe() as seen:
+            result = rake_model.simulate(self.stim_lines(cycles), self.ring_lines(ring_cycles))
+        result.slots = seen.slots
+        result.symbols = seen.symbols
+        return result
 
     def judge_ring(self, result):
         """Read each attempt's frame back from the ring output."""
@@ -386,7 +452,7 @@ class Case:
         print("%s: wrote %s and %s" % (self.name, os.path.join(folder, "stim.hex"), os.path.join(folder, "ring.hex")),
               flush=True)
         started = time.time()
-        self.result = self.simulate()
+        self.result = self.simulate(probe=True)
         self.judge_ring(self.result)
         rake_model.write_case(folder, self.result)
         print("%s: the model wrote llr.hex, ring_out.hex and meta.hex" % self.name, flush=True)
@@ -432,23 +498,27 @@ class Case:
             ops.append(op)
         return ops
 
-    def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=()):
+    def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=(), styles=None):
         """Make the fingers of users given as (slice, user, map) and return
         them with the ring writes of their gain factors and scales. Users
         in `noisy` get samples with so much noise that their noise average
-        leaves 0."""
+        leaves 0. `styles` gives some users their own gain factor, scales
+        of the four codes, channel size or noise range."""
         users = {}
         writes = []
         for slice_, user, finger_map in members:
-            gain = self.rng.randint(*gains)
-            fingers = [Finger(self, slice_, user, finger, gain, (slice_, user) in noisy)
+            style = (styles or {}).get((slice_, user), {})
+            gain = style.get("gain") or self.rng.randint(*gains)
+            fingers = [Finger(self, slice_, user, finger, gain, (slice_, user) in noisy,
+                              style.get("size", 1.0), style.get("noise"))
                        for finger in range(FINGERS)]
             users[slice_, user] = fingers
             writes.append((slice_node(slice_), GAIN_BASE + user, gain))
             if finger_map != 0xFF:
                 writes.append((slice_node(slice_), MAP_BASE + user, finger_map))
             for code in range(4):
-                writes.append(("top", scale_address(slice_, user, code), self.rng.randint(*scales)))
+                scale = style["scales"][code] if "scales" in style else self.rng.randint(*scales)
+                writes.append(("top", scale_address(slice_, user, code), scale))
         return users, interleave(writes)
 
     def trim(self, tail=64):
@@ -501,19 +571,23 @@ def llr_rate(llr, stream, skipped=16):
     return (len(cycles) - 1) / (cycles[-1] - cycles[0]) / 2.0 / (CLK_PS * 1e-6)
 
 
-def paced_words(case, users, groups, start, words, period):
+def paced_words(case, users, groups, start, words, period, slot=0, first_word=0, skip=None):
     """Send each user's words at one index every `period` cycles, its
-    fingers back to back on both streams, users in turn. With `period`
-    16 and 12 cycles a chip every word goes out 0 to 19 cycles after its
-    chip."""
-    for n in range(words):
+    fingers back to back on both streams, users in turn, from index
+    `first_word` on. With `period` 16 and 12 cycles a chip every word goes
+    out 0 to 19 cycles after its chip. `skip` leaves out the words for which
+    it is true, given the finger, the index and the cycle."""
+    for step in range(words):
+        n = first_word + step
         for slice_, group in groups.items():
             for order, user in enumerate(group):
                 fingers = users[slice_, user]
                 for half in range(2):
                     chosen = [finger for finger in fingers if (finger.finger >> 1 & 1) == half]
                     for index, finger in enumerate(chosen):
-                        case.place(finger.stream, start + period * n + 4 * order + index, finger.symbol(0, n))
+                        cycle = start + period * step + 4 * order + index
+                        if skip is None or not skip(finger, n, cycle):
+                            case.place(finger.stream, cycle, finger.symbol(slot, n))
 
 
 def send_pilots(case, users, start, parity=0):
@@ -544,6 +618,76 @@ def slice_words(result, slice_):
             if index == stream and cycle % 2 == parity]
 
 
+def llr_corners(symbols, unit):
+    """Whether one unit's LLR products saturate high and low, and stay
+    inside the 8 bits with a scale of 0x2000 or more, both positive and
+    negative, with bit 4 or 5 of the value set."""
+    seen = set()
+    for index, address, noise, sample, saturated, scale, values in symbols:
+        if index != unit or scale is None:
+            continue
+        for value in values:
+            product = (value * scale) >> 12
+            if product > 127:
+                seen.add("high")
+            elif product < -128:
+                seen.add("low")
+            elif scale >= 0x2000 and value & 0x30:
+                seen.add("inside, negative" if value < 0 else "inside, positive")
+    return len(seen) == 4
+
+
+def run_through_slot(case, users, start, period, words):
+    """Release each user's pilots and then its words, one index every
+    `period` cycles for all users of a slice, through slot 0 and the first
+    `words` words of slot 1, whose pilots take one index of their own."""
+    groups = {}
+    for slice_, user in users:
+        groups.setdefault(slice_, []).append(user)
+    for slice_, group in groups.items():
+        for step in range(SLOT_WORDS + 2 + words):
+            slot, n = (0, step - 1) if step <= SLOT_WORDS else (1, step - SLOT_WORDS - 2)
+            for order, user in enumerate(group):
+                for finger in users[slice_, user]:
+                    offset = 4 * order + (finger.finger >> 2 << 1 | finger.finger & 1)
+                    word = finger.pilot(slot) if n < 0 else finger.symbol(slot, n)
+                    case.release(finger.stream, start + period * step + offset, word, slack=period)
+
+
+def moves_seen(result, users, words):
+    """Whether every user read all of slot 0, both codes, and then the
+    first `words` words of slot 1, the first of them as a seed slot."""
+    seen = {}
+    for slice_, user, ridx, rcode, mask, seed, pick in result.slots:
+        if (slice_, user) in users:
+            seen.setdefault((slice_, user), []).append((ridx, rcode, seed))
+    for key in users:
+        slots = seen.get(key, [])
+        if len(slots) != 2 * (SLOT_WORDS + words) or slots[2 * SLOT_WORDS] != (0, 0, True):
+            return False
+    return True
+
+
+def restarts_seen(result, reset, leaders):
+    """After the reset, every user's first slot is a forced seed slot with
+    its leader alone, and every other finger contributes later in the
+    same slot period."""
+    seen = {}
+    for slice_, user, ridx, rcode, mask, seed, pick in result.slots:
+        if pick > reset:
+            seen.setdefault((slice_, user), []).append((ridx, rcode, mask))
+    for key, leader in leaders.items():
+        slots = seen.get(key)
+        if not slots or slots[0] != (0, 0, 1 << leader.finger):
+            return False
+        later = 0
+        for ridx, rcode, mask in slots[1:]:
+            later |= mask
+        if later != 0xFF:
+            return False
+    return True
+
+
 def align(node, target, lowest):
     """Choose a ring start from `lowest` on and an even shift of the user's
     traffic so that a transfer to `node` is carried out exactly in cycle
@@ -557,23 +701,36 @@ def align(node, target, lowest):
 
 
 def spread_offsets(case, leader, lagger, chips=40):
-    """Finger offsets in cycles within `chips` chips, `leader` at 0 and
-    `lagger` exactly `chips` behind."""
-    offsets = [case.rng.randint(0, REAL_CHIP * chips) for _ in range(FINGERS)]
+    """Finger offsets in chips, on a grid of cycles at real chip timing,
+    within `chips` chips, `leader` at 0 and `lagger` exactly `chips` behind."""
+    offsets = [case.rng.randint(0, REAL_CHIP * chips) / REAL_CHIP for _ in range(FINGERS)]
     offsets[leader] = 0
-    offsets[lagger] = REAL_CHIP * chips
+    offsets[lagger] = chips
     return offsets
 
 
-def run_user(case, fingers, origin, offsets, slots, last_words=SLOT_WORDS, dropped=(), stops=None, lost=None):
-    """Release a user's fingers at real chip timing from slot 0 to slot
-    `slots` - 1, the last slot up to word `last_words` - 1. Pilots listed in
-    `dropped` as (finger, slot) are not sent, a finger in `stops` sends
-    nothing from (slot, word) on, and one in `lost` skips (slot, word)."""
+def chip_clock(origin, fast_chips, fast=12):
+    """The cycle of a chip counted from `origin`: `fast` cycles a chip up to
+    chip `fast_chips`, which shortens a slot that the test needs only
+    near its end, and real chip timing after it."""
+    def cycle(chip):
+        if chip <= fast_chips:
+            return origin + int(round(fast * chip))
+        return origin + fast * fast_chips + int(round(REAL_CHIP * (chip - fast_chips)))
+    return cycle
+
+
+def run_user(case, fingers, timing, offsets, slots, last_words=SLOT_WORDS, dropped=(), stops=None, lost=None):
+    """Release a user's fingers from slot 0 to slot `slots` - 1, the last
+    slot up to word `last_words` - 1. `timing` gives the cycle of a chip
+    counted from the user's first pilot, and `offsets` the lag of each
+    finger in chips. Pilots listed in `dropped` as (finger, slot) are not
+    sent, a finger in `stops` sends nothing from (slot, word) on, and one
+    in `lost` skips (slot, word)."""
     stops = stops or {}
     for finger, offset in zip(fingers, offsets):
         for slot in range(slots):
-            begin = origin + offset + REAL_CHIP * SLOT_CHIPS * slot
+            clock = lambda chips, first=offset + SLOT_CHIPS * slot: timing(first + chips)
             last = last_words - 1 if slot == slots - 1 else SLOT_WORDS - 1
             stop_slot, stop_word = stops.get(finger.finger, (slots, 0))
             if slot > stop_slot:
@@ -582,13 +739,13 @@ def run_user(case, fingers, origin, offsets, slots, last_words=SLOT_WORDS, dropp
                 last = min(last, stop_word - 1)
             pilot = finger.pilot(slot & 1)
             if (finger.finger, slot) not in dropped and (slot < stop_slot or stop_word > 0):
-                case.release(finger.stream, begin, pilot)
+                case.release(finger.stream, clock(0), pilot)
             skipped = lost.get(finger.finger) if lost else None
             if skipped and skipped[0] == slot:
-                case.finger_slot(finger, slot, begin, REAL_CHIP, last=skipped[1] - 1, pilot=False)
-                case.finger_slot(finger, slot, begin, REAL_CHIP, first=skipped[1] + 1, last=last, pilot=False)
+                case.finger_slot(finger, slot, 0, 0, last=skipped[1] - 1, pilot=False, clock=clock)
+                case.finger_slot(finger, slot, 0, 0, first=skipped[1] + 1, last=last, pilot=False, clock=clock)
             else:
-                case.finger_slot(finger, slot, begin, REAL_CHIP, last=last, pilot=False)
+                case.finger_slot(finger, slot, 0, 0, last=last, pilot=False, clock=clock)
 
 
 # Runs
@@ -720,8 +877,10 @@ def build_slot_boundary(shifts, pins):
     end = case.configure(4, writes)
 
     # One user a slice, whose fingers span 40 chips across the boundary
-    # from slot 0 to slot 1. Its lagging finger sends the pilot of slot 1
-    # nine cycles after its last word of slot 0, or where it is pinned.
+    # from slot 0 to slot 1, at real chip timing from chip 2300 of slot 0
+    # on and at 12-cycle chips before. Its lagging finger sends the pilot of
+    # slot 1 nine cycles after its last word of slot 0, or where it is
+    # pinned.
     start = clk_at(end + RING_DELAY) + 32
     laggers = {}
     for slice_, user in probes.items():
@@ -729,23 +888,24 @@ def build_slot_boundary(shifts, pins):
         leader, lagger = case.rng.sample(range(FINGERS), 2)
         laggers[slice_] = lagger
         offsets = spread_offsets(case, leader, lagger)
-        origin = start + 150 * slice_ + shifts.get(slice_, 0)
+        timing = chip_clock(start + 150 * slice_ + shifts.get(slice_, 0), 2300)
         for finger, offset in zip(fingers, offsets):
-            begin = origin + offset
-            case.finger_slot(finger, 0, begin, REAL_CHIP)
+            case.finger_slot(finger, 0, 0, 0, clock=lambda chips, offset=offset: timing(offset + chips))
             pilot = finger.pilot(1)
+            boundary = timing(offset + SLOT_CHIPS)
             if finger.finger == lagger:
-                at = pins.get(("pilot", slice_), begin + REAL_CHIP * SLOT_CHIPS + 9)
+                at = pins.get(("pilot", slice_), boundary + 9)
                 case.release(finger.stream, at, pilot, slack=0)
             else:
-                case.release(finger.stream, begin + REAL_CHIP * SLOT_CHIPS, pilot)
-            case.finger_slot(finger, 1, begin + REAL_CHIP * SLOT_CHIPS, REAL_CHIP, last=59, pilot=False)
+                case.release(finger.stream, boundary, pilot)
+            case.finger_slot(finger, 1, 0, 0, last=59, pilot=False,
+                             clock=lambda chips, offset=offset: timing(offset + SLOT_CHIPS + chips))
     case.deliver()
 
     # Settings for slot 1, written in the middle of slot 0: slice 0 drops
     # a finger from its map, slice 3 changes its gain factor, and a scale
     # for slice 1 waits as pending for the first code-0 symbol of slot 1
-    middle = ring_at(start + REAL_CHIP * SLOT_CHIPS // 2)
+    middle = ring_at(start + 12 * SLOT_CHIPS // 2)
     case.write("slice0", MAP_BASE + probes[0], 0xFF & ~(1 << (laggers[0] ^ 1)), middle)
     case.write("slice3", GAIN_BASE + probes[3], 41, middle + 8)
     case.write("top", scale_address(1, probes[1], 0), 0x0222, middle + 16, label="scale pending for slot 1")
@@ -807,7 +967,7 @@ def case_slot_boundary():
         if move != moves[slice_][0] + shifts[slice_]:
             raise ValueError("slot_boundary: slice %d moved at %d, not %d"
                              % (slice_, move, moves[slice_][0] + shifts[slice_]))
-    case2.read_block(case2.ring_cycles - 400, status_reads(range(SLICES)))
+    case2.read_block(ring_at(max(max(words) for words in case2.words)) + 40, status_reads(range(SLICES)))
     case2.settle_ring()
     case2.trim(100)
     case2.check("the 40-chip spread costs no missing finger, forced read or overflow",
@@ -816,37 +976,63 @@ def case_slot_boundary():
 
 
 def case_pilot_loss():
-    case = Case("pilot_loss", 106, 170000)
+    case = Case("pilot_loss", 106, 130000)
     members = [(0, 1, 0xFF), (1, 4, 0xFF), (2, 7, 0xFF), (3, 3, 0xFF), (3, 6, 0xFF)]
     users, writes = case.add_users(members)
     end = case.configure(4, writes)
 
-    # Three slots at real chip timing, the last one cut short. Slice 0
-    # loses the pilot of finger 3 for slot 1. Slice 2 loses word 700 of
-    # finger 5 in slot 0, so that the next word has the wrong pair bit.
-    # Slice 1's finger 6 stops in the middle of slot 0 and slice 3's finger 2
-    # of user 3 in the middle of slot 1.
+    # Three slots, the last one cut short, at real chip timing from chip
+    # 2200 of slot 0 on and at 12-cycle chips before, so that every loss
+    # and stop falls in real time. Every slice loses, on each stream, the
+    # pilot of one finger for slot 1 or 2, whose first word then finds the
+    # finger's count full, and a word of another finger, so that its next
+    # word has the wrong pair bit. Slice 1's finger 6 stops late in slot 0
+    # and slice 3's finger 2 of user 3 in the middle of slot 1.
     start = clk_at(end + RING_DELAY) + 32
+    fast_chips = 2200
     plans = {
-        (0, 1): dict(dropped={(3, 1)}),
-        (1, 4): dict(stops={6: (0, 1000)}),
-        (2, 7): dict(lost={5: (0, 700)}),
+        (0, 1): dict(dropped={(3, 1), (4, 2)}, lost={1: (0, 1801), 6: (1, 1000)}),
+        (1, 4): dict(stops={6: (0, 1750)}, dropped={(0, 1), (7, 2)}, lost={5: (1, 301), 3: (0, 1702)}),
+        (2, 7): dict(dropped={(2, 1), (1, 2)}, lost={5: (0, 1720), 7: (1, 800)}),
         (3, 3): dict(stops={2: (1, 900)}),
-        (3, 6): dict(),
+        (3, 6): dict(dropped={(4, 1), (3, 2)}, lost={0: (0, 1780), 7: (1, 1500)}),
     }
+    errors = [0] * SLICES
     for index, (key, plan) in enumerate(plans.items()):
-        offsets = [case.rng.randint(0, REAL_CHIP * 12) for _ in range(FINGERS)]
-        run_user(case, users[key], start + 97 * index, offsets, 3, 60, **plan)
+        offsets = [case.rng.randint(0, REAL_CHIP * 12) / REAL_CHIP for _ in range(FINGERS)]
+        timing = chip_clock(start + 97 * index, fast_chips)
+
+        # A finger that rejoins at a pilot while its user is still forced
+        # through the old slot must not lead the others, because its new
+        # words count for the lead only after the move, when the reader may
+        # be 31 words behind them. Such fingers get the largest lag.
+        rejoining = set(plan.get("lost", {})) | {finger for finger, slot in plan.get("dropped", ())}
+        for finger in rejoining:
+            offsets[finger] = max(offsets)
+        run_user(case, users[key], timing, offsets, 3, 60, **plan)
+        errors[key[0]] += len(plan.get("dropped", ())) + len(plan.get("lost", {}))
+
+        # Symbol words of fingers without a pilot yet, which are dropped
+        # without a count, and words and pilots on the wrong stream, which
+        # are counted
+        for finger in users[key][:4]:
+            begin = timing(offsets[finger.finger])
+            case.release(finger.stream, begin - 300, finger.symbol(0, 2), slack=200)
+            case.release(finger.stream, begin - 290, finger.symbol(0, 0), slack=200)
+        for finger, chip in ((users[key][1], 400), (users[key][2], 2400)):
+            case.release(finger.stream ^ 1, timing(chip), finger.symbol(0, 600), slack=200)
+            case.release(finger.stream ^ 1, timing(chip + 100), finger.pilot(1), slack=200)
+            errors[key[0]] += 2
     case.deliver()
 
-    # Status counters after the stop, in slot 1 and at the end
-    slot = REAL_CHIP * SLOT_CHIPS
-    for moment in (start + slot // 2 + 3000, start + slot + 6000, start + 2 * slot + 2600):
-        case.read_block(ring_at(moment), status_reads(range(SLICES)))
+    # Status counters after the losses of slot 0, in slot 1 and at the end
+    timing = chip_clock(start, fast_chips)
+    for chip in (fast_chips + 300, SLOT_CHIPS + 200, 2 * SLOT_CHIPS + 87):
+        case.read_block(ring_at(timing(chip)), status_reads(range(SLICES)))
     case.settle_ring()
     case.trim(100)
-    case.check("slices 0 and 2 count one sequence error each",
-               lambda result: [counters[0] for counters in result.counters] == [1, 0, 1, 0])
+    case.check("every slice counts its lost pilots, lost words and words on the wrong stream as sequence errors",
+               lambda result: [counters[0] for counters in result.counters] == errors)
     case.check("every slice reads with missing fingers, and nothing overflows",
                lambda result: all(counters[2] > 0 and counters[3] == 0 for counters in result.counters))
     return case
@@ -898,7 +1084,22 @@ def case_ring():
     case = Case("ring", 108, 40000)
     groups = {0: (2, 6), 1: (0, 5), 2: (3, 4), 3: (1, 7)}
     members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
-    users, writes = case.add_users(members, noisy={(0, 6), (1, 5), (2, 3), (3, 1)})
+
+    # Corners of the LLR units in both of them. Small channels give small
+    # LLR values, which large scales leave unsaturated. Samples of pure noise
+    # give slicer errors that saturate the noise sample, and the noise
+    # average then climbs through many values to 65535. Full-size channels
+    # with the largest scales saturate the LLRs both ways.
+    small = (0x2800, 0x3400, 0x0C00, 0x8600)
+    styles = {
+        (0, 2): dict(gain=64, size=0.3, scales=small),
+        (0, 6): dict(gain=1, noise=(70.0, 100.0), scales=(0xFFFF, 0x2A00, 0x0100, 0x9000)),
+        (1, 0): dict(scales=(0xFFFF, 0x8001, 0x4000, 0x2C00)),
+        (2, 3): dict(gain=1, noise=(70.0, 100.0), scales=(0x0001, 0x3000, 0xFFFF, 0x0A00)),
+        (2, 4): dict(gain=96, size=0.25, scales=small),
+        (3, 7): dict(scales=(0xFFFF, 0xC000, 0x7FFF, 0x1000)),
+    }
+    users, writes = case.add_users(members, noisy={(1, 5), (3, 1)}, styles=styles)
 
     # Scales of every user-code while all users are idle, then traffic:
     # two users a slice, each read every 8 cycles, so that port A of each
@@ -947,10 +1148,16 @@ def case_ring():
         case.raw_frame(byte0, address, data, cursor + 4 * index, "frame 0x%02x" % byte0, pinned=True)
     case.lay_out()
 
+    # Noise of the jammed users once their averages have settled
+    cursor += 4 * len(raw) + 40
+    jammed = [("top", scale_address(slice_, user, code)) for slice_, user in ((0, 6), (2, 3)) for code in range(4)]
+    settled = case.read_block(max(cursor, ring_at(first + 16 * 1000)), jammed, spacing=16)
+    case.settle_ring()
+
     # Skip counters once more. Then a scale write to a running user-code,
     # which stays pending, and a second one, whose transfer waits for the
     # pending register, so that a read finds the top busy.
-    cursor += 4 * len(raw) + 40
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
     case.read_block(cursor, [("top", SKIP_BASE), ("top", SKIP_BASE + 1)], spacing=16)
     case.write("top", scale_address(1, 5, 3), 0x0321, cursor + 40, label="scale write held pending")
     case.write("top", scale_address(0, 4, 0), 0x0456, cursor + 60, label="scale write behind it")
@@ -958,6 +1165,13 @@ def case_ring():
     case.lay_out()
     case.settle_ring()
     case.trim(100)
+    case.check("noise samples saturate in both units, from many different noise averages",
+               lambda result: all(len({noise for index, address, noise, sample, saturated, scale, values
+                                       in result.symbols if index == unit and saturated}) >= 100 for unit in range(2)))
+    case.check("the jammed users' noise averages settle near 65535",
+               lambda result: all(reply_value(op) >= 0xF000 for op in settled))
+    case.check("LLR products saturate both ways, and small values stay inside the range under large scales",
+               lambda result: all(llr_corners(result.symbols, unit) for unit in range(2)))
     case.check("ring reads of port A skip noise updates in both units",
                lambda result: min(result.skips) > 0 and all(reply_value(op) for op in noise_reads[-2:]))
     case.check("the noisy users' noise averages leave 0",
@@ -1026,56 +1240,94 @@ def case_ring_reset():
 
 def case_clk_reset():
     case = Case("clk_reset", 110, 30000)
-    groups = {0: (0, 6), 1: (3, 4), 2: (2, 5), 3: (1, 7)}
-    members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
+    members = [(slice_, user, 0xFF) for slice_ in range(SLICES) for user in range(USERS)]
     users, writes = case.add_users(members)
     end = case.configure(4, writes)
+    everyone = {slice_: tuple(range(USERS)) for slice_ in range(SLICES)}
 
-    # Traffic before the reset, one index every 32 cycles a user
+    # Start the users of every slice one at a time, each by a pilot on
+    # stream 1 alone: user 0 with parity 0, the others with parity 1. Each
+    # user's leader is a stream-1 finger, and later leads the restart.
     start = clk_at(end + RING_DELAY) + 16
-    first = send_pilots(case, users, start) + 8
-    paced_words(case, users, groups, first, 60, 32)
+    leaders = {key: fingers[(2, 3, 6, 7)[key[1] % 4]] for key, fingers in users.items()}
+    for (slice_, user), fingers in users.items():
+        at = start + 5 * user
+        parity = 0 if user == 0 else 1
+        leader = leaders[slice_, user]
+        case.place(leader.stream, at, leader.pilot(parity))
+        for half in range(2):
+            others = [finger for finger in fingers if (finger.finger >> 1 & 1) == half and finger is not leader]
+            for index, finger in enumerate(others):
+                case.place(finger.stream, at + 1 + index, finger.pilot(parity))
+    first = start + 5 * USERS + 8
+
+    # Traffic of all 32 users, one index every 40 cycles a user. rst_n
+    # falls in the middle of index 10, and the words go on for two more
+    # indices after it. Every finger that was in sync thus sends symbol
+    # words before its next pilot, the first of them with index 1 or 2
+    # modulo 3, so that a finger still in sync would see a pair bit error.
+    period = 40
+    stale = 10
+    reset = first + period * stale + 12
+    case.reset_main(reset, 6)
+    accepted = reset + 6 + 2
+    restart_parity = {user: 0 if user == 0 else 1 for user in range(USERS)}
+    for slice_ in range(SLICES):
+        leader = leaders[slice_, USERS - 1]
+        case.place(leader.stream, accepted, leader.pilot(restart_parity[USERS - 1]))
+    paced_words(case, users, everyone, first, stale + 3, period,
+                skip=lambda finger, n, cycle: cycle >= accepted and finger is leaders[finger.slice, USERS - 1]
+                or (cycle == accepted and finger.stream & 1))
 
     # A scale write that waits in the pending register when the reset
     # comes, and a gain write whose request is raised while rst_n is low
-    reset = first + 32 * 60 - 200
     case.write("top", scale_address(0, 0, 1), 0x0777, ring_at(reset) - 20, label="scale write pending at the reset")
     gain_start = next(start for start in range(ring_at(reset) - 12, ring_at(reset) + 2)
                       if reset + 1 <= transfer_cycle("slice1", start) <= reset + 4)
     case.write("slice1", GAIN_BASE + 3, 0x66, gain_start, pinned=True, label="gain write during the reset")
     case.lay_out()
 
-    # rst_n alone in the middle of the traffic. The words at the release
-    # line and the line after are ignored; the first accepted line carries
-    # a symbol word, which is dropped because no finger has a pilot, and a
-    # pilot, which starts its user.
-    case.reset_main(reset, 6)
-    accepted = reset + 6 + 2
-    for stream in range(2 * SLICES):
-        for cycle in [cycle for cycle in case.words[stream] if cycle >= reset]:
-            del case.words[stream][cycle]
-    chosen = users[0, 0]
-    case.place(chosen[0].stream, reset + 6, chosen[0].symbol(0, 59))
-    case.place(chosen[1].stream, reset + 7, chosen[1].symbol(0, 59))
-    case.place(chosen[0].stream, accepted, chosen[0].symbol(0, 0))
-    case.place(chosen[2].stream, accepted, chosen[2].pilot(1))
+    # Restart the users from 7 down to 0, user 7 by the pilot in the first
+    # accepted line. Each leader sends its pilot and 32 words, so that the
+    # user is forced to read index 0 with the leader alone. The other
+    # fingers send their pilots afterwards and then catch up, so that their
+    # first slots use the running estimates, which the reset cleared.
+    blocks = first + period * (stale + 3)
+    for order, user in enumerate(range(USERS - 1, -1, -1)):
+        block = blocks + 33 * order
+        for slice_ in range(SLICES):
+            leader = leaders[slice_, user]
+            if user != USERS - 1:
+                case.place(leader.stream, block, leader.pilot(restart_parity[user]))
+            for n in range(32):
+                case.place(leader.stream, block + 1 + n, leader.symbol(1, n))
+            for finger in users[slice_, user]:
+                if finger is not leader:
+                    case.release(finger.stream, block + 80, finger.pilot(restart_parity[user]), slack=4000)
+                    for n in range(32):
+                        case.release(finger.stream, block + 81 + n, finger.symbol(1, n), slack=4000)
+    case.deliver()
 
-    # Traffic after the reset, with the pilots of a new slot
-    restart = send_pilots(case, users, accepted + 20, parity=1) + 8
-    paced_words(case, users, groups, restart, 60, 32)
+    # Then all fingers in step again
+    caught_up = max(max(words) for words in case.words) + 24
+    paced_words(case, users, everyone, caught_up, 12, period, slot=1, first_word=32)
 
     # Settings and counters after the reset
-    after = ring_at(restart + 32 * 60)
+    after = ring_at(caught_up + period * 12)
     reads = [(slice_node(slice_), address) for slice_ in range(SLICES)
-             for address in (GAIN_BASE + groups[slice_][0], MAP_BASE + groups[slice_][0], MISSING_FINGERS)]
-    reads += [("slice1", GAIN_BASE + 3), ("slice0", SEQUENCE_ERRORS)]
+             for address in (GAIN_BASE + 5, MAP_BASE + 5, SEQUENCE_ERRORS, MISSING_FINGERS, FORCED_READS, OVERFLOWS)]
+    reads += [("slice1", GAIN_BASE + 3)]
     checked = case.read_block(after, reads)
     case.write("top", scale_address(2, 5, 2), 0x0123, after + 8, label="scale write after the reset")
     case.settle_ring()
     case.trim(100)
     case.check("settings return to their reset values, except the write held over the reset",
                lambda result: [reply_value(op) for op in checked[:2]] == [64, 0xFF]
-               and reply_value(checked[-2]) == 0x66)
+               and reply_value(checked[-1]) == 0x66)
+    case.check("symbol words of fingers that were in sync before the reset count no sequence error",
+               lambda result: [reply_value(op) for op in checked[2:-1:6]] == [0] * SLICES)
+    case.check("every user restarts with its leader alone in the seed slot and every other finger later in the slot",
+               lambda result: restarts_seen(result, accepted, leaders))
     return case
 
 
@@ -1100,10 +1352,22 @@ def case_idle():
     for index in range(4):
         case.place(keeper.stream, last_word + 20000 * (index + 1), keeper.symbol(0, 100 + index))
 
+    # While user 3 waits out its slot period, six or seven other users of
+    # every slice run through a whole slot into the next one, one index
+    # every 36 cycles each. User 2 of slice 1 stays idle for the scale write
+    # below. The others stop well before user 3 goes idle, so that port A is
+    # free for the pending scale by then.
+    movers = {(slice_, user, 0xFF) for slice_ in range(SLICES) for user in range(USERS)}
+    movers -= {(0, 3, 0xFF), (1, 6, 0xFF), (1, 2, 0xFF), (2, 0, 0xFF), (3, 5, 0xFF)}
+    moving, mover_writes = case.add_users(sorted(movers))
+    settled = case.configure(ring_at(start), mover_writes)
+    run_through_slot(case, moving, clk_at(settled + RING_DELAY) + 16, 36, 60)
+    case.deliver()
+
     # A scale write for the stopped user waits as pending until the user
     # goes idle. A second one for the same LLR unit waits behind it, and
     # the top answers busy meanwhile.
-    quiet = ring_at(last_word) + 60
+    quiet = max(ring_at(last_word) + 60, settled + 40)
     case.read("top", scale_address(0, 3, 0), quiet, label="noise of the stopped user")
     case.lay_out()
     case.write("top", scale_address(0, 3, 0), 0x0B0B, quiet + 40, label="scale write held until idle")
@@ -1139,7 +1403,9 @@ def case_idle():
     case.check("the top answers busy while the scale waits for its user to go idle",
                lambda result: [state for state, frame in waiting.outcomes] == ["busy", "busy"])
     case.check("the user started by pilots of both parities in one cycle is read",
-               lambda result: len(slice_words(result, 2)) == 80)
+               lambda result: sum(1 for slot in result.slots if slot[:2] == (2, 0)) == 80)
+    case.check("every other user moves from slot 0 to slot 1 and reads its first 60 words there",
+               lambda result: moves_seen(result, moving, 60))
     case.check("the released scale writes clear the noise",
                lambda result: [reply_value(op) for op in released] == [0, 0])
     return case
