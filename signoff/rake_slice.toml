@@ -21,17 +21,14 @@ sdc = ["constraints/rake_slice.shift.sdc"]
 # Port budgets of the slice, derived from the top's in its constraints
 [[timing.port]]
 name = "sym_*"
-modes = ["func"]
 input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "cmb_phase"
-modes = ["func"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "cmb_*"
-modes = ["func"]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
@@ -39,6 +36,19 @@ name = "ring_*"
 modes = ["func"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# In shift mode both clocks run at 20 ns, and the ring keeps half the period
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports: the tester's budget
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "clk*"

@@ -26,3 +26,26 @@ sdc = ["constraints/rake_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rake_top.shift.sdc"]
+
+# Port budgets in shift mode, where both clocks run at 20 ns
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports: the tester's budget
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

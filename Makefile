@@ -1,0 +1,154 @@
+# Rake demodulator build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT must point at the folder that holds ihp-sg13g2)
+endif
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the OpenROAD flow scripts' flow folder)
+endif
+export PDK_ROOT FLOW_HOME
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW := flow/config.tcl flow/common.tcl
+CORNERS := slow fast typ
+SLICE_VIEWS := build/rake_slice/views/rake_slice.lef \
+  $(foreach corner,$(CORNERS),build/rake_slice/views/rake_slice_$(corner).lib)
+
+# Progress lines of the flow scripts; the whole log goes to logs/
+PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage
+# runs again on changed content and never on a date alone
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: FORCE all slice top ci ci-flow clean \
+  slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-floorplan-check \
+  top-synth top-floorplan top-pdn top-gpl top-place slice-gpl-odb top-synth-netlist
+FORCE:
+
+all: top-place
+
+# Slice
+slice: slice-place
+slice-synth: build/rake_slice/synth.v
+slice-floorplan: build/rake_slice/floorplan.odb
+slice-pdn: build/rake_slice/pdn.odb
+slice-gpl: build/rake_slice/global_place.odb
+slice-place: build/rake_slice/place.odb
+slice-views: $(SLICE_VIEWS)
+
+# Top
+top: top-place
+top-synth: build/rake_top/synth.v
+top-floorplan: build/rake_top/floorplan.odb
+top-pdn: build/rake_top/pdn.odb
+top-gpl: build/rake_top/global_place.odb
+top-place: build/rake_top/place.odb
+
+# Synthesis
+build/%/synth.stamp: $(RTL) flow/synth.tcl flow/config.tcl flow/%.tcl FORCE
+	$(call stamp)
+
+build/%/synth.v: build/%/synth.stamp
+	LEVEL=$* $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(@D)/logs/synth.log | $(PROGRESS)
+
+# Floorplan, with the slice's views at the top
+build/%/floorplan.stamp: build/%/synth.v flow/floorplan.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/rake_top/floorplan.stamp: $(SLICE_VIEWS)
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl \
+	  2>&1 | tee $(@D)/logs/floorplan.log | $(PROGRESS)
+
+# Power grid
+build/%/pdn.stamp: build/%/floorplan.odb flow/pdn.tcl $(FLOW) flow/%.tcl FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/pdn.odb: build/%/pdn.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/pdn.tcl \
+	  2>&1 | tee $(@D)/logs/pdn.log | $(PROGRESS)
+
+# Global placement and scan stitching
+build/%/global_place.stamp: build/%/pdn.odb flow/global_place.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/global_place.odb: build/%/global_place.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/global_place.tcl \
+	  2>&1 | tee $(@D)/logs/global_place.log | $(PROGRESS)
+
+# Repair and legalization
+build/%/place.stamp: build/%/global_place.odb flow/place.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/place.odb: build/%/place.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl \
+	  2>&1 | tee $(@D)/logs/place.log | $(PROGRESS)
+
+# The slice's abstract and timing views, one session for each corner
+SLICE_VIEW_STAGE ?= place
+build/rake_slice/views.stamp: build/rake_slice/$(SLICE_VIEW_STAGE).odb flow/views.tcl $(FLOW) flow/rake_slice.tcl \
+  constraints/rake_slice.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(SLICE_VIEWS) &: build/rake_slice/views.stamp
+	@mkdir -p build/rake_slice/views
+	for corner in $(CORNERS); do \
+	  LEVEL=rake_slice THREADS=$(THREADS) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl \
+	    2>&1 | tee build/rake_slice/logs/views_$$corner.log | $(PROGRESS); \
+	done
+
+# Floorplan check of the placed slice
+CHECK_STAGE ?= place
+slice-floorplan-check: build/rake_slice/$(CHECK_STAGE).odb
+	LEVEL=rake_slice THREADS=$(THREADS) CHECK_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  scripts/check_floorplan.tcl 2>&1 | tee build/rake_slice/logs/check_floorplan.log | $(PROGRESS)
+
+# Paths for sign-off's early runs, built first with their output on stderr
+slice-gpl-odb:
+	@$(MAKE) --no-print-directory build/rake_slice/global_place.odb >&2
+	@echo build/rake_slice/global_place.odb
+
+top-synth-netlist:
+	@$(MAKE) --no-print-directory build/rake_top/synth.v >&2
+	@echo build/rake_top/synth.v
+
+# Continuous integration
+ci-flow: slice-gpl slice-floorplan-check
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/rake_slice build/rake_top
+
+# Test cases: the generator writes the stimulus and the model the expected
+# outputs. A case is written again when the content of either changes.
+TEST_RUNS := workload latency four_users few_users slot_boundary pilot_loss overwrite ring ring_reset clk_reset idle
+CASE_INPUTS := tests/cases/gen_cases.py model/rake_model.py
+
+.PHONY: cases
+cases: $(foreach run,$(TEST_RUNS),tests/cases/$(run)/meta.hex)
+
+tests/cases/%/inputs.sha: $(CASE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CASE_INPUTS) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+tests/cases/%/meta.hex: tests/cases/%/inputs.sha
+	python3 tests/cases/gen_cases.py $*

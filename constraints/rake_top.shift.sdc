@@ -1,0 +1,63 @@
+# Top, scan shift mode
+
+# Clock clk
+create_clock -name clk -period 20.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Clock clk_ring
+# The tester drives both clocks from one 50 MHz source in shift, so they are
+# timed as one synchronous pair and the chains cross between them through
+# lockup latches.
+create_clock -name clk_ring -period 20.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+
+# Propagate both clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Shift holds scan enable and test mode at 1, which opens every clock gate
+# and drives the flops' resets straight from the reset pins.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+# The resets stay released for the whole shift, so they are held at 1.
+set_case_analysis 1 [get_ports {rst_n rst_ring_n}]
+
+# Port loads and drivers
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.060 [get_ports {llr_valid* llr_data*}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk clk_ring}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival clk_ring]
+
+# South edge: scan
+# The tester's budget at the top's scan pins
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Functional ports keep their functional budgets, except that a ring port
+# gets half of the 20 ns shift period
+set_input_delay {*}$outside -max 3.5 [get_ports {sym_valid* sym_data*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {sym_valid* sym_data*}]
+set_output_delay {*}$outside -max 4.3 [get_ports {llr_valid* llr_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {llr_valid* llr_data*}]
+set_input_delay {*}$ring_outside -max 10.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring_outside -max 10.0 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
