@@ -18,6 +18,10 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Repair setup timing. Sizing and buffering here, before the clock tree,
+# show which paths the RTL must still shorten.
+repair_timing -setup -repair_tns 100
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -8,12 +8,19 @@ set hardened {}
 set estimated_cells 18000
 
 # Floorplan
-# The height is one slice of the top's stack. Until the outline is fixed the
-# width is left empty, and the floorplan derives it from the netlist for 52%
-# utilization after placement, which adds 9 to 10% of cell area in repair
-# buffers and tie cells to the area after scan insertion.
+# The slice takes its shape from the top's stack: four slices, the band, four
+# channels and two edge margins must make an outline 1.3 times as tall as
+# wide, with the corridor east of the slices. The floorplan searches for the
+# lowest slice height whose core holds the netlist at the target utilization
+# once placement has added about 9% of cell area in repair buffers and tie
+# cells.
 set die_width ""
-set die_height 660.0
+set die_height ""
+set top_aspect_ratio 1.3
+set top_edge_margin 20.0
+set top_channel 60.0
+set top_band_height 300.0
+set top_corridor 240.0
 set target_utilization 52.0
 set placement_growth 1.09
 set core_margin [list $row_height $row_height [expr {6 * $site_width}] [expr {6 * $site_width}]]
