@@ -364,6 +364,28 @@ The first synthesis gives the real cell area, the slice width is then set
 again for 52%, and the top outline is derived again from the first placed
 netlist. The outline joins the limits at RTL freeze.
 
+Outline from the first placed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 48,821 cells and 825,153 um2 for a slice, about
+twice the area that the planned outline holds at 52%. Kept at 660 um high,
+the slice would be about 3.97 mm wide and the top 0.77 times as tall as wide.
+The flow therefore takes both slice dimensions from the stack: with the
+slice ``w`` by ``h`` um, the top is ``4h + 580`` um tall and ``w + 280`` um
+wide, and the slice grows a row at a time, with ``w = (4h + 580) / 1.3 - 280``,
+until its core holds the cells at 52% after about 9% of placement growth
+(run ``slice-outline``, recorded in ``runs/``).
+
+============================================ =================
+Quantity                                     Value
+============================================ =================
+Cell area after scan insertion               940,719 um2
+Slice                                        2,922.24 x 895.86 um
+Channel between the SRAM rows                409 um
+Logic region east of the SRAM block          about 1,519 um
+Top, derived                                 3,202 x 4,164 um
+============================================ =================
+
 Power grid and IR drop
 ----------------------
 

@@ -44,9 +44,16 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Scan ports: the tester's budget
+# Scan ports: static in functional mode, the tester's budget in shift mode
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 

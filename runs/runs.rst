@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.26 ns uncertainty, with ideal
+clocks, because no level has a clock tree yet. Hold, detailed routing and DRC
+have not been run, so their columns are empty. Overflow is the global routing
+estimate made at the end of placement. Cells are placed cells, with the
+synthesized count in parentheses.
+
+================= ======= ========= ========= ========== ========= ====== ====== ============== ================
+Run               Level   Commit    Stage     WNS (ns)   TNS (ns)  Hold   DRC    Overflow       Cells
+================= ======= ========= ========= ========== ========= ====== ====== ============== ================
+first-rtl         slice   before    placed    -2.15      -624                    0 (clocks in)  74,778 (59,478)
+                          9e24d45
+shared-update     slice   before    placed    -0.73      -3.1                    0 (clocks in)  59,177 (48,764)
+                          9e24d45
+ci-flow           slice   13ae003   placed    -3.118     -640                    11,247         60,685 (48,821)
+ci-flow-top       top     13ae003   placed    -1.05      -8.5                    27             27,633 (22,629)
+slice-outline     slice   2bc9e1f   placed    -0.770     -34.7                   0              59,926 (48,821)
+================= ======= ========= ========= ========== ========= ====== ====== ============== ================
+
+Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
+``shared-update`` 43.8% on 4,524 um, ``ci-flow`` 53.0% on 3,966 by 660 um and
+``slice-outline`` 52.0% on 2,922 by 896 um. The runs before commit 9e24d45
+used RTL that was not committed, with one update unit for each finger in
+``first-rtl``; ``first-rtl`` and ``shared-update`` also estimated congestion
+with the ideal clock nets routed, so their overflow is not comparable.
+
+Records
+-------
+
+* ``first_synthesis.rst``: cell counts at the first synthesis and the choice
+  of ``FINGERS``.
+* ``mutants.rst``: the first mutant run and the tests that answered it.
+* ``slice_outline.rst``: the slice shaped from the top's stack.
