@@ -184,7 +184,7 @@ module rake_datapath
   );
 
   // Slice and format the output
-  logic [3:0] decision;
+  logic [3:0][3:0] decision;
 
   rake_slicer u_slicer (
     .clk(clk),
@@ -213,7 +213,7 @@ module rake_datapath
       .estimate(lane_estimate[lane]),
       .contribute(lane_contribute[lane]),
       .gain(update_gain),
-      .decision(decision),
+      .decision(decision[lane]),
       .updated(updated_estimate[lane])
     );
   end

@@ -43,27 +43,26 @@ module rake_llr_unit (
     return v[15] ? 2 * level + value : 2 * level - value;
   endfunction
 
-  // Distance of one axis from its decided level
+  // Distance of one axis from its decided level. The level terms and the
+  // negation constant go into one sum with v, to avoid forming 3 r first.
   function automatic logic [18:0] slicer_error(input logic [15:0] v, input logic [15:0] r,
                                                input logic sign, input logic outer);
-    logic signed [18:0] distance;
-    distance = outer ? 19'(3 * r) : 19'(r);
-    return sign ? 19'(signed'(v)) + distance : 19'(signed'(v)) - distance;
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] correction;
+    single = sign ? 19'(r) : ~19'(r);
+    double = outer ? (sign ? 19'(r) << 1 : ~(19'(r) << 1)) : 19'd0;
+    correction = sign ? 19'd0 : (outer ? 19'd2 : 19'd1);
+    return 19'(signed'(v)) + single + double + correction;
   endfunction
 
-  // Sum up to five radix-4 Booth rows of a product, each row two bits left
-  // of the one before
-  function automatic logic [27:0] booth_rows(input logic [18:0] multiplicand, input logic [4:0] one,
-                                             input logic [4:0] two, input logic [4:0] negative);
-    logic [27:0] sum;
-    logic [27:0] row;
-    sum = '0;
-    for (int index = 0; index < 5; index++) begin
-      row = two[index] ? 28'(signed'({multiplicand, 1'b0})) : (one[index] ? 28'(signed'(multiplicand)) : 28'd0);
-      row = negative[index] ? ~row : row;
-      sum = sum + (row << (2 * index)) + (28'(negative[index]) << (2 * index));
-    end
-    return sum;
+  // Add three rows without carry propagation, giving {carry, sum}
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
   endfunction
 
   // Clamp a scaled LLR, already shifted by 12, to 8 bits
@@ -98,8 +97,7 @@ module rake_llr_unit (
   logic             stage1_merge;
   logic [5:0]       stage1_address;
   logic [3:0][18:0] stage1_llr;
-  logic [1:0][14:0] stage1_error;
-  logic             stage1_error_large;
+  logic [1:0][18:0] stage1_error;
 
   logic [1:0][12:0] square_high;
   logic [1:0][14:0] square_cross;
@@ -125,8 +123,8 @@ module rake_llr_unit (
   logic [1:0][15:0] stage2_square_low;
   logic             stage2_error_large;
 
-  logic [3:0][27:0] product_low;
-  logic [3:0][25:0] product_high;
+  logic [3:0][35:0] partial_sum;
+  logic [3:0][35:0] partial_carry;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]      error_sum;
   logic [35:0]      noise_sum;
@@ -135,8 +133,8 @@ module rake_llr_unit (
   logic [15:0]      noise_next;
 
   logic             stage3_valid;
-  logic [3:0][27:0] stage3_product_low;
-  logic [3:0][25:0] stage3_product_high;
+  logic [3:0][35:0] stage3_sum;
+  logic [3:0][35:0] stage3_carry;
   logic [3:0][7:0]  llr_byte;
 
   logic             write_valid;
@@ -196,10 +194,6 @@ module rake_llr_unit (
   assign error_value[0] = slicer_error(band_word[15:0], band_word[47:32], band_word[48], band_word[49]);
   assign error_value[1] = slicer_error(band_word[31:16], band_word[47:32], band_word[50], band_word[51]);
 
-  // Flag errors outside 15 bits, which saturate the noise sample on their own
-  assign error_large[0] = (error_value[0][18:14] != '0) && (error_value[0][18:14] != '1);
-  assign error_large[1] = (error_value[1][18:14] != '0) && (error_value[1][18:14] != '1);
-
   assign merge = band_valid && band_first && pending_valid && (band_address == pending_address);
 
   // Stage t+1
@@ -210,19 +204,21 @@ module rake_llr_unit (
       stage1_address <= '0;
       stage1_llr <= '0;
       stage1_error <= '0;
-      stage1_error_large <= 1'b0;
     end else begin
       stage1_valid <= band_valid;
       stage1_merge <= merge;
       if (band_valid) begin
         stage1_address <= band_address;
         stage1_llr <= llr_value;
-        stage1_error[0] <= error_value[0][14:0];
-        stage1_error[1] <= error_value[1][14:0];
-        stage1_error_large <= |error_large;
+        stage1_error <= error_value;
       end
     end
   end
+
+  // Flag errors outside 15 bits in t+1, which saturate the noise sample on
+  // their own
+  assign error_large[0] = (stage1_error[0][18:14] != '0) && (stage1_error[0][18:14] != '1);
+  assign error_large[1] = (stage1_error[1][18:14] != '0) && (stage1_error[1][18:14] != '1);
 
   // Square each error in parts, from its upper 7 and lower 8 bits
   for (genvar axis = 0; axis < 2; axis++) begin : g_square
@@ -282,17 +278,51 @@ module rake_llr_unit (
         stage2_square_high <= square_high;
         stage2_square_cross <= square_cross;
         stage2_square_low <= square_low;
-        stage2_error_large <= stage1_error_large;
+        stage2_error_large <= |error_large;
       end
     end
   end
 
-  // Sum the lower five and the upper four Booth rows of each product
+  // Reduce the nine Booth rows of each product and the row of their
+  // negation bits to two rows in t+2, and leave the carry propagation to t+3
   for (genvar index = 0; index < 4; index++) begin : g_scale
-    assign product_low[index] = booth_rows(stage2_llr[index], stage2_booth_one[4:0], stage2_booth_two[4:0],
-                                           stage2_booth_negative[4:0]);
-    assign product_high[index] = 26'(booth_rows(stage2_llr[index], {1'b0, stage2_booth_one[8:5]},
-                                                {1'b0, stage2_booth_two[8:5]}, {1'b0, stage2_booth_negative[8:5]}));
+    logic [9:0][35:0] row;
+    logic [71:0]      level_1a;
+    logic [71:0]      level_1b;
+    logic [71:0]      level_1c;
+    logic [71:0]      level_2a;
+    logic [71:0]      level_2b;
+    logic [71:0]      level_3;
+    logic [71:0]      level_4;
+    logic [71:0]      level_5;
+
+    // Form the rows, each two bits left of the one before
+    for (genvar digit = 0; digit < 9; digit++) begin : g_row
+      logic [35:0] multiple;
+      assign multiple = stage2_booth_two[digit] ? (36'(signed'(stage2_llr[index])) << 1)
+                      : (stage2_booth_one[digit] ? 36'(signed'(stage2_llr[index])) : 36'd0);
+      assign row[digit] = (stage2_booth_negative[digit] ? ~multiple : multiple) << (2 * digit);
+    end
+
+    always_comb begin
+      row[9] = '0;
+      for (int digit = 0; digit < 9; digit++) begin
+        row[9][2 * digit] = stage2_booth_negative[digit];
+      end
+    end
+
+    // Compress ten rows to two in five levels
+    assign level_1a = compress(row[0], row[1], row[2]);
+    assign level_1b = compress(row[3], row[4], row[5]);
+    assign level_1c = compress(row[6], row[7], row[8]);
+    assign level_2a = compress(level_1a[35:0], level_1a[71:36], level_1b[35:0]);
+    assign level_2b = compress(level_1b[71:36], level_1c[35:0], level_1c[71:36]);
+    assign level_3 = compress(level_2a[35:0], level_2a[71:36], level_2b[35:0]);
+    assign level_4 = compress(level_3[35:0], level_3[71:36], level_2b[71:36]);
+    assign level_5 = compress(level_4[35:0], level_4[71:36], row[9]);
+
+    assign partial_sum[index] = level_5[35:0];
+    assign partial_carry[index] = level_5[71:36];
   end
 
   // Update the noise average. With S the sum of squares and n = S >> 4,
@@ -312,23 +342,23 @@ module rake_llr_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
-      stage3_product_low <= '0;
-      stage3_product_high <= '0;
+      stage3_sum <= '0;
+      stage3_carry <= '0;
     end else begin
       stage3_valid <= stage2_valid;
       if (stage2_valid) begin
-        stage3_product_low <= product_low;
-        stage3_product_high <= product_high;
+        stage3_sum <= partial_sum;
+        stage3_carry <= partial_carry;
       end
     end
   end
 
-  // Join the two parts of each product, shift by 12 and saturate
+  // Add the two rows of each product, shift by 12 and saturate
   for (genvar index = 0; index < 4; index++) begin : g_llr
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] scaled;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign scaled = 36'(signed'(stage3_product_low[index])) + 36'(signed'(stage3_product_high[index])) * 1024;
+    assign scaled = stage3_sum[index] + stage3_carry[index];
     assign llr_byte[index] = saturate_llr(scaled[35:12]);
   end
 

@@ -44,69 +44,98 @@ module rake_scheduler
   logic [7:0][2:0]  user_wait;
   logic [7:0][4:0]  user_force;
   logic [2:0]       round_robin;
+  logic [7:0]       user_started;
 
   logic [7:0][7:0]  has;
+  logic [7:0][7:0]  pick_has;
+  logic [7:0]       pick_ready;
+  logic [7:0]       pick_short;
   logic [7:0][7:0]  leading;
   logic [7:0][4:0]  ring_index;
-  logic [7:0]       sf4_word;
-  logic [7:0]       seed_slot;
-  logic [7:0]       first_word;
+  logic [7:0]       index_zero;
+  logic [7:0]       index_low;
   logic [7:0][7:0]  contributing;
   logic [7:0]       ready;
   logic [7:0]       lead;
   logic [7:0]       is_forced;
+  logic [7:0]       eligible;
   logic [7:0]       candidate;
   logic [7:0]       urgent;
   logic [7:0][7:0]  precedes;
   logic [7:0]       pick_urgent;
   logic [7:0]       pick_any;
   logic [7:0]       picked;
-  logic [7:0]       short_map;
   logic [7:0]       last_word;
   logic [7:0]       word_seen;
   logic [7:0]       expire;
   logic [7:0]       run_next;
 
   logic             pick_rcode;
-  logic             pick_pair;
-  logic             pick_seed;
-  logic             pick_first;
   logic [7:0]       pick_mask;
   logic [7:0]       pick_gain;
 
   // Derive readiness and lead from the registered finger states
   for (genvar u = 0; u < 8; u++) begin : g_ready
-    logic [11:0] lead_limit;
-
-    assign lead_limit = {1'b0, user_ridx[u]} + 12'd30;
-
     for (genvar f = 0; f < 8; f++) begin : g_finger
       localparam int I = u * 8 + f;
+      localparam int S = (f >> 1) & 1;
+      localparam int J = (u << 2) | (((f >> 2) & 1) << 1) | (f & 1);
 
       logic        live;
       logic        same_slot;
-      logic [11:0] position;
+      logic [12:0] lead_position;
+      logic        word_pilot_hit;
+      logic        word_symbol_hit;
+      logic        has_held;
+      logic        has_written;
 
       assign live = finger_sync[I] && !finger_old[I];
       assign same_slot = (finger_par[I] == user_rpar[u]);
-      assign position = {1'b0, finger_cnt[I]} + (finger_ahead[I] ? 12'(SLOT_WORDS) : 12'd0);
+      // Take the lead margin of 30 words from the count, to keep the adder
+      // off the widely loaded read index
+      assign lead_position = {2'b00, finger_cnt[I]} + (finger_ahead[I] ? 13'(SLOT_WORDS - 30) : -13'sd30);
 
       assign has[u][f] = live && (finger_ahead[I] || (same_slot && (finger_cnt[I] > user_ridx[u])));
-      assign leading[u][f] = live && (finger_ahead[I] || same_slot) && (position > lead_limit);
+
+      // Form has a cycle early for the pick, once for a finger left as it
+      // is and once for a finger that takes a word. A candidate had no pick,
+      // start or slot move in the last cycle, so only the word can change
+      // its finger, and the sync flag then tells a write from a bad word.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_pilot_hit <= 1'b0;
+          word_symbol_hit <= 1'b0;
+          has_held <= 1'b0;
+          has_written <= 1'b0;
+        end else begin
+          word_pilot_hit <= word_select[S][J] && word_pilot[S];
+          word_symbol_hit <= word_select[S][J] && !word_pilot[S];
+          has_held <= !finger_old[I] && (finger_ahead[I] || (same_slot && (finger_cnt[I] > user_ridx[u])));
+          has_written <= !finger_old[I] && (finger_ahead[I] || (same_slot && (finger_cnt[I] >= user_ridx[u])));
+        end
+      end
+
+      // Let a pilot leave only the ahead flag, because it clears the count
+      assign pick_has[u][f] = word_pilot_hit ? finger_ahead[I]
+                            : (finger_sync[I] && (word_symbol_hit ? has_written : has_held));
+
+      assign leading[u][f] = live && (finger_ahead[I] || same_slot) && ($signed(lead_position) > $signed({2'b00, user_ridx[u]}));
     end
 
     assign ring_index[u] = user_ridx[u][4:0];
-    assign sf4_word[u] = (user_index_mod3[u] == 2'd2);
-    assign seed_slot[u] = (user_ridx[u] == 11'd0) && !user_rcode[u];
-    assign first_word[u] = (user_ridx[u] == 11'd0) || (user_ridx[u] == 11'd2);
-    assign contributing[u] = has[u] & active_map[u];
-    assign short_map[u] = (contributing[u] != active_map[u]);
-
+    assign index_low[u] = (user_ridx[u][10:2] == 9'd0);
+    assign index_zero[u] = index_low[u] && (user_ridx[u][1:0] == 2'd0);
     assign ready[u] = (active_map[u] != 8'd0) && ((has[u] | ~active_map[u]) == 8'hFF);
     assign lead[u] = |(leading[u] & active_map[u]);
     assign is_forced[u] = (user_force[u] == 5'(FORCE_WAIT));
-    assign candidate[u] = phase && user_run[u] && (user_wait[u] == 3'd0) && (ready[u] || is_forced[u]);
-    assign urgent[u] = candidate[u] && is_forced[u];
+
+    // Take the pick's fields from the candidate form of has
+    assign contributing[u] = pick_has[u] & active_map[u];
+    assign pick_short[u] = ((pick_has[u] | ~active_map[u]) != 8'hFF);
+    assign pick_ready[u] = (active_map[u] != 8'd0) && !pick_short[u];
+    assign eligible[u] = phase && user_run[u] && !user_started[u] && (user_wait[u] == 3'd0);
+    assign candidate[u] = eligible[u] && (pick_ready[u] || is_forced[u]);
+    assign urgent[u] = eligible[u] && is_forced[u];
   end
 
   // Pick forced users first, round robin within a class. Both classes are
@@ -128,9 +157,6 @@ module rake_scheduler
     pick_user = 3'd0;
     pick_index = 5'd0;
     pick_rcode = 1'b0;
-    pick_pair = 1'b0;
-    pick_seed = 1'b0;
-    pick_first = 1'b0;
     pick_mask = 8'd0;
     pick_gain = 8'd0;
     for (int u = 0; u < 8; u++) begin
@@ -138,9 +164,6 @@ module rake_scheduler
         pick_user = pick_user | 3'(u);
         pick_index = pick_index | ring_index[u];
         pick_rcode = pick_rcode | user_rcode[u];
-        pick_pair = pick_pair | sf4_word[u];
-        pick_seed = pick_seed | seed_slot[u];
-        pick_first = pick_first | first_word[u];
         pick_mask = pick_mask | contributing[u];
         pick_gain = pick_gain | active_gain[u];
       end
@@ -148,8 +171,8 @@ module rake_scheduler
   end
 
   // Count from per-user flags to keep the field select off this path
-  assign missing = ((picked & short_map) != 8'd0);
-  assign forced = ((picked & ~ready) != 8'd0);
+  assign missing = ((picked & pick_short) != 8'd0);
+  assign forced = ((picked & ~pick_ready) != 8'd0);
 
   // Register the slot
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,9 +180,6 @@ module rake_scheduler
       slot_valid <= 1'b0;
       slot_user <= 3'd0;
       slot_rcode <= 1'b0;
-      slot_pair <= 1'b0;
-      slot_seed <= 1'b0;
-      slot_first <= 1'b0;
       slot_mask <= 8'd0;
       slot_gain <= 8'd0;
       round_robin <= 3'd0;
@@ -168,15 +188,19 @@ module rake_scheduler
       if (pick_valid) begin
         slot_user <= pick_user;
         slot_rcode <= pick_rcode;
-        slot_pair <= pick_pair;
-        slot_seed <= pick_seed;
-        slot_first <= pick_first;
         slot_mask <= pick_mask;
         slot_gain <= pick_gain;
         round_robin <= pick_user + 3'd1;
       end
     end
   end
+
+  // Decode the slot's index flags after the register from the user's read
+  // index, which the pick stepped only when rcode was 1. The slot move from
+  // index 1919 leaves index 0 and modulo 0 behind, as a step from 2 does.
+  assign slot_pair = slot_rcode ? (user_index_mod3[slot_user] == 2'd0) : (user_index_mod3[slot_user] == 2'd2);
+  assign slot_seed = !slot_rcode && index_zero[slot_user];
+  assign slot_first = index_low[slot_user] && (user_ridx[slot_user][0] == slot_rcode);
 
   // Track start, expiry and slot moves of every user
   for (genvar u = 0; u < 8; u++) begin : g_user
@@ -213,6 +237,7 @@ module rake_scheduler
         user_wait[u] <= 3'd0;
         user_force[u] <= 5'd0;
         cmb_idle[u] <= 1'b0;
+        user_started[u] <= 1'b0;
       end else begin
         user_run[u] <= run_next[u];
 
@@ -244,6 +269,10 @@ module rake_scheduler
             user_index_mod3[u] <= (user_index_mod3[u] == 2'd2) ? 2'd0 : user_index_mod3[u] + 2'd1;
           end
         end
+
+        // Keep a user that starts out of the next pick, whose fingers are
+        // all old or cleared then
+        user_started[u] <= user_start[u];
 
         // Space the picks of a user
         if (picked[u]) begin

@@ -24,7 +24,9 @@ module rake_slice_regs (
 
   logic [15:0] sequence_count;
   logic [15:0] missing_count;
+  logic [15:0] missing_plus_one;
   logic [15:0] forced_count;
+  logic [15:0] forced_plus_one;
   logic [15:0] overflow_count;
 
   logic bus_write_gain;
@@ -74,18 +76,50 @@ module rake_slice_regs (
     end
   end
 
-  // Count status events, stopping at full scale
+  // Count status events, stopping at full scale. The flags of the finger
+  // writes are registered first and added a cycle later. Every read takes
+  // the count with those pending events, so it returns the same value in
+  // the same cycle as a count without the register.
+  logic [1:0]  sequence_events;
+  logic [1:0]  overflow_events;
+  logic [15:0] sequence_total;
+  logic [15:0] overflow_total;
+
+  assign sequence_total = count_up(sequence_count, sequence_events);
+  assign overflow_total = count_up(overflow_count, overflow_events);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sequence_events <= 2'd0;
+      overflow_events <= 2'd0;
       sequence_count <= 16'd0;
-      missing_count <= 16'd0;
-      forced_count <= 16'd0;
       overflow_count <= 16'd0;
     end else begin
-      sequence_count <= count_up(sequence_count, 2'(sequence_error[0]) + 2'(sequence_error[1]));
-      missing_count <= count_up(missing_count, {1'b0, missing});
-      forced_count <= count_up(forced_count, {1'b0, forced});
-      overflow_count <= count_up(overflow_count, 2'(overflow[0]) + 2'(overflow[1]));
+      sequence_events <= 2'(sequence_error[0]) + 2'(sequence_error[1]);
+      overflow_events <= 2'(overflow[0]) + 2'(overflow[1]);
+      sequence_count <= sequence_total;
+      overflow_count <= overflow_total;
+    end
+  end
+
+  // Keep the next value of the pick counters in its own register, because
+  // their events come late from the pick and synthesis would otherwise
+  // place the increment behind them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_count <= 16'd0;
+      missing_plus_one <= 16'd1;
+      forced_count <= 16'd0;
+      forced_plus_one <= 16'd1;
+    end else begin
+      if (missing) begin
+        missing_count <= missing_plus_one;
+        missing_plus_one <= count_up(missing_plus_one, 2'd1);
+      end
+      if (forced) begin
+        forced_count <= forced_plus_one;
+        forced_plus_one <= count_up(forced_plus_one, 2'd1);
+      end
     end
   end
 
@@ -96,10 +130,10 @@ module rake_slice_regs (
       5'h01: bus_rdata = {8'd0, shadow_map[bus_addr[2:0]]};
       5'h02: begin
         case (bus_addr[2:0])
-          3'd0: bus_rdata = sequence_count;
+          3'd0: bus_rdata = sequence_total;
           3'd1: bus_rdata = missing_count;
           3'd2: bus_rdata = forced_count;
-          3'd3: bus_rdata = overflow_count;
+          3'd3: bus_rdata = overflow_total;
           default: bus_rdata = 16'd0;
         endcase
       end
