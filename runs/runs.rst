@@ -18,11 +18,24 @@ shared-update     slice   before    placed    -0.73      -3.1                   
 ci-flow           slice   13ae003   placed    -3.118     -640                    11,247         60,685 (48,821)
 ci-flow-top       top     13ae003   placed    -1.05      -8.5                    27             27,633 (22,629)
 slice-outline     slice   2bc9e1f   placed    -0.770     -34.7                   0              59,926 (48,821)
+timing-rtl        slice   before    placed    -0.608     -10.8                   0              61,509 (50,886)
+                          d6f24b5
+timing-rtl-top    top     before    placed    +0.006     0                                      27,741 (23,751)
+                          d6f24b5
+final             slice   d6f24b5   placed    +0.253     0                       0              60,802 (51,820)
+final-top         top     d6f24b5   placed    -0.047     -0.047                  77             27,863 (23,940)
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
 ``shared-update`` 43.8% on 4,524 um, ``ci-flow`` 53.0% on 3,966 by 660 um and
-``slice-outline`` 52.0% on 2,922 by 896 um. The runs before commit 9e24d45
+``slice-outline`` 52.0% on 2,922 by 896 um, ``timing-rtl`` 51.9% on 2,957
+by 907 um. ``timing-rtl`` ran on the first part of the RTL timing changes of
+commit d6f24b5, which were not yet committed, and ``timing-rtl-top`` on its
+slice views. ``final`` has 50.9% on 2,969 by 911 um, and ``final-top`` an
+outline of 3,250 by 4,224 um. Both ran the flow of commit 2bc9e1f. The top's
+global placement gave a WNS of 0.598 ns in one run and 0.229 ns in the next
+after its power grid stage was run again on the same inputs, so the top's
+runs do not yet repeat exactly; the cause was not found. The runs before commit 9e24d45
 used RTL that was not committed, with one update unit for each finger in
 ``first-rtl``; ``first-rtl`` and ``shared-update`` also estimated congestion
 with the ideal clock nets routed, so their overflow is not comparable.
@@ -34,3 +47,4 @@ Records
   of ``FINGERS``.
 * ``mutants.rst``: the first mutant run and the tests that answered it.
 * ``slice_outline.rst``: the slice shaped from the top's stack.
+* ``timing_rtl.rst``: the long paths shortened in the RTL.
