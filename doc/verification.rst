@@ -186,3 +186,16 @@ the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
 Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
 eleven runs take about 21 s together on the RTL, as the sign-off bench check
 measures them.
+
+A failing input
+---------------
+
+The testbench was run once on a copy of the ``latency`` case in which one bit
+of one expected LLR word and one bit of one expected ring byte were flipped.
+It failed the run with these lines, as it must:
+
+::
+
+  BENCH FAIL ring cycle 38: expected 04, observed 05
+  BENCH FAIL LLR cycle 1752 stream 0: expected 221a1bce, observed 221a1bde
+  BENCH FAIL 1 LLR and 1 ring errors

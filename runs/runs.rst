@@ -48,3 +48,4 @@ Records
 * ``mutants.rst``: the first mutant run and the tests that answered it.
 * ``slice_outline.rst``: the slice shaped from the top's stack.
 * ``timing_rtl.rst``: the long paths shortened in the RTL.
+* ``floorplan_check.rst``: the floorplan check failing on a bad input.
