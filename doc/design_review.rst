@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and kept only faults that they could show. Findings 1 to 12 come
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and only faults shown by a failing case
+are listed. Findings 1 to 12 come
 from the review of the architecture, and findings 13 to 16 from a second
 review of the plan after those fixes. The fixes are in the Design plan and
 the Interface specification. IR runs marked "to be run" do not exist yet.
