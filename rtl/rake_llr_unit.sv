@@ -287,6 +287,7 @@ module rake_llr_unit (
   // negation bits to two rows in t+2, and leave the carry propagation to t+3
   for (genvar index = 0; index < 4; index++) begin : g_scale
     logic [9:0][35:0] row;
+    logic [17:0]      negation;
     logic [71:0]      level_1a;
     logic [71:0]      level_1b;
     logic [71:0]      level_1c;
@@ -304,12 +305,12 @@ module rake_llr_unit (
       assign row[digit] = (stage2_booth_negative[digit] ? ~multiple : multiple) << (2 * digit);
     end
 
-    always_comb begin
-      row[9] = '0;
-      for (int digit = 0; digit < 9; digit++) begin
-        row[9][2 * digit] = stage2_booth_negative[digit];
-      end
+    // Place the negation bits in the last row
+    for (genvar digit = 0; digit < 9; digit++) begin : g_negation
+      assign negation[2 * digit] = stage2_booth_negative[digit];
+      assign negation[2 * digit + 1] = 1'b0;
     end
+    assign row[9] = {18'd0, negation};
 
     // Compress ten rows to two in five levels
     assign level_1a = compress(row[0], row[1], row[2]);

@@ -54,6 +54,7 @@ module rake_scheduler
   logic [7:0][4:0]  ring_index;
   logic [7:0]       index_zero;
   logic [7:0]       index_low;
+  logic [10:0]      slot_ridx;
   logic [7:0][7:0]  contributing;
   logic [7:0]       ready;
   logic [7:0]       lead;
@@ -200,7 +201,8 @@ module rake_scheduler
   // index 1919 leaves index 0 and modulo 0 behind, as a step from 2 does.
   assign slot_pair = slot_rcode ? (user_index_mod3[slot_user] == 2'd0) : (user_index_mod3[slot_user] == 2'd2);
   assign slot_seed = !slot_rcode && index_zero[slot_user];
-  assign slot_first = index_low[slot_user] && (user_ridx[slot_user][0] == slot_rcode);
+  assign slot_ridx = user_ridx[slot_user];
+  assign slot_first = index_low[slot_user] && (slot_ridx[0] == slot_rcode);
 
   // Track start, expiry and slot moves of every user
   for (genvar u = 0; u < 8; u++) begin : g_user
