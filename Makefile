@@ -19,12 +19,13 @@ export PDK_ROOT FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW := flow/config.tcl flow/common.tcl
+LATE := $(FLOW) flow/late.tcl
 CORNERS := slow fast typ
 SLICE_VIEWS := build/rake_slice/views/rake_slice.lef \
   $(foreach corner,$(CORNERS),build/rake_slice/views/rake_slice_$(corner).lib)
 
 # Progress lines of the flow scripts; the whole log goes to logs/
-PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
+PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|cts|route|final|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # runs again on changed content and never on a date alone
@@ -36,7 +37,7 @@ endef
 
 .PHONY: FORCE all slice top ci ci-flow clean \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-floorplan-check \
-  top-synth top-floorplan top-pdn top-gpl top-place slice-gpl-odb top-synth-netlist
+  top-synth top-floorplan top-pdn top-gpl top-place slice-cts slice-route top-cts top-route slice-final top-final slice-gpl-odb top-synth-netlist
 FORCE:
 
 all: top-place
@@ -48,6 +49,9 @@ slice-floorplan: build/rake_slice/floorplan.odb
 slice-pdn: build/rake_slice/pdn.odb
 slice-gpl: build/rake_slice/global_place.odb
 slice-place: build/rake_slice/place.odb
+slice-cts: build/rake_slice/cts.odb
+slice-route: build/rake_slice/route.odb
+slice-final: build/rake_slice/final.gds
 slice-views: $(SLICE_VIEWS)
 
 # Top
@@ -57,6 +61,9 @@ top-floorplan: build/rake_top/floorplan.odb
 top-pdn: build/rake_top/pdn.odb
 top-gpl: build/rake_top/global_place.odb
 top-place: build/rake_top/place.odb
+top-cts: build/rake_top/cts.odb
+top-route: build/rake_top/route.odb
+top-final: build/rake_top/final.gds
 
 # Synthesis
 build/%/synth.stamp: $(RTL) flow/synth.tcl flow/config.tcl flow/%.tcl FORCE
@@ -99,8 +106,55 @@ build/%/place.odb: build/%/place.stamp
 	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl \
 	  2>&1 | tee $(@D)/logs/place.log | $(PROGRESS)
 
+# Clock trees and repair
+build/%/cts.stamp: build/%/place.odb flow/cts.tcl $(LATE) flow/%.tcl constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/cts.odb: build/%/cts.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl \
+	  2>&1 | tee $(@D)/logs/cts.log | $(PROGRESS)
+
+# Routing
+build/%/route.stamp: build/%/cts.odb flow/route.tcl $(LATE) flow/%.tcl constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/route.odb: build/%/route.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl \
+	  2>&1 | tee $(@D)/logs/route.log | $(PROGRESS)
+
+# Final database, DEF, netlist and GDS
+build/%/final.stamp: build/%/route.odb flow/final.tcl $(LATE) flow/%.tcl scripts/stream_gds.py FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/rake_top/final.stamp: build/rake_slice/final.gds
+
+STREAM_GDS_rake_slice := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+STREAM_GDS_rake_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+  build/rake_slice/final.gds
+STREAM_LEF_rake_slice := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+STREAM_LEF_rake_top := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  build/rake_slice/views/rake_slice.lef
+STREAM_EMPTY := ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+build/%/final.odb build/%/final.gds &: build/%/final.stamp
+	LEVEL=$* THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl \
+	  2>&1 | tee $(@D)/logs/final.log | $(PROGRESS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(STREAM_LEF_$*) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	STREAM_LYT=$(@D)/klayout.lyt STREAM_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  STREAM_DEF=$(@D)/final.def STREAM_TOP=$* STREAM_GDS="$(STREAM_GDS_$*)" \
+	  STREAM_OUT=$(@D)/final.gds STREAM_EMPTY='$(STREAM_EMPTY)' \
+	  klayout -zz -r scripts/stream_gds.py 2>&1 | tee $(@D)/logs/stream.log | $(PROGRESS)
+
 # The slice's abstract and timing views, one session for each corner
-SLICE_VIEW_STAGE ?= place
+SLICE_VIEW_STAGE ?= final
 build/rake_slice/views.stamp: build/rake_slice/$(SLICE_VIEW_STAGE).odb flow/views.tcl $(FLOW) flow/rake_slice.tcl \
   constraints/rake_slice.func.sdc FORCE
 	$(call stamp,THREADS=$(THREADS))
@@ -127,6 +181,15 @@ slice-gpl-odb:
 top-synth-netlist:
 	@$(MAKE) --no-print-directory build/rake_top/synth.v >&2
 	@echo build/rake_top/synth.v
+
+# Full sign-off: both levels to GDS, the command on each, and the own checks
+.PHONY: signoff power-sources
+signoff: build/rake_slice/final.gds build/rake_top/final.gds $(SLICE_VIEWS)
+	THREADS=$(THREADS) scripts/signoff.sh
+
+# Feed points of the top's drop analysis, from its routed database
+power-sources: build/rake_top/final.odb
+	SOURCES_DB=$< SOURCES_OUT=signoff/rake_top.power.toml $(OPENROAD) -no_splash -exit scripts/power_sources.tcl
 
 # Continuous integration
 ci-flow: slice-gpl slice-floorplan-check

@@ -1,0 +1,58 @@
+# Shared steps of the stages from the clock tree on
+# Kept apart from common.tcl so that a change here reruns only these stages
+
+source flow/common.tcl
+
+# Clock trees: leaves of 8 at most for the kit's fanout limit of 8
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05
+if {![info exists dpl_args]} {
+  set dpl_args {}
+}
+
+# Routing: fill without decap cells, placed before detailed routing, and
+# diodes for antenna repair
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+
+
+# Read the views of the slow and fast corners into one session, for the
+# stages that repair setup and hold together. Timing views of a level are
+# still written one corner a session (views.tcl).
+proc read_views_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $::macros {
+    read_lef $::sram_dir/lef/$macro.lef
+  }
+  foreach block $::hardened {
+    read_lef build/$block/views/$block.lef
+  }
+  foreach corner {slow fast} {
+    set names [dict get $::corners $corner]
+    read_liberty -corner $corner $::platform_dir/lib/sg13g2_stdcell_[dict get $names cells].lib
+    foreach macro $::macros {
+      read_liberty -corner $corner $::sram_dir/lib/${macro}_[dict get $names srams].lib
+    }
+    foreach block $::hardened {
+      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    }
+  }
+}
+
+# Print worst setup and hold slack over the loaded corners
+proc report_corners {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set line [format "timing: %s setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.3f ns" $label \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui $hold] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $line
+  return $line
+}
+
