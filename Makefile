@@ -37,7 +37,7 @@ endef
 
 .PHONY: FORCE all slice top ci ci-flow clean \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-floorplan-check \
-  top-synth top-floorplan top-pdn top-gpl top-place slice-cts slice-route top-cts top-route slice-final top-final slice-gpl-odb top-synth-netlist
+  top-synth top-floorplan top-pdn top-gpl top-place slice-cts slice-route top-cts top-route slice-final top-final slice-scan-shift slice-gpl-odb top-synth-netlist
 FORCE:
 
 all: top-place
@@ -172,6 +172,13 @@ CHECK_STAGE ?= place
 slice-floorplan-check: build/rake_slice/$(CHECK_STAGE).odb
 	LEVEL=rake_slice THREADS=$(THREADS) CHECK_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  scripts/check_floorplan.tcl 2>&1 | tee build/rake_slice/logs/check_floorplan.log | $(PROGRESS)
+
+# Scan shift simulation of the placed slice, whose chains are stitched at
+# global placement
+slice-scan-shift: build/rake_slice/global_place.odb
+	echo "read_db $<; write_verilog build/rake_slice/global_place.v" | $(OPENROAD) -no_splash -exit > /dev/null
+	python3 scripts/scan_shift/scan_shift.py rake_slice build/rake_slice/global_place.v \
+	  --work build/scan_shift/rake_slice_placed
 
 # Paths for sign-off's early runs, built first with their output on stderr
 slice-gpl-odb:
