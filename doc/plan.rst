@@ -235,6 +235,21 @@ takes the insertion delay of each slice's tree from the slice's abstract.
 Since the window spans both levels, a script of the project measures it on
 the flat design.
 
+The flow builds the window as follows. Each slice builds an ordinary tree
+from its ``clk`` pin, and its timing view carries that tree's insertion delay
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. At the top, the
+slices' clock pins are taken off the clock nets before the tree builder
+runs, because the builder buffers long wires where they cross a slice and
+the legalizer then moves those buffers far away. The builder therefore
+balances only the top's registers and state SRAMs. A trunk of
+``sg13g2_buf_4`` ahead of the tree's root then raises these sinks until the
+middle of their window meets 4.8 ns. Each slice's ``clk`` pin is driven by
+its own chain of ``sg13g2_buf_8`` from the port, along the strip west of the
+slices with a buffer every 150 um, and buffers are added at the chain's head
+until the pin's arrival plus the slice's mean insertion delay meets the same
+4.8 ns. ``clk_ring`` reaches the slices by chains of the same kind without
+tuning. The flow tunes on nominal arrivals, without the variation derates.
+
 Ring settings cross to ``clk`` by a request and acknowledge pair, each through
 a two-flop synchronizer (``rake_sync``) in the receiving domain, with the
 address and data held stable until the acknowledge. Each level releases its

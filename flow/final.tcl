@@ -4,10 +4,72 @@ source flow/late.tcl
 
 read_views $timing_corner
 read_db $build_dir/route.odb
+set_routing
+set block [ord::get_db_block]
+
+# Violating nets and the gate pin of each, from check_antennas
+proc antenna_violations {} {
+  utl::redirectStringBegin
+  check_antennas -verbose
+  set log [utl::redirectStringEnd]
+  set found {}
+  set net ""
+  foreach line [split $log \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {$net ne "" && [regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
+      lappend found [list $net $inst $pin]
+    }
+  }
+  if {![regexp {Found (\d+) net violations} $log -> count]} {
+    error "check_antennas printed no count"
+  }
+  return [list $count $found]
+}
+
+# Mend the antenna violations that routing left
+# A diode goes beside each gate pin that check_antennas names, the net's
+# wires are taken off, and the router routes those nets again with the fill
+# taken out, so that the diodes find room next to their gates.
+set round 0
+lassign [antenna_violations] count found
+puts "final: $count antenna nets after routing"
+while {$count > 0 && $round < 3} {
+  incr round
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  foreach violation $found {
+    lassign $violation net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "antenna report names $net_name at $inst_name, which do not exist"
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] antenna_fix_${round}_[llength $touched]]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend touched $net
+  }
+  detailed_placement {*}$dpl_args
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  filler_placement $filler_cells
+  detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64 -verbose 1
+  lassign [antenna_violations] count found
+  puts "final: $count antenna nets after round $round"
+}
 global_connect
 
 # Stop on a supply pin off its net before anything is written
-set block [ord::get_db_block]
 set floating {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
