@@ -65,3 +65,59 @@ driver = "sg13g2_buf_8"
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan is added by the flow: flops are swapped at the floorplan and the
+# chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the last clk flop and the first clk_ring flop of the last scan chain"
+
+# Clock-domain crossings of the ring port (Interface specification, section
+# Configuration ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.xfer_req_reg"]
+reason = "the transfer request and its acknowledge each cross through a two-flop synchronizer of rake_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.held_reg", "u_ring_reset_sync.meta_reg"]
+reason = "rst_ring_n is released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.held_reg", "u_reset_sync.meta_reg"]
+reason = "rst_n is released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.xfer_rdata[*]_reg"]
+to = ["u_ring_node.read_data[*]_reg"]
+reason = "read data is held from the acknowledge until the request falls, and is taken only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_addr[*]_reg", "bus_write_reg"]
+to = ["u_regs.shadow_gain[*]_reg", "u_regs.shadow_map[*]_reg", "u_ring_node.xfer_rdata[*]_reg"]
+reason = "address and direction are held while the request is up, and are used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_wdata[*]_reg"]
+to = ["u_regs.shadow_gain[*]_reg", "u_regs.shadow_map[*]_reg"]
+reason = "write data is held while the request is up, and is written only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.read_address[5]_reg"]
+to = ["scan_out"]
+reason = "the last scan chain ends on a clk_ring flop, and scan_out is read only in shift mode, where both clocks come from the tester"

@@ -1,4 +1,4 @@
-include = "signoff/rake_top.limits.toml"
+include = ["signoff/rake_top.limits.toml", "signoff/rake_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -56,3 +56,16 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Scan is added by the flow: flops are swapped at the floorplan and the
+# chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the last clk flop and the first clk_ring flop of the last scan chain"
