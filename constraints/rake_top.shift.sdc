@@ -18,6 +18,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional crossings from clk_ring to clk
+# Every chain passes from clk to clk_ring only, through its lockup latch, and
+# none returns. With scan enable at 1 the flops load their scan inputs, so a
+# clk_ring to clk path ends on a functional input that shift never captures.
+# These paths keep the functional bound of one shift period and lose their
+# hold check, which would compare the two trees.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -25,11 +34,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Shift holds scan enable and test mode at 1, which opens every clock gate
-# and drives the flops' resets straight from the reset pins.
+# Hold scan enable at 1 in shift, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
+# Hold test mode at 1, so that the flops' resets come straight from the pins
 set_case_analysis 1 [get_ports test_mode]
-# The resets stay released for the whole shift, so they are held at 1.
+# Hold both resets released for the whole shift
 set_case_analysis 1 [get_ports {rst_n rst_ring_n}]
 
 # Port loads and drivers
@@ -48,8 +57,12 @@ set ring_outside [at_mean_arrival clk_ring]
 # The tester's budget at the top's scan pins
 set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# The last chain of each level ends on a clk_ring flop, so its output counts
+# from clk_ring
+set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18]}]
+set_output_delay {*}$ring_outside -max 5.0 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
 
 # Functional ports keep their functional budgets, except that a ring port
 # gets half of the 20 ns shift period
