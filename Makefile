@@ -123,7 +123,7 @@ build/%/route.odb: build/%/route.stamp
 	  2>&1 | tee $(@D)/logs/route.log | $(PROGRESS)
 
 # Final database, DEF, netlist and GDS
-build/%/final.stamp: build/%/route.odb flow/final.tcl $(LATE) flow/%.tcl scripts/stream_gds.py FORCE
+build/%/final.stamp: build/%/route.odb flow/final.tcl flow/legalize.tcl $(LATE) flow/%.tcl scripts/stream_gds.py FORCE
 	$(call stamp,THREADS=$(THREADS))
 
 build/rake_top/final.stamp: build/rake_slice/final.gds

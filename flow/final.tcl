@@ -1,6 +1,7 @@
 # Final database, DEF and netlist of a routed level
 
 source flow/late.tcl
+source flow/legalize.tcl
 
 read_views $timing_corner
 read_db $build_dir/route.odb
@@ -31,7 +32,8 @@ proc antenna_violations {} {
 # Mend the antenna violations that routing left
 # A diode goes beside each gate pin that check_antennas names, the net's
 # wires are taken off, and the router routes those nets again with the fill
-# taken out, so that the diodes find room next to their gates.
+# taken out, so that the diodes find room next to their gates. Only the
+# diodes are legalized; the routed cells stay where they are.
 set round 0
 lassign [antenna_violations] count found
 puts "final: $count antenna nets after routing"
@@ -39,6 +41,7 @@ while {$count > 0 && $round < 3} {
   incr round
   remove_fillers
   global_route -start_incremental
+  set locked [lock_placed_cells]
   set touched {}
   foreach violation $found {
     lassign $violation net_name inst_name pin_name
@@ -55,6 +58,7 @@ while {$count > 0 && $round < 3} {
     lappend touched $net
   }
   detailed_placement {*}$dpl_args
+  unlock_cells $locked
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

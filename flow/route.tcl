@@ -10,6 +10,11 @@ free_test_controls
 set_routing
 set block [ord::get_db_block]
 
+# Hold test mode at its functional value
+# It is static in both modes, and its paths through the reset bypass exist
+# in neither, so repair leaves them alone.
+set_case_analysis 0 [get_ports test_mode]
+
 # Level-specific work before routing (the top's diodes at the slices' pins)
 if {[info commands before_global_route] ne ""} {
   before_global_route
