@@ -220,16 +220,20 @@ serve the top's chains and bits ``4+4i`` to ``7+4i`` the chains of slice
 Not yet delivered
 -----------------
 
-==================================================== ===============
+==================================================== ===============================
 Item                                                 Status
-==================================================== ===============
-GDS, LEF abstract and Liberty model of the block     not yet done
-Netlist, SPEF and hand-off SDC                       not yet done
-Final outline and pin and tap positions              not yet done
-Scan chain stitching (``scan_out`` is tied low)      not yet done
-Choice of ``FINGERS`` after the first synthesis      not yet done
-Timing, IR-drop and physical sign-off                not yet done
-Power from the SRAMs' Liberty power                  not yet done
+==================================================== ===============================
+GDS, LEF abstract and Liberty model of the block     first pass, not signed off
+Netlist, SPEF and hand-off SDC                       first pass, not signed off
+Final outline and pin and tap positions              outline 3,249.6 x 4,223.9 um;
+                                                     taps in
+                                                     ``signoff/rake_top.power.toml``
+Scan chain stitching                                 done: 20 chains, each flushed by
+                                                     the scan shift simulation
+Choice of ``FINGERS`` after the first synthesis      8 (the plan's)
+Timing, IR-drop and physical sign-off                first pass run, misses listed in
+                                                     ``signoff/pending``
+Power from the SRAMs' Liberty power                  in the sign-off power check
 How the HARQ buffer learns the user and code of each not yet done
 LLR word (the word carries neither)
-==================================================== ===============
+==================================================== ===============================

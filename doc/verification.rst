@@ -199,3 +199,34 @@ It failed the run with these lines, as it must:
   BENCH FAIL ring cycle 38: expected 04, observed 05
   BENCH FAIL LLR cycle 1752 stream 0: expected 221a1bce, observed 221a1bde
   BENCH FAIL 1 LLR and 1 ring errors
+
+Four-state reset simulation
+---------------------------
+
+``tests/xsim/run.sh`` runs ``rake_top`` in Icarus Verilog 13 with the PDK's
+models of the SRAMs and the clock gate. Every input is held at a known value
+while both resets are asserted. After the release the run lasts 700 ``clk``
+cycles, with one ring setting and a few stream words. From the second edge
+after each reset's release, every control output must be 0 or 1: the top's
+``llr_valid`` and ``ring_out_valid``, the ``cmb_phase`` register, and each
+slice's ``cmb_valid``, ``cmb_idle`` and ``ring_out_valid``, 43 bits in all.
+Data buses are printed but not judged. Icarus 12 is refused, because its
+clock gate model keeps the gated clock unknown. The run takes about 10 s
+and is part of CI. It was seen to fail on a copy of ``rake_top.sv`` whose
+``cmb_phase`` register had lost its reset (3 outputs unknown).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift/scan_shift.py`` traces every chain of a gate-level
+netlist back from its ``scan_out`` port, through buffers, the lockup latch
+and, at the top, the slices' netlists. It fails on a cut or branching
+chain, a chain that changes clock without a lockup latch, or a flop that is
+on no chain. It then builds cell models from the typical Liberty file with
+Yosys, shifts a random pattern twice as long as the longest chain through
+all chains at once in Verilator with ``test_mode`` and ``scan_en`` at 1,
+and compares each ``scan_out`` bit with the pattern delayed by the traced
+length. The simulation is two-state and without delays, and the resets stay
+released. CI runs it on the placed slice (about 75 s). It was seen to fail
+on a netlist with one scan input moved to another net (chain 2 broken after
+1,033 of 2,066 cells).

@@ -20,7 +20,12 @@ if {$stage in {cts route final}} {
 read_constraints constraints/$level.func.sdc
 set_routing
 if {$stage eq "final"} {
+  # The timer takes extracted parasitics only from a SPEF, so the extraction
+  # is written out and read back
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build_dir/views/${design}_$corner.spef
+  read_spef $build_dir/views/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

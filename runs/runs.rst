@@ -2,11 +2,13 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.26 ns uncertainty, with ideal
-clocks, because no level has a clock tree yet. Hold, detailed routing and DRC
-have not been run, so their columns are empty. Overflow is the global routing
-estimate made at the end of placement. Cells are placed cells, with the
-synthesized count in parentheses.
+corner (1.08 V, 125 C) with 5% derates and 0.26 ns uncertainty. Up to
+``final-top`` the clocks were ideal and only setup was estimated after
+placement. From ``full-slice`` on, clocks are propagated through the built
+trees, routed runs are timed by sign-off on extracted parasitics, and hold is
+the worst over the corners (the fast one). Overflow is that of global routing
+(for placed runs, the estimate made at the end of placement). Cells are
+placed cells, with the synthesized count in parentheses.
 
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 Run               Level   Commit    Stage     WNS (ns)   TNS (ns)  Hold   DRC    Overflow       Cells
@@ -24,6 +26,10 @@ timing-rtl-top    top     before    placed    +0.006     0                      
                           d6f24b5
 final             slice   d6f24b5   placed    +0.253     0                       0              60,802 (51,820)
 final-top         top     d6f24b5   placed    -0.047     -0.047                  77             27,863 (23,940)
+full-slice        slice   467faa1   routed    -1.570     -651.8    -0.016 open   0              63,830 (51,851)
+final-locked      slice   ee9ed38   routed    -1.570     -651.8    -0.016                        63,830 (51,851)
+full-top          top     ee9ed38   global    -0.314     -0.429    +0.054        1,648          29,530 (23,978)
+                                    route
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
@@ -40,6 +46,16 @@ used RTL that was not committed, with one update unit for each finger in
 ``first-rtl``; ``first-rtl`` and ``shared-update`` also estimated congestion
 with the ideal clock nets routed, so their overflow is not comparable.
 
+``full-slice`` ran the flow of commit 467faa1 on the RTL of commit 83aa17b,
+with its timing checks run again on the constraints of commit 1af913a; its
+DRC column stays open until the DRC deck's result is recorded.
+``final-locked`` repeated only the final stage of ``full-slice`` (antenna
+repair with every routed cell locked) and shows that the setup miss does not
+come from that stage. ``full-top`` ran placement and clock trees with the
+flow of commit 467faa1 on the views of ``full-slice``, and routing from
+commit ee9ed38; it stopped in the antenna repair after global routing. Its
+cell count is that after the clock tree stage.
+
 Records
 -------
 
@@ -49,3 +65,5 @@ Records
 * ``slice_outline.rst``: the slice shaped from the top's stack.
 * ``timing_rtl.rst``: the long paths shortened in the RTL.
 * ``floorplan_check.rst``: the floorplan check failing on a bad input.
+* ``first_full_pass.rst``: clock trees, routing, GDS and the first full
+  sign-off run of the slice, and how far the top got.

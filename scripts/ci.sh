@@ -3,24 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "ci: === $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: --- $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: --- $name FAILED in $((SECONDS - start)) s"
-  fi
-}
+STEP_LABEL=ci
+source scripts/steps.sh
 
 # Judge a sign-off run by its verdict line, not only by its exit code
 signoff_step() {
@@ -48,6 +32,4 @@ step reset_xsim tests/xsim/run.sh
 step slice_early signoff_step signoff/rake_slice.toml --early "$(make -s slice-gpl-odb)"
 step top_early signoff_step signoff/rake_top.toml --early "$(make -s top-synth-netlist)"
 
-echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: ${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+finish_steps

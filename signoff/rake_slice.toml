@@ -10,6 +10,10 @@ gds = "build/rake_slice/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's state SRAMs, which the top's testbench needs around the slice
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rake_slice.func.sdc"]
