@@ -230,3 +230,39 @@ length. The simulation is two-state and without delays, and the resets stay
 released. CI runs it on the placed slice (about 75 s). It was seen to fail
 on a netlist with one scan input moved to another net (chain 2 broken after
 1,033 of 2,066 cells).
+
+Checks across the levels
+------------------------
+
+Sign-off judges each level alone, so four scripts of the project cover what
+spans both levels or what the command does not measure. ``make signoff``
+runs them after the two sign-off runs (``scripts/signoff.sh``).
+
+============================== =====================================================
+Script                         What it checks
+============================== =====================================================
+``scripts/flat/timing.tcl``    Both final netlists linked flat in OpenSTA, with the
+                               top's SPEF and the slice's SPEF at each slice's path,
+                               in each mode at the slow and fast corners. It fails
+                               on negative setup or hold slack, on a loaded net
+                               without parasitics, and on a missing file.
+``scripts/flat/clock_window.tcl`` Every ``clk`` register and SRAM clock pin of the
+                               flat design at the slow corner, without variation
+                               derates, must see the clock between 4.5 and 5.1 ns.
+``scripts/ir_sum.py``          For each slice instance and supply net, the top's
+                               drop at the slice's supply pins plus the slice's own
+                               worst drop must stay within 1.6% of 1.2 V, and plus
+                               its drop at the SRAMs' supply pins within 1.2%.
+``scripts/check_utilization.tcl`` The slice's standard-cell utilization of the core
+                               less the SRAMs must be 52% within 2 points.
+============================== =====================================================
+
+The flat scripts and the IR sum need the top's sign-off outputs, which the
+first pass did not reach, so none of them has run on the design yet. The
+flat timing script was run without the top's netlist and stopped with
+``build/signoff/rake_top/layout/final.v does not exist`` (exit 1). The IR
+sum was run on the slice's real voltage files with a hand-made top file that
+puts 1.25% of drop at every slice's pins. It reported the rails within
+1.6% (1.319% on VDD) and the SRAM pins over 1.2% (1.253%) and exited 1, and
+without the top's VSS file it stopped on the missing file. The utilization
+check passes the placed slice (51.1%) and fails the routed one (54.4%).
