@@ -47,9 +47,18 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 estimate_parasitics -global_routing
 set grt_slack [report_corners "global route after repair"]
-repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+if {$level eq "rake_top"} {
+  # On the congested top, the incremental global route after antenna repair
+  # had not ended after half an hour; the final stage's diode rounds mend
+  # the antennas there instead
+  puts "route: antenna repair left to the final stage"
+} else {
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+}
 
-# Fill before detailed routing, with cells that draw nothing above Metal1
+# Legalize the repair buffers, then fill before detailed routing with cells
+# that draw nothing above Metal1
+detailed_placement {*}$dpl_args
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
