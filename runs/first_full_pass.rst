@@ -119,8 +119,25 @@ The repair after global routing first spent itself on paths from
 (-3.78 to -2.07 ns without end). With ``test_mode`` held (commit ee9ed38) it
 reached -0.314 ns setup and +0.054 ns hold. The antenna repair that follows
 then inserted 88 diodes and 101 jumpers, and its incremental global route
-on the congested top had not finished after half an hour, so detailed
-routing, GDS and the top's sign-off run were not reached in this pass.
+on the congested top had not finished after half an hour. A second run left
+the top's antennas to the final stage (commit 689426a). Its global routing
+and repair repeated the figures above, but the repair buffers reached the
+fill without legalization, and ``check_placement`` stopped the run
+(``DPL-0033``, buffers ``wire11660`` to ``wire11662`` among them). Detailed
+placement now runs before the fill. Detailed routing, GDS and the top's
+sign-off run were not reached in this pass.
+
+Repair on extracted parasitics
+------------------------------
+
+``flow/eco.tcl`` was tried on the slice's routed database with the
+extraction read back through a SPEF. The timer then saw -0.798 ns setup
+(TNS -179.3 ns) and +0.002 ns hold on nominal parasitics, against
+sign-off's -1.570 ns with 1.12 times the capacitance. The repair resized 49
+cells and marked 240 nets for routing again, and the detailed router then
+stopped on wires that were no longer orthogonal (``DRT-1010`` on Metal2,
+``Unsupported non-orthogonal wire begin=(120.48, 223.44) end=(121.92,
+246.54)``), so the stage does not yet work.
 
 Not run
 -------
@@ -143,9 +160,11 @@ The order of work that these results call for:
 1. Rebuild the slice's views with the extraction read back through a SPEF,
    which ``flow/views.tcl`` now does, so that the top times the slices with
    their wires and their real insertion delay.
-2. Add the repair stage on extracted parasitics (``flow/eco.tcl``, written
-   and not yet run to completion) between routing and the final stage, with
-   margins for sign-off's 1.12 times capacitance at the slow corner.
+2. Mend the repair stage on extracted parasitics (``flow/eco.tcl``, which
+   stops in detailed routing with ``DRT-1010``) and put it between routing
+   and the final stage, with margins for sign-off's 1.12 times capacitance
+   at the slow corner. Calibrating the flow's layer capacitance against the
+   extraction would let placement and routing see the long nets earlier.
 3. Balance the slice's gated clock branches against the ungated ones, so
    that its registers fall within about 0.3 ns.
 4. Place the top's west pins in line with the slices' pins and keep the

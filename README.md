@@ -71,8 +71,12 @@ from run `full-top` (flow of commits `467faa1` and `ee9ed38`):
 * The top's global routing ends with 1,648 overflows, because the routed
   slices block every routing layer and the top's nets must use the 17 um
   strip west of the slices, the channels and the corridor. Its detailed
-  routing did not finish in this pass. Placing the top's pins in line with
-  the slices' pins and widening the strip are the next steps.
+  routing was not reached in this pass (the antenna repair's incremental
+  global route did not end, and a second run stopped in placement checks).
+  Placing the top's pins in line with the slices' pins and widening the
+  strip are the next steps.
+* The repair stage on extracted parasitics (`flow/eco.tcl`) stops in
+  detailed routing with `DRT-1010` and is not yet part of the flow.
 * The flat timing, the flat clock window and the IR drop summed over both
   levels need the top's extracted layout and have not run. The scripts are
   `scripts/flat/timing.tcl`, `scripts/flat/clock_window.tcl` and
