@@ -23,8 +23,10 @@ are the slice's supply pins.
 This is the first full pass. The slice has been taken through clock trees,
 routing and GDS, and `signoff run` has been made on it with every check.
 The top has been placed and its clock trees built on the slice's views, but
-its detailed routing did not finish in this pass, so it has no GDS and no
-sign-off run yet. Nothing is signed off.
+its detailed routing was not reached in this pass, so it has no GDS and no
+sign-off run yet, and `make signoff` has not yet run to its end. Nothing is
+signed off. Since the slice's views were written without wire parasitics
+(see the open items), the next pass rebuilds them and the top.
 
 The RTL is frozen at commit `83aa17b`. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with it.
