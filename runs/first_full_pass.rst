@@ -41,7 +41,10 @@ electrical                      **fail**: 12 pins over the slew limit (3.616 ns
                                 against 2.507), 4 pins over 300 fF
 mutants                         **fail**: 22 of 30 caught over all modules (85%
                                 needed); control 16 of 20 passes
-drc                             see below
+drc                             no verdict: seven of the nine deck parts (front,
+                                back, wells and four extra decks) finished with no
+                                marker; the other two were still running after
+                                more than two and a half hours each
 =============================== ==================================================
 
 ================================ ============ ============ ============
@@ -124,8 +127,10 @@ the top's antennas to the final stage (commit 689426a). Its global routing
 and repair repeated the figures above, but the repair buffers reached the
 fill without legalization, and ``check_placement`` stopped the run
 (``DPL-0033``, buffers ``wire11660`` to ``wire11662`` among them). Detailed
-placement now runs before the fill. Detailed routing, GDS and the top's
-sign-off run were not reached in this pass.
+placement now runs before the fill. A third run with that change reached
+detailed routing and reported 16,772 violations at 40% of its first
+iteration; it had not finished when this record was written, so the top has
+no GDS and no sign-off run in this pass.
 
 Repair on extracted parasitics
 ------------------------------

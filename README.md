@@ -51,7 +51,7 @@ from run `full-top` (flow of commits `467faa1` and `ee9ed38`):
 | Slice setup, slow corner, routed | no negative slack | -1.570 ns, 965 endpoints | `full-slice` | missed |
 | Slice hold, fast corner, routed | no negative slack | -0.016 ns, 2 endpoints | `full-slice` | missed |
 | Slice slew and capacitance | Liberty limits | 12 pins over slew, 4 over capacitance | `full-slice` | missed |
-| Slice DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC see the record | `full-slice` | see the record |
+| Slice DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC without a verdict (7 of 9 deck parts clean, 2 unfinished) | `full-slice` | DRC open |
 | Slice static IR drop at virus power | 0.8% per level | 0.069% VDD, 0.051% VSS | `full-slice` | met |
 | Top setup and hold, routed | no negative slack | not measured; -0.314 ns at global routing | `full-top` | open |
 | Clock skew and insertion delay | every `clk` sink within 4.5 to 5.1 ns | slice registers alone span 0.64 ns (2.19 to 2.83 ns); flat window not measured | `full-slice` | missed in the slice, open at the top |
