@@ -43,7 +43,7 @@ from run `full-top` (flow of commits `467faa1` and `ee9ed38`):
 | LLRs equal to the model, bit and cycle | every word | all 11 runs pass on RTL; slice netlists pass gate-level simulation | `signoff` bench, gatesim | met |
 | Mutants caught, top's draw | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` (d6f24b5) | met |
 | Mutants caught, slice's draw | 26 of 30, 14 of 20 in control | 22 of 30, 16 of 20 | `full-slice` | missed |
-| Line and branch coverage | 90% | 99.7%, 98.7% | `signoff` coverage | met |
+| Line and branch coverage | 90% | 99.7%, 98.7% | `signoff --only coverage` (d6f24b5); passes again in `full-slice` | met |
 | Slice cells (planned 36,000, check at 1.5 times) | estimate 18,000 | 51,851 synthesized, 63,830 routed | `full-slice` | over the estimate, within the check |
 | Top cells without slices (planned 24,000) | estimate 12,000 | 23,978 synthesized | `full-top` | over the estimate, within the check |
 | Slice utilization | 52% | 54.4% routed (51.1% placed) | `full-slice`, `scripts/check_utilization.tcl` | missed by 0.4 points beyond the 2-point band |
@@ -73,8 +73,10 @@ from run `full-top` (flow of commits `467faa1` and `ee9ed38`):
 * The top's global routing ends with 1,648 overflows, because the routed
   slices block every routing layer and the top's nets must use the 17 um
   strip west of the slices, the channels and the corridor. Its detailed
-  routing was not reached in this pass (the antenna repair's incremental
-  global route did not end, and a second run stopped in placement checks).
+  routing did not finish in this pass (the antenna repair's incremental
+  global route did not end, a second run stopped in placement checks, and
+  a third reached detailed routing with about 16,800 violations in its
+  first iteration).
   Placing the top's pins in line with the slices' pins and widening the
   strip are the next steps.
 * The repair stage on extracted parasitics (`flow/eco.tcl`) stops in
@@ -82,7 +84,9 @@ from run `full-top` (flow of commits `467faa1` and `ee9ed38`):
 * The flat timing, the flat clock window and the IR drop summed over both
   levels need the top's extracted layout and have not run. The scripts are
   `scripts/flat/timing.tcl`, `scripts/flat/clock_window.tcl` and
-  `scripts/ir_sum.py`; none has yet been seen to fail on a bad input.
+  `scripts/ir_sum.py`. The IR sum has been seen to fail on a hand-made top
+  file and the flat timing script on a missing netlist; the clock window
+  script has not run.
 * The top's drop analysis is fed at six TopMetal2 taps a rail
   (`signoff/rake_top.power.toml`), but has not run, so whether it treats a
   slice's supply pin as one node is not yet established.
