@@ -151,7 +151,9 @@ Not run
 * The flat timing across both levels (``scripts/flat/timing.tcl``), the flat
   clock window (``scripts/flat/clock_window.tcl``) and the drop summed over
   both levels (``scripts/ir_sum.py``). All three read the top's sign-off
-  outputs. None has yet been seen to fail on a bad input.
+  outputs. The IR sum failed as it must on a hand-made top file, and the
+  flat timing script on a missing netlist (Verification, section Checks
+  across the levels); the clock window script has not run.
 * The top's drop analysis at its six TopMetal2 taps a rail, and with it the
   question whether that analysis treats a slice's supply pin as one node.
 * The scan shift simulation of the top's final netlist. On the slice's final
