@@ -148,6 +148,47 @@ proc balance_clock_gates {tolerance cell} {
   puts "eco: $added buffers balance the gated branches"
 }
 
+# Drive the SRAMs' inputs from strong buffers where their slew is high
+# The SRAMs allow 0.595 ns at their inputs, against 1.0 ns elsewhere, and
+# the single-size buffers that repair puts on their long address nets were
+# routed heavier than estimated: run h-slice's first round left four read
+# address pins at up to 0.98 ns behind sg13g2_buf_1, and its second round
+# left two. A buffer or inverter driving an SRAM input over half that limit
+# is replaced by the size-8 cell of the same kind.
+proc strengthen_sram_drivers {threshold size} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      set driver [$net getFirstOutput]
+      if {$slew <= $threshold || $driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind strength] && $strength < $size} {
+        replace_cell [$cell getName] sg13g2_${kind}_$size
+        puts [format "eco: %s at %.3f ns, %s from %s to sg13g2_%s_%d" [get_full_name $pin] $slew \
+          [$cell getName] $master $kind $size]
+        incr changed
+      } elseif {![regexp {^sg13g2_(buf|inv)_} $master] || $strength < $size} {
+        puts [format "eco: %s at %.3f ns, driven by %s (%s), left to repair" [get_full_name $pin] $slew \
+          [$cell getName] $master]
+      }
+    }
+  }
+  puts "eco: $changed SRAM input drivers strengthened"
+}
+
 # Repair with the extracted parasitics
 # The setup margin covers the estimate of the nets that repair changes,
 # which came out up to 0.1 ns lighter than their extraction. The
@@ -161,7 +202,13 @@ global_route -start_incremental
 balance_clock_eco
 # Slews above 60% of the limit mark the long nets on weak single-size
 # gates (a 177 fF net on an a22oi_1 at 2.27 ns), which only a buffer mends
+# The single-size buffers are kept out of this repair: their wires are
+# routed after the repair's estimate, and the SRAM address nets above came
+# out heavier
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 40 -cap_margin 40
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+strengthen_sram_drivers 0.3 8
 # Buffer removal is left out: on the slice's fourth round it crashed in
 # estimateSlewsAfterBufferRemoval (a segmentation fault in stitchTrees)
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal

@@ -201,6 +201,36 @@ if {$level eq "rake_top"} {
     puts [format "floorplan: no cells above %s from %.2f to %.2f um" [$inst getName] $y_low $above]
   }
 
+  # Keep the top's cells out of the corridor beside the slices
+  # Global placement spread LLR unit 1's logic down the corridor beside slice
+  # 2, up to 500 um from the band, where the chains from slices 2 and 3 and
+  # the port chains run north: global routing of the closing build overflowed
+  # there (370 gcells, and 563 with Metal5 kept off the state SRAMs), and took
+  # nets into the slice's blocked edge. Soft blockages keep global placement
+  # to the band's lane, which has room to the west, while legalization and
+  # repair may still put a buffer on a corridor net where it lies.
+  set core [$block getCoreArea]
+  set slice_right 0.0
+  set lane_bottom 0.0
+  set lane_top [ord::dbu_to_microns [$die yMax]]
+  dict for {index slice} $slices {
+    set box [$slice getBBox]
+    set slice_right [expr {max($slice_right, [ord::dbu_to_microns [$box xMax]])}]
+    if {[ord::dbu_to_microns [$box yMax]] <= $band_bottom} {
+      set lane_bottom [expr {max($lane_bottom, [ord::dbu_to_microns [$box yMax]])}]
+    } else {
+      set lane_top [expr {min($lane_top, [ord::dbu_to_microns [$box yMin]])}]
+    }
+  }
+  set corridor_left [expr {$slice_right + $slice_halo}]
+  foreach {y_low y_high} [list [ord::dbu_to_microns [$core yMin]] $lane_bottom \
+      $lane_top [ord::dbu_to_microns [$core yMax]]] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $corridor_left] \
+      [ord::microns_to_dbu $y_low] [$core xMax] [ord::microns_to_dbu $y_high]]
+    $blockage setSoft
+    puts [format "floorplan: corridor kept for wires from %.2f to %.2f um" $y_low $y_high]
+  }
+
   # Put each slice's streams on the west edge in front of its symbol pins
   set sym_bottom $slice_height
   set sym_top 0.0
