@@ -98,8 +98,18 @@ workload        11,596    The power virus and the throughput. All 32 users with
 latency         3,509     Isolated words at real chip timing: two users a slice,
                           one with 8 and one with 4 fingers, both codes and both
                           phases. Prints ``FIGURE llr_latency_cycles``.
-four_users      5,251     Four users a slice, each read every 8 cycles for 160
+four_users      6,629     Four users a slice, each read every 8 cycles for 160
                           words, so that the decision loop runs back to back.
+                          Then slice 0 goes on alone. User 7 reads 12 words at
+                          one index every 32 cycles, and its finger 2 sends
+                          each word 12 cycles after the other fingers, so that
+                          every read waits for it. Four more users join with
+                          two fingers each, and all eight users compete for the
+                          reader for 16 rounds of 32 cycles. User 5 gets each
+                          index just in time, together with word ``n+30`` of
+                          its finger 1, so that it is led while it is ready and
+                          waits more than 24 cycles for its turn, without being
+                          forced.
 few_users       3,428     One, two and three users a slice, and two users with
                           partial finger maps, each read every 8 cycles. A scale
                           write carried out after a user starts is merged into
@@ -223,8 +233,8 @@ You build the testbench with Verilator 5 (``--binary --timing``, timescale
 ``1ns/1ps``) from ``tb/rake_tb.sv``, the RTL, and the PDK's Verilog models of
 the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
 Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
-twelve runs take about 24 s together on the RTL, as the sign-off bench check
-measures them (23.8 s in its run of this change).
+twelve runs take about 26 s together on the RTL, as the sign-off bench check
+measures them (26.3 s in its run of this change).
 
 Random starts
 -------------
@@ -261,10 +271,11 @@ The sign-off mutation check runs the bench runs on mutants of the slice's
 RTL. Several parts of the stimulus exist only because a mutant once survived:
 the ring writes held over the ``rst_n`` reset for an even and an odd number of
 ``clk_ring`` edges, the paired wrong-stream words of ``pilot_loss``, the
-meeting reads and writes of ``overwrite``, and the burst, the keeper on stream
-1 and the final counter reads of ``idle``. The users and fingers chosen there
-matter too, because a mutant often sits in the logic of one user or finger.
-Keep them when you change a test.
+meeting reads and writes of ``overwrite``, the burst, the keeper on stream 1
+and the final counter reads of ``idle``, and in slice 0 of ``four_users`` the
+lagging finger 2 of user 7 and the led user 5 among eight users. The users
+and fingers chosen there matter too, because a mutant often sits in the logic
+of one user or finger. Keep them when you change a test.
 
 In run ``mutants-3`` (the stimulus as committed with this section, RTL of
 commit 83aa17b), 28 of the 30 mutants drawn over all modules and 19 of the 20
@@ -285,11 +296,25 @@ each also passed all eleven runs when applied by hand:
   at the end of cycles with read data, in which the flag is the same as
   without the mutant. In every other cycle the lanes zero the sample.
 
-The third survivor, in the control draw, holds the ready flag of user 5 at 0.
-Its force count then also runs while the user is ready, so the user can become
-forced shortly before its second pick of a word. That changes only which of
-two candidates a slice picks first in that cycle. No test arranges that
-coincidence.
+The third survivor, in the control draw, held the ready flag of user 5 at 0.
+Its force count then also runs while the user is ready, so a led user that
+waits more than 24 cycles for its turn becomes forced and is picked ahead of
+the rotation. A later draw of the slice left it again, together with a
+stuck-at-0 of the parity compare of finger 2 of user 7 in its rejoined flag.
+That mutant lets the user be read without that finger while the finger has
+not yet written the word. The tail of ``four_users`` now covers both (see
+Test runs). In the run of this change (``signoff run
+signoff/rake_slice.toml --only mutants``, same draw, RTL of commit b7bf3d8),
+29 of the 30 mutants over all modules and all 20 in control logic were
+caught, both of these by ``four_users``.
+
+``second_half`` without its reset survived that draw as well, and it passes
+all twelve runs when applied by hand. The reasoning above also holds in test
+mode, where ``rst_n`` reaches the slice without the synchronizer. A reset
+pulse without a ``clk`` edge then leaves the flop at 1 after a pick, and the
+buffer reads one half word after the release. The lanes sample a lane word
+only while a slot is in the datapath, though, and the two reads of every
+slot load the lane words before that, so no output changes.
 
 Four-state reset simulation
 ---------------------------

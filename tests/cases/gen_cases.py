@@ -170,17 +170,20 @@ class Probe:
     symbol of the LLR units as (unit, user-code, noise before, noise sample,
     saturated, scale, LLR values), and every deskew read of a contributing
     finger that meets the write of its own address as (slice, finger, user,
-    ridx, rcode, word)."""
+    ridx, rcode, word). Each change of a user's flags is kept as (slice,
+    user, first cycle, run, lead, ready)."""
 
     def __init__(self):
         self.slots = []
         self.symbols = []
         self.collisions = []
+        self.states = []
 
     def __enter__(self):
         self.combine = rake_model.Slice.combine
         self.clock = rake_model.LlrUnit.clock
         self.read_half = rake_model.Slice.read_half
+        self.evaluate = rake_model.Slice.evaluate
         probe = self
 
         # A word written at the edge of the read went out at the port two
@@ -212,15 +215,23 @@ class Probe:
                                       scale, values))
             return probe.clock(unit, edge, *others)
 
+        # Flags set at an edge hold from the next cycle on
+        def evaluate(slice_, user, edge):
+            probe.evaluate(slice_, user, edge)
+            probe.states.append((slice_.index, user, edge + 1, slice_.run[user], slice_.lead[user],
+                                 slice_.ready[user]))
+
         rake_model.Slice.combine = combine
         rake_model.LlrUnit.clock = clock
         rake_model.Slice.read_half = read_half
+        rake_model.Slice.evaluate = evaluate
         return self
 
     def __exit__(self, *failure):
         rake_model.Slice.combine = self.combine
         rake_model.LlrUnit.clock = self.clock
         rake_model.Slice.read_half = self.read_half
+        rake_model.Slice.evaluate = self.evaluate
         return False
 
 
@@ -420,6 +431,7 @@ class Case:
         result.slots = seen.slots
         result.symbols = seen.symbols
         result.collisions = seen.collisions
+        result.states = seen.states
         return result
 
     def judge_ring(self, result):
@@ -657,6 +669,43 @@ def llr_corners(symbols, unit):
     return len(seen) == 4
 
 
+def waits_for_finger(result, key, arrivals):
+    """Whether the user reads each listed word after the given finger's
+    word arrives, and with every finger."""
+    reads = {}
+    for slice_, user, ridx, rcode, mask, seed, pick in result.slots:
+        if (slice_, user) == key and ridx in arrivals:
+            reads.setdefault(ridx, []).append((pick, mask))
+    return all(len(reads.get(n, ())) == 2 and all(pick > cycle and mask == 0xFF for pick, mask in reads[n])
+               for n, cycle in arrivals.items())
+
+
+def led_while_ready(result, key, since):
+    """Steps of the user's read index after `since` before which the user
+    was running, led and ready for more than the force wait, counted from
+    the later of the previous step and the start of that state."""
+    changes = [(cycle, run and lead and ready) for slice_, user, cycle, run, lead, ready in result.states
+               if (slice_, user) == key]
+    steps = [pick for slice_, user, ridx, rcode, mask, seed, pick in result.slots
+             if (slice_, user) == key and rcode == 1]
+    count = 0
+    previous = None
+    for pick in steps:
+        began = None
+        for cycle, state in changes:
+            if cycle > pick:
+                break
+            if not state:
+                began = None
+            elif began is None:
+                began = cycle
+        if pick > since and previous is not None and began is not None \
+                and pick - max(began, previous + 1) > rake_model.FORCE_WAIT:
+            count += 1
+        previous = pick
+    return count
+
+
 def run_through_slot(case, users, start, period, words, bursts=None):
     """Release each user's pilots and then its words, one index every
     `period` cycles for all users of a slice, through slot 0 and the first
@@ -867,10 +916,68 @@ def case_four_users():
     start = clk_at(end + RING_DELAY) + 16
     first = send_pilots(case, users, start) + 8
     paced_words(case, users, groups, first, 160, 16)
+    tail = first + 16 * 160 + 40
+
+    # Slice 0 alone goes on. User 7 sends one index every 32 cycles, and
+    # its finger 2 sends each word 12 cycles after the other fingers, so
+    # that every read waits for it.
+    lagging = {}
+    for step in range(12):
+        n = 160 + step
+        for half in range(2):
+            chosen = [finger for finger in users[0, 7] if (finger.finger >> 1 & 1) == half and finger.finger != 2]
+            for index, finger in enumerate(chosen):
+                case.place(finger.stream, tail + 32 * step + index, finger.symbol(0, n))
+        lagging[n] = tail + 32 * step + 12
+        case.place(users[0, 7][2].stream, lagging[n], users[0, 7][2].symbol(0, n))
+
+    # Users 1, 3, 4 and 6 of slice 0 join with fingers 0 and 2, so that all
+    # eight users compete for the reader
+    joining = {(0, user): 0x05 for user in (1, 3, 4, 6)}
+    joined, join_writes = case.add_users([(0, user, finger_map) for (_, user), finger_map in joining.items()])
+    settled = case.configure(ring_at(tail), join_writes)
+    for key in joined:
+        joined[key] = [finger for finger in joined[key] if joining[key] >> finger.finger & 1]
+    contest = max(clk_at(settled + RING_DELAY) + 16, tail + 32 * 12 + 32)
+    leader = users[0, 5][1]
+    for n in range(160, 190):
+        case.place(leader.stream, contest + 4 + n - 160, leader.symbol(0, n))
+    rounds_start = send_pilots(case, joined, contest) + 36
+
+    # The others keep two indices in hand and are ready at every turn.
+    # User 5 gets each index just in time, together with word n + 30 of
+    # its finger 1, so that this finger leads it while it is ready and
+    # waits for its turn. The words move within the round, so that they
+    # meet every position of the rotation.
+    rounds = 16
+    buffered = {(0, 0): 160, (0, 2): 160, (0, 7): 172}
+    buffered.update({key: 0 for key in joined})
+    for key, base in buffered.items():
+        fingers = joined.get(key) or users[key]
+        for step in range(rounds + 2):
+            released = max(rounds_start + 32 * (step - 2), contest + 8)
+            for finger in fingers:
+                case.release(finger.stream, released, finger.symbol(0, base + step), slack=64)
+    for step in range(rounds):
+        cycle = rounds_start + 32 * step + 5 * step % 16
+        for half in range(2):
+            chosen = [finger for finger in users[0, 5] if (finger.finger >> 1 & 1) == half]
+            for index, finger in enumerate(chosen):
+                n = 160 + step + (30 if finger is leader else 0)
+                case.place(finger.stream, cycle + index, finger.symbol(0, n))
+    case.deliver()
+
     case.settle_ring()
     case.trim(100)
     case.check("every slice picks in every phase cycle after the first rotation",
-               lambda result: min(llr_rate(result.llr, 0), llr_rate(result.llr, 1)) >= 57.5)
+               lambda result: min(llr_rate([word for word in result.llr if word[0] < tail], stream)
+                                  for stream in range(2)) >= 57.5)
+    case.check("user 7 of slice 0 reads every word of its lagging finger 2 with all fingers, once it is there",
+               lambda result: waits_for_finger(result, (0, 7), lagging))
+    case.check("user 5 of slice 0 is led and ready for more than %d cycles before %d of its index steps, "
+               "and no read of slice 0 is forced or misses a finger" % (rake_model.FORCE_WAIT, rounds // 4),
+               lambda result: led_while_ready(result, (0, 5), rounds_start) >= rounds // 4
+               and result.counters[0][1:3] == [0, 0])
     return case
 
 
