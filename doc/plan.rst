@@ -330,7 +330,11 @@ margin, where their ``sym_`` pins face the top's west pins. The corridor
 along the east edge carries the slices' ``cmb_`` signals and the ring to the
 band, and the top's full-height power straps. The ring runs from the north
 pins through slices 0 and 1, the top node and slices 2 and 3, and returns
-north through the corridor.
+north through the corridor. Global placement keeps the top's own cells out of
+the corridor beside the slices (soft blockages from the floorplan), so that
+its tracks stay free for those nets and the LLR units spread west along the
+band instead. Legalization and repair may still put a buffer on a corridor
+net there.
 
 The band holds the two state SRAMs, the LLR units at its east end next to the
 ``llr_`` pins, the ring node and the clock root. The state SRAMs (702.83 by
