@@ -242,6 +242,31 @@ foreach net $skewed {
   puts "eco: skewed wire on [$net getName], routed again"
   odb::dbWire_destroy [$net getWire]
 }
+if {$level eq "rake_top"} {
+
+  # Route again the nets of the input's own router violations
+  # The top's routing ended with shorts that its last passes could not
+  # mend, on nets that no repair touches.
+  set drc_report [expr {$input eq "route" ? "route_drc.rpt" : "${input}_drc.rpt"}]
+  set handle [open $report_dir/$drc_report]
+  set shorted {}
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
+    if {$name ni {VDD VSS}} {
+      lappend shorted $name
+    }
+  }
+  close $handle
+  foreach name [lsort -unique $shorted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $name of $drc_report is not a net of $input"
+    }
+    if {[$net getWire] ne "NULL"} {
+      puts "eco: $name had router violations, routed again"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 global_route -end_incremental
 global_connect
 filler_placement $filler_cells
