@@ -195,6 +195,33 @@ proc strengthen_sram_drivers {threshold size} {
 # routing guides are built afresh, because those of an earlier round no
 # longer matched the moved cells (RSZ-0074 in the repair's estimates).
 set eco_setup_margin 0.15
+if {$level eq "rake_top"} {
+
+  # Keep signal wires off Metal4 over the state SRAMs
+  # The SRAM's Metal4 obstruction leaves slits beside its supply pins that
+  # global routing counts as tracks, and two nets led through them north to
+  # south ended the top's routing as shorts with VDD and VSS. The pin edge
+  # stays open.
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set pin_edge [ord::microns_to_dbu 3.0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set kept 0
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[$shape getTechLayer] eq $metal4 && [$shape xMin] == [$box xMin] && [$shape xMax] == [$box xMax]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] + $pin_edge}] [$box xMax] [$box yMax]
+      puts "eco: Metal4 kept clear over [$inst getName]"
+    }
+  }
+}
 set before [net_pins]
 remove_fillers
 global_route_level $report_dir/${output}_congestion.rpt
