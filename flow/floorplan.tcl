@@ -231,6 +231,28 @@ if {$level eq "rake_top"} {
     puts [format "floorplan: corridor kept for wires from %.2f to %.2f um" $y_low $y_high]
   }
 
+  # Keep them out of the other channels and the edge margins too
+  # With the corridor kept, global placement put 184 cells of LLR unit 1
+  # into the channel between slices 2 and 3 (run i-top), 1 mm from the band,
+  # and five of its registers there were clocked 0.2 ns after the window.
+  set edges [list [ord::dbu_to_microns [$core yMin]]]
+  foreach slice [lsort -real -index 1 [lmap {index slice} $slices {
+      set box [$slice getBBox]
+      list $index [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]}]] {
+    lappend edges [lindex $slice 1] [lindex $slice 2]
+  }
+  lappend edges [ord::dbu_to_microns [$core yMax]]
+  set slice_left [ord::dbu_to_microns [[[dict get $slices [lindex [dict keys $slices] 0]] getBBox] xMin]]
+  foreach {y_low y_high} $edges {
+    if {$y_low >= $lane_bottom && $y_high <= $lane_top} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $slice_left] \
+      [ord::microns_to_dbu $y_low] [ord::microns_to_dbu $corridor_left] [ord::microns_to_dbu $y_high]]
+    $blockage setSoft
+    puts [format "floorplan: channel kept for wires from %.2f to %.2f um" $y_low $y_high]
+  }
+
   # Put each slice's streams on the west edge in front of its symbol pins
   set sym_bottom $slice_height
   set sym_top 0.0

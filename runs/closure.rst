@@ -214,6 +214,47 @@ violations and stood at 3,905 after its third pass. The repair rounds, the
 final stage and the top's sign-off run had not ended when this record was
 written.
 
+The second closing build
+------------------------
+
+The second build kept the slice's stages up to routing (their stamps did
+not change) and the top's synthesis, and built the rest again on the flow of
+commits ``b7bf3d8`` to ``de199f3``. It took the two classes that the closing
+build had left, one at each level.
+
+Slice: SRAM address slew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs allow 0.595 ns at their inputs at the slow corner, against the
+1.0 ns that repair holds every other pin to, and the single-size buffers
+that repair put on their long address nets were routed heavier than it had
+estimated. The repair rounds now keep ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+out of their design repair, and on the extracted parasitics replace every
+buffer or inverter that drives an SRAM input at over 0.3 ns (half the SRAM's
+limit) with its size-8 cell. Round 1 strengthened six drivers and round 2
+two::
+
+  eco: u_deskew.u_sram_3.u_ram/B_ADDR[5] at 0.347 ns, place19049 from sg13g2_buf_2 to sg13g2_buf_8
+  eco: 6 SRAM input drivers strengthened
+  timing: eco_1, extracted setup wns 0.114 ns tns 0.000 ns, hold wns 0.023 ns tns 0.000 ns
+  eco: 2 SRAM input drivers strengthened
+  timing: eco_2, extracted setup wns 0.100 ns tns 0.000 ns, hold wns 0.052 ns tns 0.000 ns
+
+The slice's sign-off run of this build (run ``i-slice``) found no slew miss
+at any corner, and failed only on the pending rows that had listed the miss
+(``nothing fails under the pending row ... remove the row``), so they were
+removed.
+
+=============================== ============ ============
+Slice                           ``h-slice``  ``i-slice``
+=============================== ============ ============
+SRAM inputs over their slew     4 (0.979 ns) 0
+limit, slow corner
+Setup WNS, sign-off (ns)        +0.094       +0.100
+Hold WNS, sign-off (ns)         +0.039       +0.052
+Power (mW)                      74.4         74.4
+=============================== ============ ============
+
 Stage wall times
 ----------------
 
