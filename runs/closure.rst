@@ -243,7 +243,30 @@ two::
 The slice's sign-off run of this build (run ``i-slice``) found no slew miss
 at any corner, and failed only on the pending rows that had listed the miss
 (``nothing fails under the pending row ... remove the row``), so they were
-removed.
+removed. The run after that, with ``--record`` into ``runs/signoff.csv``,
+signed the slice off::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=74.429 period_ns=8.68 setup_slack_ns=0.099661 hold_slack_ns=0.051502 ...
+  SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its mutant draw caught 29 of 30 and 20 of 20 in control, with the tests of
+``runs/mutants.rst`` for the scheduler's two survivors; the deskew buffer's
+``second_half`` without reset still survives, argued equivalent there.
+
+While that run went on, the top's make run built the slice's final stage
+again, with its stamp unchanged, as it had once in the closing build. The
+second database differed from the first (its SHA-256 began ``50905bcc``
+against ``d72151c6``) although its input and thread count were the same, so
+the final stage does not repeat exactly when it runs beside other work, or
+at all; the cause was not found. The signed-off database and GDS were put
+back before the top's final stage read them.
 
 =============================== ============ ============
 Slice                           ``h-slice``  ``i-slice``

@@ -1,19 +1,19 @@
 name,figure,value
 rake_slice,bench_llr_latency_cycles,26
 rake_slice,bench_slice_msym_per_s,57.604
-rake_slice,cell_area_um2,1.14394e+06
+rake_slice,cell_area_um2,1.14622e+06
 rake_slice,core_area_um2,2.76444e+06
 rake_slice,die_area_um2,2.79252e+06
 rake_slice,excepted_endpoints,647
 rake_slice,exceptions,14
-rake_slice,hold_slack_ns,0.0385
+rake_slice,hold_slack_ns,0.051502
 rake_slice,max_delays_ns,28.68
 rake_slice,period_ns,8.68
-rake_slice,power_mw,74.357
-rake_slice,setup_slack_ns,0.093566
+rake_slice,power_mw,74.4286
+rake_slice,setup_slack_ns,0.099661
 rake_slice,synth_cells,51971
 rake_slice,timed_endpoints,42057
-rake_slice,wire_length_um,3.84422e+06
+rake_slice,wire_length_um,3.84515e+06
 rake_top,bench_llr_latency_cycles,26
 rake_top,bench_slice_msym_per_s,57.604
 rake_top,cell_area_um2,416414

@@ -145,6 +145,10 @@ project's sign-off.
 | `make slice-floorplan-check` | holds the placed slice to its floorplan targets |
 | `make pictures` | the layout pictures in `doc/pictures` |
 
+Build both levels at one thread count (`THREADS`, 8 by default). Each
+stage's stamp holds the count, because runs repeat exactly only at a fixed
+count, so a top run at another count builds the slice again.
+
 The documents are in `doc/`: the plan (`plan.rst`), the interface
 specification (`interface.rst`), verification (`verification.rst`),
 integration notes (`integration.rst`) and the design review
