@@ -226,6 +226,30 @@ set before [net_pins]
 remove_fillers
 global_route_level $report_dir/${output}_congestion.rpt
 global_route -start_incremental
+if {$level eq "rake_top"} {
+
+  # Give each register that hangs on a slow clock net a buffer of its own
+  # The tree builder left a few of the top's registers on nets that drive
+  # leaf buffers across the band: run i-top had u_llr_1.idle[0]_reg on one
+  # at 529 ps at the typical corner, against the 150 ps limit.
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(sdf|df)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || [get_property $pin slew_max] <= 0.25} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name clk_pin_$added \
+      -net_name clk_pin_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    puts [format "eco: %s/CLK at %.3f ns gets a buffer of its own" [$inst getName] [get_property $pin slew_max]]
+    incr added
+  }
+  puts "eco: $added registers buffered off slow clock nets"
+}
 balance_clock_eco
 # Slews above 60% of the limit mark the long nets on weak single-size
 # gates (a 177 fF net on an a22oi_1 at 2.27 ns), which only a buffer mends

@@ -86,6 +86,30 @@ if {[llength $floating]} {
   error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]"
 }
 
+if {$level eq "rake_top"} {
+
+  # Give each port's net the port's name
+  # A repeater chain to an output port moves the port onto the chain's last
+  # net, and the driver's net keeps the port's name. The netlist writer then
+  # drives the port from both (run i-top: 25 loops and fighting drivers on
+  # ring_out_data, ring_out_valid and scan_out in sign-off's structure check).
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename "${name}_driver"
+    }
+    $net rename $name
+    incr renamed
+  }
+  puts "final: $renamed port nets renamed after their ports"
+}
+
 # The database and DEF are written before any extraction, which would drop
 # the router's patches
 write_db $build_dir/final.odb

@@ -103,9 +103,9 @@ reason = "each slice takes both raw resets to reset synchronizers of its own, wh
 
 [[crossing]]
 scheme = "static"
-from = ["bus_wdata[*]_reg", "u_slice_*.scan_out"]
+from = ["*_reg", "u_slice_*.scan_out"]
 to = ["scan_out"]
-reason = "chains that end on clk_ring flops drive scan_out, which is read only in shift mode, where both clocks come from the tester"
+reason = "the last chain ends on whichever clk_ring flop its placement order puts last (bus_wdata in run h-top, u_ring_node.read_data in run i-top), and scan_out is read only in shift mode, where both clocks come from the tester"
 
 [[crossing]]
 scheme = "qualified"
