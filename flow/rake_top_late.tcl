@@ -437,7 +437,13 @@ proc balance_clock_window {tolerance cell} {
   }
   puts "eco: $added buffers ahead of [dict size $groups] leaf drivers, $late groups late"
 
-  # Delay each slice whose registers' middle is early
+  # Delay each slice whose earliest registers come before the window
+  # A buffer at a slice's clock pin moved all its registers by 0.27 ns, and
+  # a rule on their middle pushed slice 3's latest to 5.25 ns (run j-top),
+  # so a buffer stays only if the slice's latest registers still meet the
+  # window's end.
+  set first [block_insertion $lib clk min]
+  set last [block_insertion $lib clk max]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::slice_master} {
       continue
@@ -447,10 +453,20 @@ proc balance_clock_window {tolerance cell} {
     set box [[$inst findITerm clk] getBBox]
     set x [expr {[ord::dbu_to_microns [$box xMin]] - 15.0}]
     set y [ord::dbu_to_microns [$box yMin]]
-    while {[pin_arrival $name/clk] + $insertion < $target - 0.05 && $count < 16} {
+    while {[pin_arrival $name/clk] + $first < $low + 0.02 && $count < 16} {
+      set source [[$inst findITerm clk] getNet]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
         -buffer_name clk_window_$added -net_name clk_window_net -location [list $x $y]
-      [[$inst findITerm clk] getNet] setSigType CLOCK
+      set output [[$inst findITerm clk] getNet]
+      set buffer [[$output getFirstOutput] getInst]
+      if {[pin_arrival $name/clk] + $last > $high - 0.02} {
+        [$inst findITerm clk] disconnect
+        [$inst findITerm clk] connect $source
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        break
+      }
+      $output setSigType CLOCK
       incr added
       incr count
     }
