@@ -151,7 +151,11 @@ build/%/eco.odb: build/%/eco.stamp scripts/eco_rounds.sh
 build/%/final.stamp: build/%/eco.odb flow/final.tcl flow/legalize.tcl $(LATE) flow/%.tcl scripts/stream_gds.py FORCE
 	$(call stamp,THREADS=$(THREADS))
 
-build/rake_top/final.stamp: build/rake_slice/final.gds
+# The slice's GDS comes with its final database, from one recipe. Named by
+# its GDS here, the slice's final stage ran again during the top's build
+# with its stamp unchanged (GNU Make 4.4.1, once the database had been found
+# up to date through the views), so the database is named instead.
+build/rake_top/final.stamp: build/rake_slice/final.odb
 
 STREAM_GDS_rake_slice := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
@@ -259,7 +263,7 @@ top-synth-netlist:
 
 # Full sign-off: both levels to GDS, the command on each, and the own checks
 .PHONY: signoff power-sources
-signoff: cases build/rake_slice/final.gds build/rake_top/final.gds $(SLICE_VIEWS)
+signoff: cases build/rake_slice/final.odb build/rake_top/final.odb $(SLICE_VIEWS)
 	THREADS=$(THREADS) scripts/signoff.sh
 
 # Feed points of the top's drop analysis, from its routed database

@@ -278,6 +278,88 @@ Hold WNS, sign-off (ns)         +0.039       +0.052
 Power (mW)                      74.4         74.4
 =============================== ============ ============
 
+Top: the corridor beside slice 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the closing build the top's global placement had spread LLR unit 1's
+logic down the corridor beside slice 2, up to 500 um from the band. The
+chains from slices 2 and 3 and the long port chains run north there, so
+global routing overflowed in 370 gcells (563 in a trial with Metal5 kept
+off the state SRAMs), and led nets into the slice's blocked east edge::
+
+  violation type: Horizontal congestion
+    srcs: net:_04459_
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (3067.2000, 1555.2000) - (3074.4000, 1562.4000) on Layer -
+
+  net _04459_: wire13244 (sg13g2_buf_8) at 3154.56 1557.36, _31182_ (sg13g2_nand2_2) at 3206.4 1530.9
+
+The floorplan now puts soft placement blockages over the corridor beside the
+slices, outside the band's lane. Global placement then spread the LLR units
+west along the band, whose west half had been empty, and left the corridor
+to the chains. Legalization and repair may still place a buffer there.
+
+Routing the trial ``top-trial5`` on these views showed a second cause of
+shorts. With Metal5 kept clear over the state SRAMs, two nets crossed
+u_llr_1's SRAM north to south on Metal4, through slits between the SRAM's
+Metal4 obstruction and its supply pins, and detailed routing ended after 64
+passes with two shorts against VDD and VSS there::
+
+  violation type: Short
+    srcs: net:VSS net:net16595
+    bbox = (2685.0200, 2155.2300) - (2685.2200, 2292.2000) on Layer Metal4
+
+They were the only top nets on Metal2 to Metal4 over a state SRAM. The
+repair rounds now put a Metal4 obstruction over each state SRAM, its pin
+edge left open, and route again every net that the input's routing left
+with a violation. Run ``i-top`` (make run of commit ``de199f3`` on the views of
+``i-slice``) routed clean in its routing stage, so it had no such net, and
+both its repair rounds routed with the Metal4 obstruction in place.
+
+=============================== ==================== ====================
+Top                             Closing build        ``i-top``
+=============================== ==================== ====================
+Placed WNS (ns)                 +0.805               +0.245
+Placement congestion estimate   7,604                1,032
+(overflow)
+Global route overflow           370                  0
+Global route, repaired (ns)     +0.312 setup,        +0.054 setup,
+                                -0.141 hold          +0.050 hold
+Detailed routing violations,    18,828, 8,519, 37    13,405, 5,351, 0
+first and second pass, last     (64 passes)          (16 passes)
+Routing stage wall time (s)     6,129                2,382
+Routed, extracted (ns)          -0.402 setup,        -0.284 setup,
+                                -0.616 hold          -0.312 hold
+After repair round 1 (ns)       not finished         +0.157 setup,
+                                                     +0.038 hold
+After repair round 2 (ns)                            +0.118 setup,
+                                                     +0.056 hold
+Antenna nets after the final                         1 (101 after routing)
+stage's three rounds
+=============================== ==================== ====================
+
+Both repair rounds of ``i-top`` routed to zero violations. The placed WNS
+is lower than in the closing build because the LLR units now spread along
+the band, and repair closed it after global routing.
+
+The clock window of ``i-top``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's measure of the window on the second round's extraction read
+4.537 to 5.264 ns. Only five registers lay past 5.1 ns, all at 5.307 ns on
+one leaf (``clkbuf_leaf_339_clk_regs``)::
+
+  LATE 5.307 u_llr_1.band_word\[27\]_reg clkbuf_leaf_339_clk_regs 2697 979
+  LATE 5.307 u_llr_1.stage3_carry\[44\]_reg clkbuf_leaf_339_clk_regs 2751 990
+
+They stand in the channel between slices 2 and 3, 1 mm south of the band,
+where global placement had put 184 of LLR unit 1's cells once the corridor
+was kept (55 more were in the channel between slices 0 and 1). The floorplan
+now keeps the top's cells out of every channel outside the band's lane and
+out of the edge margins as well (commit ``e92d5f7``), with the same soft
+blockages. That build, ``j-top``, placed the top's registers within 4.642 to
+4.969 ns after its clock tree (``i-top``: 4.330 to 4.991 ns).
+
 Stage wall times
 ----------------
 
