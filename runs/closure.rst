@@ -360,6 +360,100 @@ out of the edge margins as well (commit ``e92d5f7``), with the same soft
 blockages. That build, ``j-top``, placed the top's registers within 4.642 to
 4.969 ns after its clock tree (``i-top``: 4.330 to 4.991 ns).
 
+The sign-off run of ``i-top``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run of ``i-top`` found no setup, hold, slew or capacitance miss,
+LVS clean and no DRC marker, and failed only on the pending rows of ``h-top``
+in those checks. It failed the netlist checks, though::
+
+  fail loop: 25 combinational loops not listed under [[allow]] what = "loop": (cross214_0, cross214_1, ...
+  fail drivers: 25 nets with drivers that can fight not listed under [[allow]] what = "drivers": ring_out_data[0], ...
+  fail outputs: 9 of 75 outputs differ from the synthesised netlist: ring_out_valid, ring_out_data[0], ...
+  error run: the bench does not build: ... Wire inputs its own output, creating circular logic (wire x=x)
+
+The repeater chain of an output port moves the port onto the chain's last
+net, and the driver's net kept the port's name, so the netlist writer drove
+the port from both (``assign ring_out_data[0] = cross214_net_8;`` beside the
+slice's output on ``ring_out_data[0]``). The gate-level, power and drop
+checks could not build their bench on that netlist. The final stage now
+names each port's net after its port and the driver's net after the port
+with ``_driver`` (25 nets in ``j-top``). The run also found one antenna net
+over its ratio (247.7 against 200 on Metal2), two register clock pins at up
+to 529 ps at the typical corner, hung by the tree builder on nets that
+drive leaf buffers, and an unlisted crossing from ``u_ring_node.read_data[2]_reg``
+to ``scan_out[3]``. The repair rounds now give each register whose clock pin
+is over 0.25 ns at the slow corner a buffer of its own, and the sign-off
+configuration lists the crossing from any register that ends the last
+chain, since placement decides which ``clk_ring`` register that is.
+
+The third build of the top, ``j-top``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``j-top`` is the make run of the flow of commit ``55bf33f`` (the Makefile of
+commit ``bdfae46`` for its final stage) on the views of ``i-slice``, with the
+top's cells kept out of the corridor, the other channels and the edge
+margins.
+
+=============================== ==================== ====================
+Top                             ``i-top``            ``j-top``
+=============================== ==================== ====================
+Placed WNS (ns)                 +0.245               +0.328
+Clock tree window, flow (ns)    4.330 to 5.041       4.552 to 5.041
+Top registers after the tree    4.330 to 4.991       4.642 to 4.969
+(ns)
+Global route overflow           0                    0
+Global route, repaired (ns)     +0.054 setup,        +0.317 setup,
+                                +0.050 hold          +0.051 hold
+Detailed routing violations,    13,405, 5,351, 0     11,106, 4,794, 0
+first and second pass, last     (16 passes)          (13 passes)
+Routed, extracted (ns)          -0.284 setup,        +0.320 setup,
+                                -0.312 hold          -0.605 hold
+After repair round 2 (ns)       +0.118 setup,        +0.349 setup,
+                                +0.056 hold          +0.053 hold
+Antenna nets after the final    1                    0
+stage
+Stage wall time, routing to     6,028                3,447
+final (s)
+=============================== ==================== ====================
+
+Its sign-off run passed the netlist checks, crossings, antennas, the clock
+pin slew, power, the drop analysis and gate-level simulation, and failed
+only on the pending rows of ``h-top``, which it found mended. The project's
+own checks on ``j-top`` and ``i-slice``::
+
+  flat: func slow setup wns 0.100 ns tns 0.000 ns, hold wns 0.019 ns tns 0.000 ns, 0 unannotated nets
+  flat: func fast setup wns 3.176 ns tns 0.000 ns, hold wns 0.052 ns tns 0.000 ns, 0 unannotated nets
+  flat: shift slow setup wns 4.027 ns tns 0.000 ns, hold wns -1.440 ns tns -1.440 ns, 0 unannotated nets
+  flat: shift fast setup wns 7.366 ns tns 0.000 ns, hold wns -0.399 ns tns -0.399 ns, 0 unannotated nets
+  flat: clock top        1628 pins, 4.694 to 4.986 ns
+  flat: clock u_slice_2  8162 pins, 4.596 to 5.036 ns
+  flat: clock u_slice_3  8162 pins, 4.968 to 5.410 ns
+  flat: clk window 4.596 to 5.410 ns, skew 0.814 ns, 6943 of 34276 pins outside 4.5 to 5.1 ns
+  ir_sum: VSS u_slice_2 top 0.604%, rail 0.732% of 1.6% PASS, SRAM pins 0.606% of 1.2% PASS
+  scan: 20 chains, 0 failed
+  chains: 20 chains, 5 crossings, 0 failed, in 23 s
+
+The clock window misses at slice 3 alone. The second repair round's balance
+found the slice's registers' middle 5 ps before the window's middle less
+0.05 ns and put one ``sg13g2_buf_2`` at its clock pin, which moved them all
+by 0.27 ns. The balance now adds a buffer there only while the slice's
+earliest registers come before the window, and takes it back when the
+slice's latest would pass the window's end (commit ``5dd1dfa``). Run again
+alone on ``j-top``'s routed database and its extraction, it left every slice
+pin as it was and reported the window at 4.504 to 5.027 ns. That change came
+after ``j-top``, and the build with it has not ended.
+
+The flat shift-mode hold miss is at the ``scan_out`` ports of the chains that
+end on ``clk_ring`` registers, for example from
+``u_ring_node.frame_address[4]_reg`` (clock at 1.40 ns) to ``scan_out[3]``,
+whose minimum output delay of 0 counts from the mean ``clk_ring`` arrival.
+In the flat run that mean includes the slices' ring registers, which the
+trace puts at 4.74 ns, and the path arrives at 3.35 ns. The top's sign-off
+run takes the mean over its own registers and the slices' pins and passes
+the same ports. The Interface specification gives the tester's budget, not
+which mean it counts from, so the miss stays listed as the flat check's.
+
 Stage wall times
 ----------------
 

@@ -45,6 +45,10 @@ top-trial2        top     48cd826   clock     +0.160     0         +0.053       
                                     tree
 top-trial3        top     4f999f7   clock     +0.147     0         +0.042        296            (23,978)
                                     tree
+i-slice           slice   b7bf3d8   routed    +0.100     0         +0.052 0      0              (51,971)
+top-trial5        top     b7bf3d8   global    +0.222     0         +0.051        0              31,036 (23,972)
+                                    route
+i-top             top     de199f3   routed    +0.118     0         +0.056        0              (23,972)
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
@@ -93,6 +97,16 @@ database; ``top-trial2`` and ``top-trial3`` stopped after the clock tree (``top-
 built again with the trunk of commit ``f26d5dc``), and the overflow of
 ``top-trial3`` is from a global route run on its first tree.
 Their figures are the flow's estimates, not sign-off's.
+
+``i-slice`` kept the routing stage of ``h-slice`` (its stamps did not
+change) and ran the repair rounds, final stage and views of commit
+``b7bf3d8``; its figures are sign-off's, from the run recorded in
+``signoff.csv``. ``top-trial5`` ran the top of commit ``b7bf3d8`` on the views
+of ``h-slice``'s second repair round; its row is the global route after
+repair, and its cell count that after the clock tree. ``i-top`` is the make
+run of commit ``de199f3`` on the views of ``i-slice``; its WNS and hold are the
+flow's own extraction after the second repair round. Both are described in
+``closure.rst``.
 
 Records
 -------
