@@ -417,10 +417,20 @@ Stage wall time, routing to     6,028                3,447
 final (s)
 =============================== ==================== ====================
 
-Its sign-off run passed the netlist checks, crossings, antennas, the clock
-pin slew, power, the drop analysis and gate-level simulation, and failed
-only on the pending rows of ``h-top``, which it found mended. The project's
-own checks on ``j-top`` and ``i-slice``::
+Its sign-off run (``--record``) passed the netlist checks, crossings,
+antennas, power, the drop analysis and the mutant draw, and failed only on
+the pending rows of ``h-top`` in six checks, which it found mended::
+
+  fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ... remove the row
+  FAIL  lvs          11 of 12 items passed, 2411 s
+  FAIL  drc          3 of 4 items passed, 2817 s
+  figures: ... power_mw=330.62 period_ns=8.68 setup_slack_ns=0.33398 hold_slack_ns=0.056337 ...
+  SIGNOFF FAIL rake_top (not signed off): 24 passed; failed: gatesim, drc, lvs, slack, clocks, electrical
+
+Those rows were removed. The draw left two survivors in the slices'
+scheduler, ``finger_ahead[45]`` of ``u_slice_1`` held at 1 in the
+``rejoined`` term and ``user_started`` of ``u_slice_2`` without reset, which
+still need tests. The project's own checks on ``j-top`` and ``i-slice``::
 
   flat: func slow setup wns 0.100 ns tns 0.000 ns, hold wns 0.019 ns tns 0.000 ns, 0 unannotated nets
   flat: func fast setup wns 3.176 ns tns 0.000 ns, hold wns 0.052 ns tns 0.000 ns, 0 unannotated nets

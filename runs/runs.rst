@@ -48,7 +48,8 @@ top-trial3        top     4f999f7   clock     +0.147     0         +0.042       
 i-slice           slice   b7bf3d8   routed    +0.100     0         +0.052 0      0              (51,971)
 top-trial5        top     b7bf3d8   global    +0.222     0         +0.051        0              31,036 (23,972)
                                     route
-i-top             top     de199f3   routed    +0.118     0         +0.056        0              (23,972)
+i-top             top     de199f3   routed    +0.240     0         +0.040 0      0              (23,972)
+j-top             top     55bf33f   routed    +0.334     0         +0.056 0      0              (23,972)
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
@@ -104,9 +105,10 @@ change) and ran the repair rounds, final stage and views of commit
 ``signoff.csv``. ``top-trial5`` ran the top of commit ``b7bf3d8`` on the views
 of ``h-slice``'s second repair round; its row is the global route after
 repair, and its cell count that after the clock tree. ``i-top`` is the make
-run of commit ``de199f3`` on the views of ``i-slice``; its WNS and hold are the
-flow's own extraction after the second repair round. Both are described in
-``closure.rst``.
+run of commit ``de199f3`` on the views of ``i-slice``, and ``j-top`` that of
+commit ``55bf33f``; their figures are sign-off's (``i-top``'s sign-off run
+failed its netlist checks on a port net naming fault, see
+``closure.rst``). All of them are described in ``closure.rst``.
 
 Records
 -------

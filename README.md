@@ -12,7 +12,7 @@ OpenROAD Tcl, driven by make.
 
 ![Routed slice](doc/pictures/slice_routed.png)
 
-The routed slice of run `h-slice` (see [runs](runs/runs.rst)), 3,015 by
+The routed slice of run `i-slice` (see [runs](runs/runs.rst)), 3,015 by
 926 um: the four deskew SRAMs at the west end with their pins facing the
 channel between the rows, the logic to the east, the Metal5 straps over rows
 and SRAMs and the TopMetal1 straps that are the slice's supply pins.
@@ -30,9 +30,9 @@ The top is not signed off yet. Its make run `j-top` on the views of
 `i-slice` routed with no overflow and no violation, and in its sign-off run
 every check passed except those that failed only on pending rows of earlier
 runs, which the run found mended (`nothing fails under the pending row`):
-setup, hold, slew, capacitance, the clock pin slew and the gate-level
-simulation of `test=overwrite`. LVS, DRC and the mutant draw of that run are
-given in the table as the run reported them. Two of the project's own
+setup, hold, slew, capacitance, the clock pin slew, LVS, DRC and the
+gate-level simulation of `test=overwrite`. With those rows removed the run
+is being repeated for its verdict. Two of the project's own
 checks fail on `j-top`. The clock window holds the top's registers and
 slices 0 to 2, but a buffer that the repair round's balance put at slice
 3's clock pin moved its registers to 4.968 to 5.410 ns; the balance is
@@ -71,11 +71,13 @@ configuration of commit `9741fca` plus the crossing entry of commit
 | Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `i-slice` | met |
 | Slice static IR drop | 0.8% per level | 0.064% VDD, 0.129% VSS at 74.4 mW | `i-slice` | met |
 | Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `i-slice` | met |
-| Top setup and hold, every corner and mode | no negative slack | +0.240 ns setup, +0.040 ns hold | `j-top` | met; the pending rows of `h-top` are removed |
+| Top setup and hold, every corner and mode | no negative slack | +0.334 ns setup (slow), +0.056 ns hold | `j-top` | met; the pending rows of `h-top` are removed |
 | Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `j-top` | met |
 | Top clock pin slew | at most 150 ps (typical) | none over | `j-top` | met |
 | Top structure, equivalence, crossings | clean | all pass | `j-top` | met (`i-top` failed them on a port net naming fault of the final stage, now mended) |
-| Top LVS, DRC | clean | see the sign-off record | `j-top` | see Open items |
+| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `j-top` | met |
+| Top power | reported | 330.6 mW with the bench's activity | `j-top` | |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | the draw passes; two survivors in the slices' scheduler | `j-top` | met; the survivors need tests (Open items) |
 | Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.596 to 5.410 ns flat; top registers 4.694 to 4.986, slices 0 to 2 within 4.596 to 5.073, slice 3 4.968 to 5.410 | `scripts/flat/clock_window.tcl` on `j-top` | missed at slice 3; mended at `5dd1dfa`, not yet built |
 | Flat timing, both modes and corners | no negative slack | func: +0.100 ns setup, +0.019 ns hold (slow), +0.052 ns hold (fast); shift: -1.440 ns hold (slow), -0.399 ns (fast) at the `clk_ring` scan outputs | `scripts/flat/timing.tcl` on `j-top` | missed in shift mode |
 | Top IR drop | 0.8% | 0.660% VDD, 0.745% VSS, worst over the top's cells | `j-top` | met |
@@ -84,12 +86,12 @@ configuration of commit `9741fca` plus the crossing entry of commit
 
 ![Placed top](doc/pictures/top_placed.png)
 
-The top of the closing build after its clock tree, 3,296 by 4,284 um: four
-slices in the stack with the band between slices 1 and 2, the 60 um strip to
-their west and the corridor to their east, the state SRAMs in the band and
-the top's cells (the LLR units, the ring node and the crossing nets'
-repeaters) in the band and the corridor. Since then the top's cells are kept
-out of the corridor and the channels outside the band.
+The top of run `j-top` after placement, 3,296 by 4,284 um: four slices in
+the stack with the band between slices 1 and 2, the 60 um strip to their
+west and the corridor to their east. The state SRAMs and the top's own cells
+(the LLR units and the ring node) lie in the band, and the crossing nets'
+repeaters in the strip, the corridor and the channels, which the top's
+cells are kept out of.
 
 ## Open items
 
@@ -111,8 +113,12 @@ out of the corridor and the channels outside the band.
 * The hot-spot IR stage (`flow/hotspot.tcl`, [its record](runs/hotspot.rst))
   ran on a copy of the routed slice and is not yet part of the make flow.
   The IR maps before and after it and release 1.0 are still to come.
-* The deskew buffer's `second_half` without reset survives the mutant draw;
-  it is argued equivalent in Verification, section Mutation check.
+* The deskew buffer's `second_half` without reset survives the slice's
+  mutant draw; it is argued equivalent in Verification, section Mutation
+  check. The top's draw of `j-top` passes but leaves two survivors in the
+  slices' scheduler, which need tests: `finger_ahead` held at 1 in the
+  `rejoined` term (`u_slice_1`), and `user_started` without reset
+  (`u_slice_2`).
 * Four or more users forced at once can overflow the deskew ring
   (run `dense`, five users overflow once); the Interface specification
   guarantees three.
