@@ -148,7 +148,7 @@ overwrite       14,892    Fingers beyond the 40-chip bound: one 50 chips behind,
                           the read returns the written word. Forced reads and
                           overflows are read back. The run starts from random
                           register and memory values (see Random starts).
-dense           49,143    Every finger of all 32 users completes its first 48
+dense           49,155    Every finger of all 32 users completes its first 48
                           words on the same chips at real chip timing, so that
                           every stream takes bursts of 64 words, the last one
                           63 cycles after its chip. In slice 0 one user has a
@@ -161,11 +161,14 @@ dense           49,143    Every finger of all 32 users completes its first 48
                           down to one finger, are forced at once, with the
                           leaders' word ``n+30`` as late as the bound allows and
                           word ``n+32`` early: slice 2 overflows once, slice 3
-                          not. In slice 1 a user goes on into slot 1 (12-cycle
-                          chips up to chip 2,300) with one finger 40 chips ahead,
-                          which loses a word and rejoins at its pilot while the
-                          user reads slot 0. The user reads slot 1 with all
-                          fingers, and nothing overflows.
+                          not. In slice 1 users 0 and 5 go on into slot 1
+                          (12-cycle chips up to chip 2,300), user 5 12 cycles
+                          later, each with one finger 40 chips ahead (finger 0
+                          and finger 5). That finger loses a word and rejoins at
+                          its pilot while its user reads slot 0, and the user
+                          stays ready and reads the rest of slot 0 without it.
+                          Both users read slot 1 with all fingers, and nothing
+                          overflows.
 ring            28,795    Every register of every node written and read back,
                           writes to read-only and unused addresses, busy frames
                           sent again, frames that no node takes, noise reads
@@ -233,8 +236,9 @@ You build the testbench with Verilator 5 (``--binary --timing``, timescale
 ``1ns/1ps``) from ``tb/rake_tb.sv``, the RTL, and the PDK's Verilog models of
 the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
 Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
-twelve runs take about 26 s together on the RTL, as the sign-off bench check
-measures them (26.3 s in its run of this change).
+twelve runs take 26 to 35 s together on the RTL, as the sign-off bench check
+measures them (26.3 s with the tail of ``four_users``, 34.2 s with the second
+rejoining user of ``dense`` on a machine shared with other runs).
 
 Random starts
 -------------
@@ -267,13 +271,15 @@ It failed the run with these lines, as it must:
 Mutation check
 --------------
 
-The sign-off mutation check runs the bench runs on mutants of the slice's
-RTL. Several parts of the stimulus exist only because a mutant once survived:
+The sign-off mutation check runs the bench runs on mutants of the RTL, in
+slice 0 alone in the slice's draw and in every instance in the top's.
+Several parts of the stimulus exist only because a mutant once survived:
 the ring writes held over the ``rst_n`` reset for an even and an odd number of
 ``clk_ring`` edges, the paired wrong-stream words of ``pilot_loss``, the
 meeting reads and writes of ``overwrite``, the burst, the keeper on stream 1
-and the final counter reads of ``idle``, and in slice 0 of ``four_users`` the
-lagging finger 2 of user 7 and the led user 5 among eight users. The users
+and the final counter reads of ``idle``, in slice 0 of ``four_users`` the
+lagging finger 2 of user 7 and the led user 5 among eight users, and in
+slice 1 of ``dense`` the rejoining finger 5 of user 5. The users
 and fingers chosen there matter too, because a mutant often sits in the logic
 of one user or finger. Keep them when you change a test.
 
@@ -315,6 +321,29 @@ pulse without a ``clk`` edge then leaves the flop at 1 after a pick, and the
 buffer reads one half word after the release. The lanes sample a lane word
 only while a slot is in the datapath, though, and the two reads of every
 slot load the lane words before that, so no output changes.
+
+The top's draw on the stimulus of commit 50ae8dd (``signoff run
+signoff/rake_top.toml --only mutants``) left two survivors in the scheduler
+and one in the status counters:
+
+* ``finger_ahead[45]`` of slice 1 held at 1 in the ``rejoined`` term, so that
+  finger 5 of user 5 never counts as rejoined. The only run with that user,
+  ``pilot_loss``, never lets it be ready after slot 0, because its finger 4
+  is old. The second rejoining user of ``dense`` now catches it.
+* ``user_started`` of slice 2 without its reset. It changes no output. The
+  flag is read only together with ``user_run``, which has the same reset in
+  the same process. The flop without reset can differ only from the
+  assertion of a reset up to the first edge with ``rst_n`` high, and
+  ``user_run`` is 0 in all that time. At that edge both versions load
+  ``user_start``. This holds for a reset pulse of any length, so also in
+  test mode.
+* The saturation constant of the sequence error counter of slice 0 (0xFEFF
+  instead of 0xFFFF after one event at 0xFFFF), which would need 65,535
+  sequence errors in one slice before a read. No run makes that many.
+
+On the new stimulus the same draw caught 29 of the 30 mutants over all
+modules and 19 of the 20 in control logic, the first of these survivors in
+``dense``.
 
 Four-state reset simulation
 ---------------------------

@@ -144,3 +144,127 @@ The sign-off bench check passes all twelve runs on the RTL with the new
 stimulus (26.3 s of simulation, 57.604 Msym/s, latency 26 cycles). Coverage,
 gate-level simulation and the top's mutant draw were not run on this change,
 and mutant 2 has no formal proof.
+
+Survivors of the top's draw
+---------------------------
+
+The top's draw (``signoff run signoff/rake_top.toml --only mutants``) places
+its mutants in every instance, so unlike the slice's draw it reaches the
+users and fingers of slices 1 to 3. Run on the stimulus and RTL of commit
+50ae8dd, it passed both bars and left three survivors:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 657 s
+        pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+        pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+        note: survivor 1 (all): rtl/rake_scheduler.sv:107: u_slice_1.u_finger_state.finger_ahead[45]
+              stuck at 1 in '!finger_ahead[I]', in the logic of u_slice_1.u_scheduler.rejoined
+        note: survivor 27 (all): rtl/rake_scheduler.sv:239: u_slice_2.u_scheduler.user_started is never reset
+        note: survivor 104 (control): rtl/rake_slice_regs.sv:39: bit 8 of a constant inverted in
+              '(count == 16'hFFFF) ? 16'hFFFF : count + 16'd1', in the logic of u_slice_0.u_regs.sequence_total
+
+Cause
+~~~~~
+
+The scheduler numbers finger ``f`` of user ``u`` as ``8u+f``, so bit 45 of
+``finger_ahead`` is finger 5 of user 5. Mutant 1 never counts that finger as
+rejoined. It shows only when finger 5 of user 5 in slice 1 rejoins at its
+pilot of the next slot while the user still reads, and the other fingers
+keep the user ready. The mutated user is then not ready, is forced 24 cycles
+after it is led, and is read without the fingers whose words have not come
+yet. Only ``pilot_loss`` runs user 5 in slice 1. Its finger 5 loses a word in
+slot 1 and rejoins at the pilot of slot 2, but finger 4 stopped in slot 0 and
+is old from the move to slot 1 on, so the user is never ready in slots 1 and
+2 and every one of its reads is forced with or without the mutant. The
+rejoining leader of ``dense`` in slice 1 is finger 0 of user 0.
+
+Mutant 27 changes no output. Without its reset, ``user_started`` takes
+``user_start`` at every edge, also in reset. The flag is read only in
+``eligible``, together with ``user_run``, which is cleared by the same reset
+in the same process. The two versions of the flag can differ only from a
+reset's assertion up to the first edge with ``rst_n`` high, and in all that
+time ``user_run`` is 0, so no user is eligible. At that edge both load
+``user_start``. The argument needs no minimum pulse length, so it also holds
+in test mode, where ``rst_n`` reaches the slice without the synchronizer. The
+tool's proof did not finish, so the mutant stays a survivor.
+
+Mutant 104 saturates the sequence error counter of slice 0 at 0xFEFF instead
+of 0xFFFF after a single event at 0xFFFF. A run would need 65,535 sequence
+errors in one slice before a read to show it. The same survivor is named in
+Long paths shortened in the RTL. It is not answered by this change.
+
+Fix
+~~~
+
+The ``dense`` run gets a second rejoining user in slice 1. User 5 runs
+through slot 0 and into slot 1 as user 0 does, 12 cycles after it, with its
+finger 5 40 chips ahead of the others. That finger loses word 1780 and
+rejoins at its pilot of slot 1 while the user still reads slot 0. The
+12-cycle offset keeps the picks of the two users in different phase cycles.
+With 8 cycles they met, user 0 was read 2 cycles later, and its leader,
+about 32 words ahead of the reads, overflowed from word 84 on. Every other user of
+the run, user 0 of slice 1 included, keeps its reads, and only the streams of
+slice 1 change.
+
+The generator checks in the model's result that, after each leader's pilot
+of slot 1, its user reads slot 0 at least 60 more times, each time ready and
+without the leader (124 reads for each user). The check was seen to fail
+on a copy of the model that never counts finger 5 of user 5 in slice 1 as
+rejoined. That model forced 124 more reads in slice 1, counted 13 overflows
+and changed 308 expected LLR words. The RTL, the model and the testbench are
+unchanged.
+
+The draw's own bench, built with every mutant behind ``+signoff_mutant``,
+was run on the new ``dense`` case for the two scheduler survivors:
+
+::
+
+  mutant 1:  BENCH FAIL LLR cycle 42770 stream 0: expected 231de07f, none seen
+  mutant 27: BENCH PASS
+
+The same draw on the new stimulus (``signoff run signoff/rake_top.toml
+--only mutants``, 587 s) caught mutant 1 in ``dense``, and no other verdict
+changed:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 587 s
+        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+        95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+        note: survivor 27 (all): rtl/rake_scheduler.sv:239: u_slice_2.u_scheduler.user_started is never reset
+        note: survivor 104 (control): rtl/rake_slice_regs.sv:39: bit 8 of a constant inverted in
+              '(count == 16'hFFFF) ? 16'hFFFF : count + 16'd1', in the logic of u_slice_0.u_regs.sequence_total
+
+============================== ============ ============
+Figure                         Before       After
+============================== ============ ============
+Top's draw, all modules        28 of 30     29 of 30
+Top's draw, control logic      19 of 20     19 of 20
+``dense`` cycles               49,143       49,155
+LLR words checked there        7,724        11,668
+``dense`` in the draw's bench  3.55 s       3.86 s
+Twelve runs in the draw's      27.7 s       28.8 s
+bench
+============================== ============ ============
+
+The design, bench and coverage checks pass on both levels with the new
+stimulus (``--only design,bench,coverage``). The bench check took 34.2 s at
+the top and 38.5 s at the slice, each with its Verilator build, on a machine
+busy with other runs (load about 9). The twelve runs themselves took 19.3 s
+and 18.0 s, with 57.604 Msym/s and a latency of 26 cycles. Coverage is 99.74%
+of lines and 98.71% of branches at the top, and 100% and 98.73% at the slice.
+The slice's draw (``signoff run signoff/rake_slice.toml --only mutants``)
+gives what it gave before, since slice 0 has the same stimulus:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 246 s
+        pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+        pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+        note: survivor 2 (all): rtl/rake_deskew_buffer.sv:23: u_deskew.second_half is never reset
+
+Only ``dense`` changed among the written cases, and its other checks still
+hold. The gate-level simulation was not run on this change, because this
+build has no final netlists. Mutant 27 has no formal proof, and mutant 104
+still needs a run with 65,535 sequence errors in one slice.

@@ -1324,7 +1324,7 @@ def case_overwrite():
 
 BURST_WORDS = 48
 BURST_FORCED = {2: 5, 3: 4}
-BURST_REJOIN = (1, 0, 0, 1780)
+BURST_REJOINS = ((1, 0, 0, 1780, 0), (1, 5, 5, 1780, 12))
 BURST_SLACK = 200
 BURST_STOPPED = {(3, 4), (3, 5)}
 
@@ -1383,29 +1383,29 @@ def build_dense(target):
                 else:
                     case.release(finger.stream, cycle, finger.symbol(0, n), slack=BURST_SLACK)
 
-    # Slice 1: user 0 goes on through slot 0 at 12-cycle chips and at real
-    # chip timing from chip 2300 on, into slot 1. After the burst its other
-    # fingers fall 40 chips behind finger 0, which then loses word 1780 and
-    # rejoins at its pilot of slot 1 while the user still reads slot 0.
-    slice_, user, leader, lost = BURST_REJOIN
-
+    # Slice 1: users 0 and 5 go on through slot 0 at 12-cycle chips and at
+    # real chip timing from chip 2300 on, into slot 1. After the burst the
+    # other fingers of each user fall 40 chips behind its leader, finger 0
+    # or 5, which then loses word 1780 and rejoins at its pilot of slot 1
+    # while the user still reads slot 0. User 5 sends 12 cycles after user 0.
     def timing(chip):
         if chip <= burst_chip:
             return start + REAL_CHIP * chip
         fast = start + REAL_CHIP * burst_chip + 12 * (min(chip, 2300) - burst_chip)
         return fast + REAL_CHIP * max(0, chip - 2300)
 
-    for finger in users[slice_, user]:
-        lag = 0 if finger.finger == leader else 40
+    for slice_, user, leader, lost, delay in BURST_REJOINS:
+        for finger in users[slice_, user]:
+            lag = 0 if finger.finger == leader else 40
 
-        def clock(chips, lag=lag):
-            return timing(chips + (lag if chips > burst_chip else 0))
-        for n in range(BURST_WORDS, SLOT_WORDS):
-            if (finger.finger, n) != (leader, lost):
-                case.release(finger.stream, clock(word_chip(n)), finger.symbol(0, n), slack=BURST_SLACK)
-        case.release(finger.stream, clock(SLOT_CHIPS), finger.pilot(1), slack=BURST_SLACK)
-        case.finger_slot(finger, 1, 0, 0, last=99, pilot=False, slack=BURST_SLACK,
-                         clock=lambda chips, clock=clock: clock(SLOT_CHIPS + chips))
+            def clock(chips, lag=lag, delay=delay):
+                return timing(chips + (lag if chips > burst_chip else 0)) + delay
+            for n in range(BURST_WORDS, SLOT_WORDS):
+                if (finger.finger, n) != (leader, lost):
+                    case.release(finger.stream, clock(word_chip(n)), finger.symbol(0, n), slack=BURST_SLACK)
+            case.release(finger.stream, clock(SLOT_CHIPS), finger.pilot(1), slack=BURST_SLACK)
+            case.finger_slot(finger, 1, 0, 0, last=99, pilot=False, slack=BURST_SLACK,
+                             clock=lambda chips, clock=clock: clock(SLOT_CHIPS + chips))
     case.deliver()
 
     # Overflow counters of slices 2 and 3 after the burst, before the five
@@ -1446,11 +1446,36 @@ def case_dense():
                  if slot[0] == slice_ and slot[1] < count and slot[2:4] == (target, 0)]
         return len(picks) == count and max(picks) - min(picks) == 2 * (count - 1)
 
-    def rejoin_slots(result):
-        slice_, user, leader, lost = BURST_REJOIN
+    def rejoin_slots(result, slice_, user):
         slots = [slot for slot in result.slots if slot[:2] == (slice_, user)]
         seeds = [index for index, slot in enumerate(slots) if slot[5]]
         return len(seeds) == 2 and len(slots) - seeds[1] == 200 and all(slot[4] == 0xFF for slot in slots[seeds[1]:])
+
+    # Find the cycle in which each leader's pilot of slot 1 goes out
+    rejoined_at = {}
+    for slice_, user, leader, lost, delay in BURST_REJOINS:
+        stream = 2 * slice_ + (leader >> 1 & 1)
+        header = 1 << 7 | 1 << 6 | leader << 3 | user
+        rejoined_at[slice_, user] = next(cycle for cycle, word in case.words[stream].items() if word >> 32 == header)
+
+    def ready_without_leader(result, slice_, user, leader, least=60):
+        """Whether at least `least` reads of slot 0 follow the leader's pilot
+        of slot 1, each without the leader and with the user ready in the
+        pick cycle."""
+        changes = [(cycle, ready) for index, member, cycle, run, lead, ready in result.states
+                   if (index, member) == (slice_, user)]
+        slots = [slot for slot in result.slots if slot[:2] == (slice_, user)]
+        seeds = [index for index, slot in enumerate(slots) if slot[5]]
+        reads = [slot for slot in slots[:seeds[-1]] if slot[6] > rejoined_at[slice_, user]]
+        for slot in reads:
+            ready = False
+            for cycle, state in changes:
+                if cycle > slot[6]:
+                    break
+                ready = state
+            if not ready or slot[4] >> leader & 1:
+                return False
+        return len(reads) >= least
 
     case.check("a stream takes 64 words that complete on one chip, the last of them 63 cycles after it",
                densest)
@@ -1467,8 +1492,13 @@ def case_dense():
     case.check("the five forced users of slice 2 overflow once, and the four of slice 3 not at all",
                lambda result: result.counters[2][3] == reply_value(after_burst[2]) + 1
                and result.counters[3][3] == reply_value(after_burst[3]))
-    case.check("after the finger of slice 1 rejoins, its user reads slot 1 with all fingers and nothing overflows",
-               lambda result: rejoin_slots(result) and result.counters[1][3] == 0)
+    case.check("after the leaders of slice 1 rejoin, their users read slot 1 with all fingers and nothing overflows",
+               lambda result: all(rejoin_slots(result, slice_, user) for slice_, user, *rest in BURST_REJOINS)
+               and result.counters[1][3] == 0)
+    case.check("after its pilot of slot 1, each leader of slice 1 is left out of at least 60 reads of slot 0, "
+               "for all of which its user is ready",
+               lambda result: all(ready_without_leader(result, slice_, user, leader)
+                                  for slice_, user, leader, *rest in BURST_REJOINS))
     return case
 
 
