@@ -137,8 +137,12 @@ pilot_loss      118,504   Three slots, at real chip timing from chip 2,200 of sl
                           pairs of words on the wrong stream, one on each stream
                           in the same cycle, so that the sequence error counter
                           takes two events at once and reads between 32 and 63
-                          at its first read. The status counters are read three
-                          times.
+                          at its first read. From chip 300 of slot 1 on, slice 0
+                          takes such a pair in 32,747 of the cycles that its
+                          streams have free, which fills its counter, and near
+                          the end one word on the wrong stream alone, the last
+                          error before the last read. The status counters are
+                          read three times.
 overwrite       14,892    Fingers beyond the 40-chip bound: one 50 chips behind,
                           one that jumps 45 chips ahead and alone leads its user,
                           one that drifts from 30 to 50 chips behind. In the slice
@@ -275,7 +279,8 @@ The sign-off mutation check runs the bench runs on mutants of the RTL, in
 slice 0 alone in the slice's draw and in every instance in the top's.
 Several parts of the stimulus exist only because a mutant once survived:
 the ring writes held over the ``rst_n`` reset for an even and an odd number of
-``clk_ring`` edges, the paired wrong-stream words of ``pilot_loss``, the
+``clk_ring`` edges, the paired wrong-stream words of ``pilot_loss`` and the
+pairs and the lone word that fill the counter of its slice 0, the
 meeting reads and writes of ``overwrite``, the burst, the keeper on stream 1
 and the final counter reads of ``idle``, in slice 0 of ``four_users`` the
 lagging finger 2 of user 7 and the led user 5 among eight users, and in
@@ -338,12 +343,19 @@ and one in the status counters:
   ``user_start``. This holds for a reset pulse of any length, so also in
   test mode.
 * The saturation constant of the sequence error counter of slice 0 (0xFEFF
-  instead of 0xFFFF after one event at 0xFFFF), which would need 65,535
-  sequence errors in one slice before a read. No run makes that many.
+  instead of 0xFFFF after one event at 0xFFFF). The two-event sum saturates
+  on its own, so the mutant shows only when the full counter takes a single
+  event. The counter cannot be preset, and the two streams give at most two
+  events a cycle, so this needs at least 32,769 cycles with events.
+  ``pilot_loss`` now sends them as words on the wrong stream in the free
+  cycles of slice 0, within its 118,504 cycles, and ends with one such word
+  alone before the last read.
 
 On the new stimulus the same draw caught 29 of the 30 mutants over all
 modules and 19 of the 20 in control logic, the first of these survivors in
-``dense``.
+``dense``. With the filled counter of ``pilot_loss`` it caught the third as
+well, 20 of the 20 in control logic. The bench time did not change
+measurably, because the run kept its length.
 
 Four-state reset simulation
 ---------------------------

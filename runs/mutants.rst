@@ -268,3 +268,119 @@ Only ``dense`` changed among the written cases, and its other checks still
 hold. The gate-level simulation was not run on this change, because this
 build has no final netlists. Mutant 27 has no formal proof, and mutant 104
 still needs a run with 65,535 sequence errors in one slice.
+
+The sequence error counter at full scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 104 changes only the one-event sum of ``count_up`` at 0xFFFF. The
+two-event sum has its own saturation (``count >= 16'hFFFE``), so a cycle
+with two events at 0xFFFE or 0xFFFF still gives 0xFFFF. The mutant shows
+only when the sequence error counter of slice 0 is full and takes exactly
+one event in a cycle. The counter cannot be preset, because address 0x10 is
+read-only on the ring. A read leaves it as it is, and only ``rst_n`` clears
+it. Each of the slice's two streams gives at most one sequence error a
+cycle, a word on the wrong stream or a bad word of a finger in sync. Filling
+the counter takes 65,535 events and showing the mutant one more alone, so at
+least 32,769 cycles with events are needed before a read.
+
+A word on the wrong stream changes nothing in the slice except this counter.
+It is not accepted, selects no finger and does not keep its user running,
+in the RTL as in the model. Such words can therefore go into any cycle in
+which a stream of slice 0 is free. ``pilot_loss`` is the longest run
+(118,504 cycles), and its slice 0 has one user, whose eight fingers at real
+chip timing leave most cycles of the two streams free. The counter can be
+filled there without a thirteenth run and without lengthening the run.
+
+The generator adds these words to ``pilot_loss`` after every other word of
+the run is placed, so no other word moves. From chip 300 of slot 1 on,
+after the second counter read, the first 32,747 cycles in which both
+streams of slice 0 are free get a word on the wrong stream on each of them
+(cycles 47,137 to 85,660). With the 42 other sequence errors of the slice,
+the counter is full after the last pair. One more such word comes alone in
+cycle 117,479, the last free cycle at least 100 cycles before the ``clk``
+side carries out the last read of the counter. The words are symbol words
+of fingers 0 and 2 of user 1, each sent on the stream of the other.
+
+The generator now records every sequence error of the model with its cycle
+and the count that it found. It checks that every counter equals the
+slice's sequence errors limited to 0xFFFF, and that the last sequence error
+of slice 0 comes alone in its cycle, finds 0xFFFF and comes before the last
+read, which returns 0xFFFF. The new check was seen to fail on a copy of the
+generator that sends one pair fewer, where the lone word found 0xFFFE. The
+RTL, the model and the testbench are unchanged.
+
+Of the written cases only ``stim.hex`` and ``ring_out.hex`` of
+``pilot_loss`` changed. The expected LLR words are the same, and of the ring
+bytes only those of the last read of slice 0's counter differ (0x002A
+before, 0xFFFF now). The draw's own bench, run on the new case:
+
+::
+
+  mutant 104: BENCH FAIL ring cycle 20447: expected ff, observed 00
+  no mutant:  BENCH PASS
+
+The mutated counter reads 0xFF00, not 0xFEFF. Replaying the model's events
+through both sums shows why: the first word of slot 2 of finger 4, whose
+pilot was lost, also comes alone at full scale (cycle 115,337), and the
+lone word then raises 0xFEFF to 0xFF00.
+
+The top's draw on the new stimulus (``signoff run signoff/rake_top.toml
+--only mutants``, 507 s) caught mutant 104 in ``pilot_loss``:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 507 s
+        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+        100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+        note: survivor 27 (all): rtl/rake_scheduler.sv:239: u_slice_2.u_scheduler.user_started is never reset
+
+No other verdict in ``mutants.csv`` changed. For 17 caught mutants the run
+named as the one that caught them is ``few_users`` where it was ``latency``.
+Neither case changed.
+
+The bench time was measured on the same machine beside other runs (load 6
+to 16), alternating the old and the new cases:
+
+==================================== ================ ================
+Figure                               Before           After
+==================================== ================ ================
+Top's draw, all modules              29 of 30         29 of 30
+Top's draw, control logic            19 of 20         20 of 20
+``pilot_loss`` cycles                118,504          118,504
+Sequence errors in slice 0           42               65,537
+Last read of that counter            0x002A           0xFFFF
+``pilot_loss``, sign-off bench       5.15 to 7.40 s   5.30 to 5.94 s
+``pilot_loss``, draw's bench         9.47 to 11.84 s  9.75 to 11.33 s
+``pilot_loss``, gate level           19.56 to 19.60 s 18.06 to 21.75 s
+Twelve runs, sign-off bench          17.3 and 18.1 s  16.5 and 18.9 s
+Branches covered, top                98.71%           99.35%
+Branches covered, slice              98.73%           99.58%
+==================================== ================ ================
+
+The added words do not measurably change the simulation time, at RTL or at
+gate level. The gate-level figure comes from the bench of the slice's
+``gatesim`` check, built on a synthesized netlist of the slice (51,975 cells)
+at commit 6e5f9a3's RTL. The new branches are the two saturation arms of
+``count_up`` (``rtl/rake_slice_regs.sv``, lines 39 and 40).
+
+The design, bench and coverage checks pass on both levels with the new
+stimulus (``--only design,bench,coverage``). The bench check took 34 s at
+the top and 33 s at the slice, each with its Verilator build, and the twelve
+runs themselves 15.0 s and 15.5 s, with 57.604 Msym/s and a latency of 26
+cycles. Lines covered stay at 99.74% at the top and 100% at the slice. The
+slice's ``gatesim`` check passed every run on the synthesized netlist from
+its three random starts and from all ones, and failed only on the missing
+final netlist (``files.odb: there is no file build/rake_slice/final.odb``).
+The top's ``gatesim`` check could not run, because this build has no views
+of the slice. The slice's own draw, which has no mutant in the saturation
+constants, gave the same verdicts as before (``signoff run
+signoff/rake_slice.toml --only mutants``, 289 s):
+
+::
+
+  96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+  note: survivor 2 (all): rtl/rake_deskew_buffer.sv:23: u_deskew.second_half is never reset
+
+There too, only the run named for some caught mutants (25 of them) moved
+from ``latency`` to ``few_users``. Mutant 27 still has no formal proof.

@@ -171,19 +171,24 @@ class Probe:
     saturated, scale, LLR values), and every deskew read of a contributing
     finger that meets the write of its own address as (slice, finger, user,
     ridx, rcode, word). Each change of a user's flags is kept as (slice,
-    user, first cycle, run, lead, ready)."""
+    user, first cycle, run, lead, ready), and each sequence error as
+    (slice, edge of its word, count before it)."""
 
     def __init__(self):
         self.slots = []
         self.symbols = []
         self.collisions = []
         self.states = []
+        self.sequence_errors = []
+        self.edge = None
 
     def __enter__(self):
         self.combine = rake_model.Slice.combine
         self.clock = rake_model.LlrUnit.clock
         self.read_half = rake_model.Slice.read_half
         self.evaluate = rake_model.Slice.evaluate
+        self.take_word = rake_model.Slice.take_word
+        self.count = rake_model.Slice.count
         probe = self
 
         # A word written at the edge of the read went out at the port two
@@ -221,10 +226,22 @@ class Probe:
             probe.states.append((slice_.index, user, edge + 1, slice_.run[user], slice_.lead[user],
                                  slice_.ready[user]))
 
+        # Sequence errors are counted only while a word is taken
+        def take_word(slice_, edge, *others):
+            probe.edge = edge
+            return probe.take_word(slice_, edge, *others)
+
+        def count(slice_, counter):
+            if counter == rake_model.SEQUENCE_ERRORS:
+                probe.sequence_errors.append((slice_.index, probe.edge, slice_.counters[counter]))
+            return probe.count(slice_, counter)
+
         rake_model.Slice.combine = combine
         rake_model.LlrUnit.clock = clock
         rake_model.Slice.read_half = read_half
         rake_model.Slice.evaluate = evaluate
+        rake_model.Slice.take_word = take_word
+        rake_model.Slice.count = count
         return self
 
     def __exit__(self, *failure):
@@ -232,6 +249,8 @@ class Probe:
         rake_model.LlrUnit.clock = self.clock
         rake_model.Slice.read_half = self.read_half
         rake_model.Slice.evaluate = self.evaluate
+        rake_model.Slice.take_word = self.take_word
+        rake_model.Slice.count = self.count
         return False
 
 
@@ -432,6 +451,7 @@ class Case:
         result.symbols = seen.symbols
         result.collisions = seen.collisions
         result.states = seen.states
+        result.sequence_errors = seen.sequence_errors
         return result
 
     def judge_ring(self, result):
@@ -704,6 +724,14 @@ def led_while_ready(result, key, since):
             count += 1
         previous = pick
     return count
+
+
+def last_sequence_error(result, slice_, before=None):
+    """Whether a slice's last sequence error comes before the clk cycle
+    `before`, and the counts that the events of its cycle found."""
+    events = [(edge, count) for index, edge, count in result.sequence_errors if index == slice_]
+    last = max(edge for edge, count in events)
+    return (before is None or last < before), [count for edge, count in events if edge == last]
 
 
 def run_through_slot(case, users, start, period, words, bursts=None):
@@ -1202,10 +1230,37 @@ def case_pilot_loss():
     # Status counters after the losses of slot 0, in slot 1 and at the end
     blocks = [case.read_block(ring_at(timing(chip)), status_reads(range(SLICES)))
               for chip in (fast_chips + 300, SLOT_CHIPS + 200, 2 * SLOT_CHIPS + 87)]
+    last_read = blocks[2][0]
+
+    # Fill the sequence error counter of slice 0 from chip 300 of slot 1 on,
+    # with a word on the wrong stream on each of its streams in cycles that
+    # both have free. One more such word then comes alone, after the other
+    # errors and before the last read. Only a single event meets the
+    # one-event saturation at full scale, and the read shows it only while
+    # nothing else is counted after it.
+    pairs = (0xFFFF - errors[0] + 1) // 2
+    closing = transfer_cycle("slice0", last_read.attempts[0]) - 100
+    free = [cycle for cycle in range(timing(SLOT_CHIPS + 300), closing)
+            if cycle not in case.words[0] and cycle not in case.words[1]]
+    if len(free) <= pairs:
+        raise ValueError("pilot_loss: %d free cycles in slice 0, %d needed" % (len(free), pairs + 1))
+    crossed = (users[0, 1][0], users[0, 1][2])
+    for index, cycle in enumerate(free[:pairs]):
+        for finger in crossed:
+            case.place(finger.stream ^ 1, cycle, finger.symbol(1, index % SLOT_WORDS))
+    case.place(crossed[0].stream ^ 1, free[-1], crossed[0].symbol(2, 0))
+    errors[0] += 2 * pairs + 1
+    print("pilot_loss: %d paired words on the wrong stream in slice 0 from cycle %d to %d, the lone one at %d"
+          % (pairs, free[0], free[pairs - 1], free[-1]), flush=True)
+
     case.settle_ring()
     case.trim(100)
     case.check("every slice counts its lost pilots, lost words and words on the wrong stream as sequence errors",
-               lambda result: [counters[0] for counters in result.counters] == errors)
+               lambda result: [counters[0] for counters in result.counters]
+               == [min(count, 0xFFFF) for count in errors])
+    case.check("the last sequence error of slice 0 comes alone at full scale before the last read, which returns 0xFFFF",
+               lambda result: last_sequence_error(result, 0, transfer_cycle("slice0", last_read.attempts[-1]))
+               == (True, [0xFFFF]) and reply_value(last_read) == 0xFFFF)
     case.check("every sequence error counter reads between 32 and 63 at its first read",
                lambda result: all(32 <= reply_value(op) < 64 for op in blocks[0][:SLICES]))
     case.check("the stopped finger of slice 1 is missing from every read of slot 2",
