@@ -59,7 +59,10 @@ while {$count > 0 && $round < 3} {
   }
   detailed_placement {*}$dpl_args
   unlock_cells $locked
-  foreach net [lsort -unique $touched] {
+  # Sort by name, because a handle's text holds its address, which changes
+  # from run to run
+  foreach name [lsort -unique [lmap net $touched {$net getName}]] {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
