@@ -29,7 +29,7 @@ timed = /usr/bin/time -a -o $(@D)/logs/wall_time.txt -f "$(1) %e s"
 TIMED = $(call timed,$(basename $(@F)))
 
 # Progress lines of the flow scripts; the whole log goes to logs/
-PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|cts|route|eco|final|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
+PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|cts|route|hotspot|eco|final|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # runs again on changed content and never on a date alone. Flow scripts are
@@ -57,6 +57,7 @@ slice-gpl: build/rake_slice/global_place.odb
 slice-place: build/rake_slice/place.odb
 slice-cts: build/rake_slice/cts.odb
 slice-route: build/rake_slice/route.odb
+slice-hotspot: build/rake_slice/hotspot.odb
 slice-eco: build/rake_slice/eco.odb
 slice-final: build/rake_slice/final.gds
 slice-views: $(SLICE_VIEWS)
@@ -70,6 +71,7 @@ top-gpl: build/rake_top/global_place.odb
 top-place: build/rake_top/place.odb
 top-cts: build/rake_top/cts.odb
 top-route: build/rake_top/route.odb
+top-hotspot: build/rake_top/hotspot.odb
 top-eco: build/rake_top/eco.odb
 top-final: build/rake_top/final.gds
 
@@ -130,11 +132,20 @@ build/%/route.odb: build/%/route.stamp
 	LEVEL=$* THREADS=$(THREADS) $(TIMED) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl \
 	  2>&1 | tee $(@D)/logs/route.log | $(PROGRESS)
 
+# Straps over the drop hot spots of the routed database
+build/%/hotspot.stamp: build/%/route.odb flow/hotspot.tcl scripts/ir_map.py $(LATE) flow/%.tcl \
+  constraints/%.func.sdc FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+build/%/hotspot.odb: build/%/hotspot.stamp
+	LEVEL=$* THREADS=$(THREADS) $(TIMED) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hotspot.tcl \
+	  2>&1 | tee $(@D)/logs/hotspot.log | $(PROGRESS)
+
 # Timing repair on extracted parasitics in rounds. The routed database is
 # extracted in a session of its own, because extraction drops the router's
 # patches from the database that it reads; each round extracts its result
 # once written, for the next.
-build/%/eco.stamp: build/%/route.odb flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/wire_rc.tcl \
+build/%/eco.stamp: build/%/hotspot.odb flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/wire_rc.tcl \
   $(LATE) flow/%.tcl constraints/%.func.sdc FORCE
 	$(call stamp,THREADS=$(THREADS) ECO_ROUNDS=$(ECO_ROUNDS_$*))
 

@@ -226,8 +226,9 @@ proc overlaps {a b} {
 # The strap runs over the rail from stack to stack, or from the last stack to
 # the rail's end, and joins the Metal5 pads of those stacks, which reach
 # TopMetal1. New stacks go every stack_pitch between them, so that the rail
-# is fed at short intervals.
-set strap_width [expr {round($m5_width * $dbu)}]
+# is fed at short intervals. The straps are 1.2 um wide at both levels, as the
+# slice's own Metal5 straps.
+set strap_width [expr {round(1.2 * $dbu)}]
 set stack_pitch [expr {round(20.0 * $dbu)}]
 set end_margin [expr {round(0.5 * $dbu)}]
 set clearance [expr {round(0.3 * $dbu)}]

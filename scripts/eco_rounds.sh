@@ -19,21 +19,21 @@ key() {
   { sed 's/ ECO_ROUNDS=.*$//' "$dir/eco.stamp"; sha256sum < "$dir/$1.odb"; } | sha256sum | cut -c1-64
 }
 
-# Extract the routed database in a session of its own
-if [[ -f $dir/eco/route_slow.spef && -f $dir/eco/route_fast.spef && \
-      "$(cat "$dir/eco/route.key" 2>/dev/null)" == "$(key route)" ]]; then
-  echo "eco: extraction of route is up to date"
+# Extract the strapped database in a session of its own
+input=hotspot
+if [[ -f $dir/eco/${input}_slow.spef && -f $dir/eco/${input}_fast.spef && \
+      "$(cat "$dir/eco/$input.key" 2>/dev/null)" == "$(key $input)" ]]; then
+  echo "eco: extraction of $input is up to date"
 else
   /usr/bin/time -a -o "$dir/logs/wall_time.txt" -f "eco_extract %e s" \
-    env ECO_IN=route LEVEL="$level" THREADS="$threads" \
+    env ECO_IN=$input LEVEL="$level" THREADS="$threads" \
     "$openroad" -exit -no_init -threads "$threads" flow/eco_extract.tcl > "$dir/logs/eco_extract.log" 2>&1 \
     || { tail -20 "$dir/logs/eco_extract.log"; exit 1; }
-  key route > "$dir/eco/route.key"
+  key $input > "$dir/eco/$input.key"
 fi
 grep -E '^(eco|timing):' "$dir/logs/eco_extract.log" || true
 
 # Repair in rounds, each on the extraction of the one before
-input=route
 for round in "$@"; do
   output=eco_$round
   if [[ -f $dir/$output.odb && -f $dir/eco/${output}_slow.spef && -f $dir/eco/${output}_fast.spef && \
