@@ -28,9 +28,12 @@ flat() {
   return "${PIPESTATUS[0]}"
 }
 
+# With --own, run the own checks on the sign-off runs already in build/signoff
 mkdir -p "$out/flat"
-step slice_signoff verdict "$out/rake_slice.log" signoff/rake_slice.toml -j "$threads"
-step top_signoff verdict "$out/rake_top.log" signoff/rake_top.toml -j "$threads"
+if [ "${1:-}" != "--own" ]; then
+  step slice_signoff verdict "$out/rake_slice.log" signoff/rake_slice.toml -j "$threads"
+  step top_signoff verdict "$out/rake_top.log" signoff/rake_top.toml -j "$threads"
+fi
 for mode in func shift; do
   for corner in slow fast; do
     step "flat_timing_${mode}_$corner" flat scripts/flat/timing.tcl "$mode" "$corner"
