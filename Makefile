@@ -59,7 +59,7 @@ slice-cts: build/rake_slice/cts.odb
 slice-route: build/rake_slice/route.odb
 slice-hotspot: build/rake_slice/hotspot.odb
 slice-eco: build/rake_slice/eco.odb
-slice-final: build/rake_slice/final.gds
+slice-final: build/rake_slice/final.odb
 slice-views: $(SLICE_VIEWS)
 
 # Top
@@ -73,7 +73,7 @@ top-cts: build/rake_top/cts.odb
 top-route: build/rake_top/route.odb
 top-hotspot: build/rake_top/hotspot.odb
 top-eco: build/rake_top/eco.odb
-top-final: build/rake_top/final.gds
+top-final: build/rake_top/final.odb
 
 # Synthesis
 build/%/synth.stamp: $(RTL) flow/synth.tcl flow/config.tcl flow/%.tcl FORCE
@@ -228,9 +228,9 @@ build/$(1)/views/$(1)_%.spef: build/$(1)/views/$(1)_%.lib
 build/$(1)/views/$(1).%.sdc: build/$(1)/views.stamp
 	$$(call view_session,$(1),$$*)
 
-build/$(1)/views/$(1).gds: build/$(1)/final.gds
+build/$(1)/views/$(1).gds: build/$(1)/final.odb
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp build/$(1)/final.gds $$@
 
 build/$(1)/views/$(1).v: build/$(1)/final.odb
 	@mkdir -p $$(@D)
