@@ -2,6 +2,20 @@
 
 source flow/late.tcl
 
+if {$level eq "rake_top"} {
+
+  # Pass the top's routed database on unchanged
+  # The top's trial on l-clean's routing drew 123 straps, rerouted 1,981 nets
+  # clean and cut the drop by 60 to 70%, but its first repair round then
+  # strengthened 20 state SRAM input drivers (1 without the straps) and
+  # failed to legalize one repeater (DPL-0036). Until that is understood the
+  # top keeps its grid as pdngen drew it.
+  file copy -force $build_dir/route.odb $build_dir/hotspot.odb
+  file copy -force $report_dir/route_drc.rpt $report_dir/hotspot_drc.rpt
+  puts "hotspot: none at the top, route.odb passed on"
+  exit
+}
+
 read_views $timing_corner
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
