@@ -12,8 +12,8 @@ with the band that holds the LLR units between slices 1 and 2.
 These notes give what the chip around the block must provide. The function
 at the ports, cycle by cycle, is specified in the Interface specification,
 and the floorplan and clocking are derived in the Design plan. Figures that
-only a complete run can give are marked "to be measured in the closing run"
-and are collected under Figures from the closing run.
+only a complete run can give are collected under Figures from the closing
+run.
 
 Outline and pins
 ----------------
@@ -84,7 +84,7 @@ north edge and three on the south edge. The taps are on the northmost and
 southmost TopMetal2 strap of each rail, at one sixth, one half and five
 sixths of its length. ``make power-sources`` writes their positions from the
 top's final database into ``signoff/rake_top.power.toml``, which the top's
-drop analysis takes as its ideal sources (positions to be measured in the
+drop analysis takes as its ideal sources (positions under Figures from the
 closing run).
 
 =========== ================================================================
@@ -108,8 +108,10 @@ Slice       Supply pins are the TopMetal1 straps: VDD and VSS pairs of 5 um
 =========== ================================================================
 
 The drops of the two levels add, so the specification's limits are shared
-out between them. The limits apply at 1.25 times virus power, and the
-analyses run at virus power, so they hold the limits divided by 1.25.
+out between them. The limits apply at 1.25 times virus power, so each level
+is held to the limits divided by 1.25. Sign-off's drop analysis runs at the
+activity of the bench's workload, which lies below virus power, so its
+figures (see Figures from the closing run) understate the virus drop.
 
 =============================== ============== ==========================
 Budget                          At virus power At 1.25 times virus power
@@ -120,6 +122,14 @@ Each rail, both levels          19.2 mV (1.6%) 24 mV (2%)
 SRAM supply pins, slice         4.8 mV (0.4%)
 SRAM supply pins, both levels   14.4 mV (1.2%) 18 mV (1.5%)
 =============================== ============== ==========================
+
+The flow's hot-spot stage runs on each routed database before the repair
+rounds. It finds the rail segments whose drop at random activity on every
+input is at least 30% of the worst, and lays a 1.2 um Metal5 strap over each
+with Metal1 to Metal5 via stacks every 20 um. In the slice these straps stay
+in the final database. At the top the stage passes the database on
+unchanged for now. The closing run ``l-clean`` was built before the stage
+joined the flow, so its databases have no such straps.
 
 Clocks
 ------
@@ -147,7 +157,7 @@ The port budgets count from the clock arrival at one register of the block,
 the one nearest the mean arrival of its registers, which the hand-off
 constraints name with ``-reference_pin``. Build the chip's ``clk`` tree so
 that the despreader's launching registers and the HARQ buffer's capturing
-registers see the clock at that arrival (to be measured in the closing run).
+registers see the clock at that arrival (under Figures from the closing run).
 Note that the Design plan balances the neighbours to 5.1 ns, the late end of
 the window. A despreader register at 5.1 ns takes up to 0.3 ns from its
 3.5 ns input budget.
@@ -240,8 +250,10 @@ latch (``sg13g2_dllrq_1``, instance ``scan_lockup_3``) that is open while
 Chain 3 of each level therefore ends on a ``clk_ring`` flop, and
 ``scan_out`` bits 3, 7, 11, 15 and 19 are timed on ``clk_ring``. No chain
 passes from ``clk_ring`` back to ``clk``. Each chain's output port is driven
-by an ``sg13g2_buf_2`` from its last flop. The chain lengths are to be
-measured in the closing run.
+by an ``sg13g2_buf_2`` from its last flop. In ``l-clean`` each slice chain
+holds 2,066 flops (chain 3 with 1,948 on ``clk`` and 118 on ``clk_ring``),
+and the top's own chains 437 flops each, chain 3 435 (309 on ``clk`` and 126
+on ``clk_ring``).
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``rst_ring_n`` at 1, and run both clocks at up to 50 MHz from one source.
@@ -369,18 +381,35 @@ read.
 Figures from the closing run
 ----------------------------
 
-=============================================== ======================================
+The figures come from the clean run ``l-clean`` (``make signoff`` at commit
+``50ae8dd``), whose sign-off runs passed at both levels.
+
+=============================================== ==========================================
 Figure                                          Value
-=============================================== ======================================
-Run                                             to be named by the closing run
-``clk`` arrival at every sink, flat, slow       to be measured in the closing run
-Reference register of the port budgets and its  to be measured in the closing run
-arrival
-Slice ``clk`` insertion delay, min and max      to be measured in the closing run
-Positions of the six taps per rail              to be measured in the closing run
-Scan chain lengths, top and slice               to be measured in the closing run
-Virus power and drop per rail, each level       to be measured in the closing run
-=============================================== ======================================
+=============================================== ==========================================
+``clk`` arrival at every sink, flat, slow       4.557 to 5.073 ns (top 4.694 to 4.986,
+                                                slices 4.557 to 5.073)
+Reference register of the port budgets, slow    ``clk``: ``u_llr_0.g_square[0].lower[3]_reg``,
+                                                mean 4.798 ns over the top's 1,621
+                                                ``clk`` registers; ``clk_ring``:
+                                                ``u_ring_node.queue_data[13]_reg``, mean
+                                                1.466 ns over its 126 ``clk_ring``
+                                                registers
+Reference register of the port budgets, fast    ``u_llr_0.stage3_carry[30]_reg``, mean
+                                                2.017 ns; ``u_ring_node.queue_data[22]_reg``,
+                                                mean 0.756 ns
+Slice ``clk`` mean arrival at its port          2.633 ns slow, 1.662 ns typical, 1.125 ns
+registers, from its own pin                     fast
+Positions of the six taps per rail              VDD at x 543.63, 1,624.80 and 2,705.97 um
+                                                on y 58.78 and 4,158.78 um; VSS at the
+                                                same x on y 28.78 and 4,128.78 um
+Static drop at the bench's activity             slice 0.064% VDD, 0.129% VSS at 74.4 mW;
+                                                top 0.665% VDD, 0.744% VSS at 330.6 mW
+=============================================== ==========================================
+
+The drop figures are sign-off's at the activity of the bench's workload, not
+at virus power, which no run has simulated. The hot-spot stage (see Power)
+ranks hot spots with random activity on every input instead.
 
 Open items
 ----------
@@ -388,13 +417,8 @@ Open items
 =============================================== ======================================
 Item                                            Status
 =============================================== ======================================
-Sign-off of both levels at the fixed outline    not yet run
-Views from the final databases                  not yet built. The abstracts are
-                                                checked on the slice's placed and
-                                                routed databases and on the top's
-                                                power grid database only.
-The top's LVS at the slices' edges with the     not yet run
-new slice abstract
+Hot-spot straps in the final databases          in the flow since commit ``44dd798``, not
+                                                yet through a full run to sign-off
 Reference of the port budgets (mean arrival)    the Design plan gives 5.1 ns for the
 against the neighbours' balance                 neighbours (see Clocks)
 Capture mode constraints                        none, only ``func`` and ``shift`` are

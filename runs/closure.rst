@@ -464,24 +464,124 @@ run takes the mean over its own registers and the slices' pins and passes
 the same ports. The Interface specification gives the tester's budget, not
 which mean it counts from, so the miss stays listed as the flat check's.
 
+The clean run ``l-clean``
+-------------------------
+
+``l-clean`` is ``make signoff THREADS=8`` in a fresh clone of commit
+``50ae8dd`` with an empty build folder, on a machine that ran nothing else
+at first. Both levels went to GDS in one make run, and its sign-off steps
+(``scripts/signoff.sh``) ran the sign-off command on both levels at
+``-j 8``::
+
+  SIGNOFF PASS rake_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  signoff: --- slice_signoff passed in 1355 s
+  SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+  signoff: --- top_signoff passed in 2521 s
+
+The sign-off command also ran on the same two databases from the same clone
+with ``--record`` and ``-j 4``, each in an output folder of its own, the
+slice's while the top's stages were still running. Those runs gave the same
+verdicts and wrote the figures of ``signoff.csv``::
+
+  figures: ... synth_cells=51971 ... power_mw=74.429 period_ns=8.68 setup_slack_ns=0.099661 hold_slack_ns=0.051502 ...
+  SIGNOFF PASS rake_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  lvs          11 of 11 items passed, 2387 s
+  PASS  drc          3 of 3 items passed, 2992 s
+  figures: ... synth_cells=23972 ... power_mw=330.61 period_ns=8.68 setup_slack_ns=0.27392 hold_slack_ns=0.057502 ...
+  SIGNOFF PASS rake_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The slice repeated ``i-slice`` stage by stage: the same route (setup -0.001
+ns and hold +0.034 ns extracted, 8 antenna nets), the same repair rounds
+(+0.114 and +0.100 ns setup) and the same sign-off figures to the last
+digit, although its final database differs from ``i-slice``'s in bytes. The
+top repeated ``j-top``'s routing (11,106 violations after the first pass,
+none at the end) and ran the repair and final stages of the newer flow, with
+the clock balance of commit ``5dd1dfa`` and the port net names of commit
+``55bf33f``.
+
+=============================== ==================== ====================
+Top                             ``j-top``            ``l-clean``
+=============================== ==================== ====================
+Clock window, flow's extraction 4.596 to 5.410       4.508 to 5.027
+after round 2 (ns)
+After repair round 2 (ns)       +0.349 setup,        +0.317 setup,
+                                +0.053 hold          +0.053 hold
+Antenna nets after the final    0                    0
+stage
+Sign-off setup, hold (ns)       +0.334, +0.056       +0.274, +0.058
+Sign-off power (mW)             330.62               330.61
+Sign-off verdict                FAIL on stale        PASS, 30 checks
+                                pending rows
+=============================== ==================== ====================
+
+The project's own checks on the same databases, with the flat run's port
+budgets counted from the top's own registers (commit ``e094c0a``, see
+below)::
+
+  flat: func slow setup wns 0.100 ns tns 0.000 ns, hold wns 0.021 ns tns 0.000 ns, 0 unannotated nets
+  flat: func fast setup wns 3.105 ns tns 0.000 ns, hold wns 0.048 ns tns 0.000 ns, 0 unannotated nets
+  flat: shift slow setup wns 0.332 ns tns 0.000 ns, hold wns 0.021 ns tns 0.000 ns, 0 unannotated nets
+  flat: shift fast setup wns 5.998 ns tns 0.000 ns, hold wns 0.048 ns tns 0.000 ns, 0 unannotated nets
+  flat: clock top        1628 pins, 4.694 to 4.986 ns
+  flat: clock u_slice_0  8162 pins, 4.632 to 5.073 ns
+  flat: clock u_slice_1  8162 pins, 4.620 to 5.061 ns
+  flat: clock u_slice_2  8162 pins, 4.596 to 5.036 ns
+  flat: clock u_slice_3  8162 pins, 4.557 to 4.998 ns
+  flat: clk window 4.557 to 5.073 ns, skew 0.516 ns, 0 of 34276 pins outside 4.5 to 5.1 ns
+
+The balance left slice 3 without a buffer at its clock pin, and the whole
+window now lies inside 4.5 to 5.1 ns. The make run's own steps ran the flat
+script of ``50ae8dd`` and failed shift mode at both corners, as on
+``j-top``; the lines above come from ``scripts/signoff.sh --own`` at commit
+``58d50a2`` on the same build folder, where every own step passed. The
+slice's floorplan check (``make slice-floorplan-check`` on the clock tree
+database of ``l-clean``) passed all 26 of its checks, at 52.7% utilization
+against 52% +- 2, and the final database reads 53.0%.
+
+Port budgets in the flat run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat run used to read the top's SDC as it stands, so ``at_mean_arrival``
+took the mean over every register of the flat design, the slices' included.
+The top's sign-off run sees the slices only through their timing views and
+takes the mean over the top's own registers. For ``clk_ring`` the two
+differ by about 3.3 ns (1.466 ns over the top's 126 ring registers, against
+4.74 ns with the slices' at the slow corner), which was the whole of the
+shift-mode hold miss of ``j-top``. The flat run now reads the top's SDC with
+the budgets counted from the top's registers alone, SRAMs left out, by the
+same rule. It picks the registers that the top's sign-off run named in its
+effective SDC at both corners (``u_ring_node.queue_data[13]_reg`` for
+``clk_ring`` and ``u_llr_0.g_square[0].lower[3]_reg`` for ``clk`` at the
+slow corner, ``u_ring_node.queue_data[22]_reg`` and
+``u_llr_0.stage3_carry[30]_reg`` at the fast one). The worst shift-mode
+setup path is now ``ring_out_data[0]`` from slice 3 to the north edge, with
+0.332 ns left of its 10 ns budget, as in the top's sign-off run.
+
 Stage wall times
 ----------------
 
 Each stage appends its wall time to ``build/LEVEL/logs/wall_time.txt``. The
-closing build at 8 threads, with other runs beside it on the same machine:
+clean run ``l-clean`` at 8 threads, with its sign-off runs and a trial of the
+hot-spot stage (4 threads) beside it from the slice's routing on:
 
 =============================== ============ ============
 Stage                           Slice (s)    Top (s)
 =============================== ============ ============
-Synthesis                       75           36
-Floorplan                       5            2
-Power grid                      14           32
-Global placement                268          248
-Placement                       164          223
-Clock tree                      206          433
-Routing                         2,773
-Extraction for repair           77
-Repair round 1                  1,519
-Final stage                     1,121
-Views, each                     66 to 71
+Synthesis                       36           21
+Floorplan                       3            2
+Power grid                      7            24
+Global placement                144          103
+Placement                       103          79
+Clock tree                      104          353
+Routing                         1,097        869
+Extraction for repair           36           20
+Repair round 1                  649          359
+Repair round 2                  646          310
+Final stage                     536          481
+Views, each                     43 to 60
+Sign-off run, ``-j 8``          1,355        2,521
 =============================== ============ ============
+
+The make run took 1 hour 44 minutes from its start to the top's final
+database, and its sign-off steps gave both verdicts 2 hours 49 minutes after
+the start.

@@ -10,7 +10,8 @@ Hot-spot straps on the routed slice
 It reads ``build/LEVEL/route.odb`` and writes ``build/LEVEL/hotspot.odb``,
 the voltage files and maps of both nets before and after in
 ``build/LEVEL/hotspot/`` and the table in ``build/LEVEL/reports/hotspot.txt``.
-The make rules do not run it yet.
+Since commit ``44dd798`` make runs it between routing and the repair rounds,
+which read ``hotspot.odb`` (see In the flow, below).
 
 Drop before the straps
 ----------------------
@@ -119,3 +120,82 @@ Not run
   top.
 - The maps were drawn again after the run with the map cell that the stage
   now uses (8 um, drawn twice the size), by the same command.
+
+In the flow
+-----------
+
+The stage became a make stage of both levels, and the repair rounds extract
+and repair its output instead of the routed database. Two trials ran on
+copies of the routed databases of the clean run ``l-clean`` at 4 threads,
+beside that run. The slice's stage gave the same figures as the first trial
+above, to the last digit.
+
+Slice, repair rounds after the straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two repair rounds of the flow ran on the strapped slice::
+
+  timing: hotspot, extracted setup wns -0.001 ns tns -0.001 ns, hold wns 0.035 ns tns 0.000 ns
+  timing: eco_1, extracted setup wns 0.085 ns tns 0.000 ns, hold wns 0.037 ns tns 0.000 ns
+  timing: eco_2, extracted setup wns 0.059 ns tns 0.000 ns, hold wns 0.052 ns tns 0.000 ns
+
+=============================== ================== ==================
+Slice, flow's extraction        ``l-clean``        with the straps
+=============================== ================== ==================
+Before the repair rounds (ns)   -0.001, +0.034     -0.001, +0.035
+After round 1 (ns)              +0.114, +0.023     +0.085, +0.037
+After round 2 (ns)              +0.100, +0.052     +0.059, +0.052
+SRAM drivers strengthened,      6, 2               6, 3
+round 1 and 2
+=============================== ================== ==================
+
+The straps cost the slice 41 ps of setup after the rounds, and timing stays
+closed on the flow's extraction. The final stage and sign-off did not run on
+this trial.
+
+Top
+~~~
+
+At the top the timer's power covers the top's own cells only, because the
+slices' timing views carry no power. The drop before lies in the band, worst
+towards its east end, and the stage strapped the band's rails::
+
+  hotspot: VDD 47 hot segments at 1.80 mV and above
+  hotspot: VSS 76 hot segments at 1.63 mV and above
+  hotspot: 123 straps and 491 stacks planned
+  hotspot: 1981 routed nets cross the planned shapes
+  hotspot: 0 router violations, 75 antenna nets
+
+==================== ================== ==================
+Top, 185 mW          Before             After
+==================== ================== ==================
+VDD worst drop       6.01 mV (0.501%)   1.91 mV (0.159%)
+VSS worst drop       5.42 mV (0.452%)   2.27 mV (0.189%)
+Router violations    0                  0
+Detailed route (s)                      1,617 at 4 threads
+==================== ================== ==================
+
+The first repair round then failed::
+
+  timing: hotspot, extracted setup wns 0.220 ns tns 0.000 ns, hold wns -0.542 ns tns -5.537 ns
+  eco: 20 SRAM input drivers strengthened
+  [INFO RSZ-0032] Inserted 23 hold buffers.
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  wire17301
+  [ERROR DPL-0036] Detailed placement failed.
+
+Without the straps the same round strengthened one SRAM driver. With them,
+19 more state SRAM inputs came over the 0.3 ns slew at which the round
+strengthens their drivers to ``sg13g2_buf_8``, presumably because their
+nets were among those routed again around the straps; that was not
+checked net by net. Where the larger drivers and
+the hold buffers went, one repeater found no legal site within the round's
+displacement limit. The cause was not followed further, so the stage now
+passes the top's routed database on unchanged (commit ``63d21cf``), and the
+top's straps stay open. A fix would keep the straps off the rows next to the
+state SRAMs' pin edges, or let the round's placement move farther there.
+
+The maps of both trials, drawn by the stage, are in
+``doc/pictures/hotspot/`` (``slice_VDD_before.png`` and so on). They are
+drawn at the stage's random activity, not at the workload's power that
+sign-off uses.

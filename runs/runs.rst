@@ -50,6 +50,8 @@ top-trial5        top     b7bf3d8   global    +0.222     0         +0.051       
                                     route
 i-top             top     de199f3   routed    +0.240     0         +0.040 0      0              (23,972)
 j-top             top     55bf33f   routed    +0.334     0         +0.056 0      0              (23,972)
+l-clean           slice   50ae8dd   routed    +0.100     0         +0.052 0      0              (51,971)
+l-clean           top     50ae8dd   routed    +0.274     0         +0.058 0      0              (23,972)
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
@@ -108,7 +110,10 @@ repair, and its cell count that after the clock tree. ``i-top`` is the make
 run of commit ``de199f3`` on the views of ``i-slice``, and ``j-top`` that of
 commit ``55bf33f``; their figures are sign-off's (``i-top``'s sign-off run
 failed its netlist checks on a port net naming fault, see
-``closure.rst``). All of them are described in ``closure.rst``.
+``closure.rst``). ``l-clean`` is ``make signoff`` from a fresh clone of
+commit ``50ae8dd`` with an empty build folder, both levels in one make run;
+both signed off (SIGNOFF PASS), and its figures are those recorded in
+``signoff.csv``. All of them are described in ``closure.rst``.
 
 Records
 -------
@@ -130,4 +135,6 @@ Records
 * ``flat_timing.rst``: each level's exceptions in the flat run, and the
   check of the chains' clock domains.
 * ``closure.rst``: the gap between placement and routing, the nets that
-  cross the stack, the clock window and the closing build.
+  cross the stack, the clock window, the closing build and the clean run
+  ``l-clean``.
+* ``hotspot.rst``: the straps over the drop hot spots at both levels.

@@ -16,16 +16,16 @@ rake_slice,timed_endpoints,42057
 rake_slice,wire_length_um,3.84515e+06
 rake_top,bench_llr_latency_cycles,26
 rake_top,bench_slice_msym_per_s,57.604
-rake_top,cell_area_um2,434511
+rake_top,cell_area_um2,434429
 rake_top,core_area_um2,1.40671e+07
 rake_top,die_area_um2,1.41221e+07
 rake_top,excepted_endpoints,573
 rake_top,exceptions,14
-rake_top,hold_slack_ns,0.056337
+rake_top,hold_slack_ns,0.057502
 rake_top,max_delays_ns,28.68
 rake_top,period_ns,8.68
-rake_top,power_mw,330.616
-rake_top,setup_slack_ns,0.333981
+rake_top,power_mw,330.608
+rake_top,setup_slack_ns,0.273923
 rake_top,synth_cells,23972
 rake_top,timed_endpoints,9940
-rake_top,wire_length_um,2.44746e+06
+rake_top,wire_length_um,2.44775e+06

@@ -134,16 +134,49 @@ disables ``set_driving_cell`` while it reads them for the timing views. On
 that database the rising setup of ``sym_data[0]`` in the top's slow view is
 0.329 ns without the driver and 0.515 ns with it.
 
+Views of the clean run
+----------------------
+
+``make views THREADS=8`` built the 22 hand-off files on a copy of the build
+folder of ``l-clean`` (commit ``50ae8dd``, with the GDS view's prerequisite
+of commit ``2d314e1``). Run on the build folder itself with the Makefile of
+``50ae8dd``, make started the slice's final stage again through the
+prerequisite ``final.gds`` of the slice's GDS view, as the top's final stage
+had done before, and was stopped before it wrote anything. The GDS view now
+names the final database, which the same recipe writes with the GDS.
+
+The top's abstract of the final database passes its check::
+
+  views: TopMetal1 obstructed over the whole outline
+  views: TopMetal2 holds only pins (86 shapes) and stays open between them
+  views: 458 signal pins on the outline, every pin clear of the obstruction by its layer's spacing
+  views: abstract build/rake_top/views/rake_top.lef passes
+
+=============== ============== ============== ============================
+File            Slice (bytes)  Top (bytes)    Written by
+=============== ============== ============== ============================
+``.gds``        89,517,438     157,572,420    copy of the final stage's
+``.v``          18,307,257     21,017,868     copy of the final stage's
+``.lef``        39,911         109,938        abstract session
+``.func.sdc``   92,693         203,248        mode session
+``.shift.sdc``  98,811         209,859        mode session
+``_slow.lib``   140,547        301,855        corner session
+``_typ.lib``    140,547        301,767        corner session
+``_fast.lib``   140,552        301,769        corner session
+``_slow.spef``  73,533,523     41,400,822     corner session
+``_typ.spef``   73,533,520     41,400,819     corner session
+``_fast.spef``  73,533,523     41,400,822     corner session
+=============== ============== ============== ============================
+
+The top's sessions took 31 s for the abstract, 8 and 12 s for the two
+modes and 26 to 31 s for each corner. The slice's abstract and Liberty
+views are the ones that the top's stages and sign-off of ``l-clean`` read,
+and the top's LVS at the slices' edges passed with them.
+
 Not checked
 -----------
 
-* The abstract of the final database, after the repair rounds and the
-  antenna repair.
-* SPEF from the final database. Only the renaming of the extracted file was
-  tried, on the routing trial's database.
-* The top's views from its final database, and the top's stages after the
-  power grid with the new slice abstract, its LVS at the slices' edges among
-  them. Whether the whole Metal5 obstruction bears on the 10 Metal5 spacing
-  markers inside ``u_slice_1`` is not known.
-* Whether ``detailed_route`` keeps reaching every pin in the full top, where
-  pins can be reached only from outside the outline now.
+* The hand-off views were not read back by another tool (a chip-level
+  timing run on the Liberty views against the flat netlist, say).
+* The SPEF of each corner is the flow's extraction, not the sign-off
+  command's; the two use the same rules file.

@@ -19,70 +19,68 @@ and SRAMs and the TopMetal1 straps that are the slice's supply pins.
 
 ## Status
 
-The slice is signed off. Its sign-off run of `i-slice` ends SIGNOFF PASS
-with 29 checks passed: no setup, hold, slew or capacitance miss at any
-corner in either mode, DRC, LVS, the drop analysis, gate-level simulation
-from every random start and the mutant check. The stronger drivers of the
-SRAM address nets closed the slew class that `h-slice` had left open
-([the closure record](runs/closure.rst), section The second closing build).
+Both levels are signed off. The clean run `l-clean`, `make signoff
+THREADS=8` in a fresh clone of commit `50ae8dd` with an empty build folder,
+built the slice and the top to GDS in one make run, and the sign-off command
+ended SIGNOFF PASS at `rake_slice` (30 checks) and at `rake_top` (31
+checks): no setup, hold, slew or capacitance miss at any corner in either
+mode, LVS and DRC clean, the drop analysis, gate-level simulation from every
+random start, the clock pin slews and the mutant draws
+([the closure record](runs/closure.rst), section The clean run `l-clean`).
+The project's own checks pass on the same databases with the scripts of the
+current commit: flat timing in both modes at both corners, the clock window
+(4.557 to 5.073 ns), the slice's utilization band, the summed drop, the
+scan shift simulation, the chains' clock domains and the four-state reset
+simulation. The flat run's port budgets now count from the top's own
+registers, as the top's sign-off does (commit `e094c0a`), which removed the
+shift-mode miss of `j-top`.
 
-The top is not signed off yet. Its make run `j-top` on the views of
-`i-slice` routed with no overflow and no violation, and in its sign-off run
-every check passed except those that failed only on pending rows of earlier
-runs, which the run found mended (`nothing fails under the pending row`):
-setup, hold, slew, capacitance, the clock pin slew, LVS, DRC and the
-gate-level simulation of `test=overwrite`. With those rows removed the run
-is being repeated for its verdict. Two of the project's own
-checks fail on `j-top`. The clock window holds the top's registers and
-slices 0 to 2, but a buffer that the repair round's balance put at slice
-3's clock pin moved its registers to 4.968 to 5.410 ns; the balance is
-mended at commit `5dd1dfa`, which came after `j-top` and has not been
-built to the end. The flat run misses hold at the `clk_ring` scan outputs
-in shift mode, because there the budget's reference, the mean `clk_ring`
-arrival, counts the slices' own registers (see Open items). `make signoff`
-has not run to its end from a clean checkout.
+The commits after `50ae8dd` add tests for the top draw's survivors (the
+`dense` and `pilot_loss` runs), run the hot-spot stage between routing and
+the repair rounds at both levels (commit `44dd798`), and reroute the final
+stage's antenna nets in name order. The flow with the hot-spot stage has
+not yet been through a full run to sign-off; its trials on `l-clean`'s
+routed databases are in [its record](runs/hotspot.rst).
 
 The RTL is frozen at commit `83aa17b`. Two slice modules changed since then
 for failing tests, with the reasons in
 [the functional record](runs/functional.rst).
 
-The figures come from these runs. RTL figures are from commit `c403e92`
-(the bench, with the `four_users` run of commit `c970cd2`). Slice layout
-figures are from `i-slice`, whose routing stage is that of `h-slice` (flow of
-commit `fa7e631`) and whose repair rounds, final stage and views are of
-commit `b7bf3d8`, signed off with the configuration of commit `9741fca`. Top
-layout figures are from `j-top`, the make run of the flow of commit
-`55bf33f` with the Makefile of commit `bdfae46`, signed off with the
-configuration of commit `9741fca` plus the crossing entry of commit
-`55bf33f`.
+The figures come from `l-clean` (commit `50ae8dd`), with its sign-off runs
+recorded in `runs/signoff.csv`, except the RTL figures, which come from the
+bench of commit `c403e92` with the `four_users` run of commit `c970cd2`, and
+the mutant figures, which come from the draws on the test cases of commit
+`b7a4eed`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | bench `+test=workload` on RTL | met |
+| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | bench `+test=workload` on RTL, and sign-off's bench in `l-clean` | met |
 | Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | bench `+test=latency` on RTL | met |
-| LLRs equal to the model, bit and cycle | every word | all 12 runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes from three random starts and all ones | `signoff` bench, gatesim (`i-slice`, `j-top`) | met |
-| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 51,971 synthesized | `i-slice` | within the limit; 2.9 times the first estimate |
-| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,972 synthesized | `j-top` | within the limit; 2.0 times the first estimate |
-| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `i-slice` | met |
-| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `j-top` | met |
-| Slice utilization | 52% +- 2 | 52.9% final | `scripts/check_utilization.tcl` on `i-slice` | met |
-| Slice setup and hold, every corner and mode | no negative slack | +0.100 ns setup (slow), +0.052 ns hold | `i-slice` | met |
-| Slice slew and capacitance | Liberty limits | none over | `i-slice` | met |
-| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `i-slice` | met |
-| Slice static IR drop | 0.8% per level | 0.064% VDD, 0.129% VSS at 74.4 mW | `i-slice` | met |
-| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `i-slice` | met |
-| Top setup and hold, every corner and mode | no negative slack | +0.334 ns setup (slow), +0.056 ns hold | `j-top` | met; the pending rows of `h-top` are removed |
-| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `j-top` | met |
-| Top clock pin slew | at most 150 ps (typical) | none over | `j-top` | met |
-| Top structure, equivalence, crossings | clean | all pass | `j-top` | met (`i-top` failed them on a port net naming fault of the final stage, now mended) |
-| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `j-top` | met |
-| Top power | reported | 330.6 mW with the bench's activity | `j-top` | |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | the draw passes; two survivors in the slices' scheduler | `j-top` | met; the survivors need tests (Open items) |
-| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.596 to 5.410 ns flat; top registers 4.694 to 4.986, slices 0 to 2 within 4.596 to 5.073, slice 3 4.968 to 5.410 | `scripts/flat/clock_window.tcl` on `j-top` | missed at slice 3; mended at `5dd1dfa`, not yet built |
-| Flat timing, both modes and corners | no negative slack | func: +0.100 ns setup, +0.019 ns hold (slow), +0.052 ns hold (fast); shift: -1.440 ns hold (slow), -0.399 ns (fast) at the `clk_ring` scan outputs | `scripts/flat/timing.tcl` on `j-top` | missed in shift mode |
-| Top IR drop | 0.8% | 0.660% VDD, 0.745% VSS, worst over the top's cells | `j-top` | met |
-| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.732% rail, 0.606% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` on `i-slice` and `j-top` | met |
-| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all 20 chains of the top shift; the 5 hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` on `j-top` | met |
+| LLRs equal to the model, bit and cycle | every word | all 12 runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes from three random starts and all ones | `signoff` bench and gatesim in `l-clean` | met |
+| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 51,971 synthesized | `l-clean` | within the limit; 2.9 times the first estimate |
+| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,972 synthesized | `l-clean` | within the limit; 2.0 times the first estimate |
+| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `l-clean` | met |
+| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `l-clean` | met |
+| Slice utilization | 52% +- 2 | 53.0% final | `scripts/check_utilization.tcl` on `l-clean` | met |
+| Slice setup and hold, every corner and mode | no negative slack | +0.100 ns setup (slow), +0.052 ns hold | `l-clean` | met |
+| Slice slew, capacitance, clock pins | Liberty limits, 150 ps clock pin slew (typical) | none over; 83 ps worst clock pin | `l-clean` | met |
+| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `l-clean` | met |
+| Slice static IR drop | 0.8% per level | 0.064% VDD, 0.129% VSS at 74.4 mW | `l-clean` | met |
+| Top setup and hold, every corner and mode | no negative slack | +0.274 ns setup (slow), +0.058 ns hold | `l-clean` | met |
+| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `l-clean` | met |
+| Top clock pin slew | at most 150 ps (typical) | none over | `l-clean` | met |
+| Top structure, equivalence, crossings | clean | all pass | `l-clean` | met |
+| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `l-clean` | met |
+| Top power | reported | 330.6 mW with the bench's activity | `l-clean` | |
+| Top IR drop | 0.8% | 0.665% VDD, 0.744% VSS, worst over the top's cells | `l-clean` | met |
+| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.732% rail, 0.606% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` on `l-clean` | met |
+| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `l-clean`, and `--only mutants` on the cases of `b7a4eed` | met |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 in `l-clean`; 29 of 30, 20 of 20 on the cases of `b7a4eed` | `l-clean`; `--only mutants` at `b7a4eed` | met; `user_started` without reset stays a survivor, argued unobservable in [the mutant record](runs/mutants.rst) |
+| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.557 to 5.073 ns flat (top registers 4.694 to 4.986) | `scripts/flat/clock_window.tcl` on `l-clean` | met |
+| Flat timing, both modes and corners | no negative slack | func +0.100 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast); shift +0.332 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast) | `scripts/flat/timing.tcl` of commit `e094c0a` on `l-clean` | met |
+| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all 20 chains of the top shift (4 of 437 or 435 flops in the top, 16 of 2,066 in the slices); the 5 hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` on `l-clean` | met |
+| Four-state reset simulation | no unknown on a control output after reset | 43 control outputs over 700 cycles, none unknown | `tests/xsim` in `l-clean` | met |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice trial on `l-clean`'s routing: worst drop -70%, +0.059 ns setup after the repair rounds; top trial failed its repair round | [the hot-spot record](runs/hotspot.rst) | open |
 
 ![Placed top](doc/pictures/top_placed.png)
 
@@ -95,30 +93,27 @@ cells are kept out of.
 
 ## Open items
 
-* The top's clock window: slice 3's registers lie 0.31 ns late in `j-top`,
-  behind one balance buffer at its clock pin. Commit `5dd1dfa` keeps such a
-  buffer only while the slice's latest registers meet the window's end;
-  run again on `j-top`'s routed database, the balance put the whole window
-  at 4.504 to 5.027 ns on the flow's extraction, but the build with it has
-  not ended.
-* Flat timing in shift mode misses hold at the `scan_out` ports of the
-  `clk_ring` chains (-1.440 ns at `scan_out[3]`, slow). The top's sign-off run
-  times the same ports against the mean `clk_ring` arrival of its own
-  registers and passes; the flat run takes that mean over the slices'
-  registers as well, 3.3 ns later. Which reference the tester's budget
-  means is not settled in the Interface specification.
-* `make signoff` has not run to its end from a clean checkout, and the
-  slice's final stage did not repeat exactly when make ran it a second time
-  on the same input (see the closure record).
-* The hot-spot IR stage (`flow/hotspot.tcl`, [its record](runs/hotspot.rst))
-  ran on a copy of the routed slice and is not yet part of the make flow.
-  The IR maps before and after it and release 1.0 are still to come.
-* The deskew buffer's `second_half` without reset survives the slice's
-  mutant draw; it is argued equivalent in Verification, section Mutation
-  check. The top's draw of `j-top` passes but leaves two survivors in the
-  slices' scheduler, which need tests: `finger_ahead` held at 1 in the
-  `rejoined` term (`u_slice_1`), and `user_started` without reset
-  (`u_slice_2`).
+* The hot-spot stage runs in the flow between routing and the repair rounds
+  (commit `44dd798`). On a copy of `l-clean`'s routed slice it cut the
+  worst drop at random activity by 70% and the slice met timing after the
+  repair rounds (+0.059 ns setup, +0.052 ns hold on the flow's extraction).
+  At the top, the straps' trial cut the drop by 60 to 70% and routed clean,
+  but its first repair round failed to legalize a repeater (DPL-0036), so
+  the stage passes the top's routed database on unchanged (commit
+  `63d21cf`). No run with the stage has reached sign-off yet, so the IR
+  maps before and after the stage at sign-off, the top's own straps and
+  release 1.0 are still to come.
+* The final stage of the slice gave a database that differs in bytes from
+  `i-slice`'s on the same input, with the same sign-off figures. The
+  antenna nets' wires are now destroyed in name order (commit `b44b3a5`),
+  which has not yet been shown to make the stage repeat exactly.
+* The top's draw leaves `user_started` without reset (`u_slice_2`) as a
+  survivor, argued to change no output in [the mutant record](runs/mutants.rst),
+  and the slice's draw leaves the deskew buffer's `second_half` without
+  reset, argued equivalent in Verification, section Mutation check. The
+  tool's proofs of both did not finish.
+* The test cases of commit `b7a4eed` (the `dense` and `pilot_loss` runs)
+  came after `l-clean`, whose sign-off runs used those of `50ae8dd`.
 * Four or more users forced at once can overflow the deskew ring
   (run `dense`, five users overflow once); the Interface specification
   guarantees three.
@@ -138,8 +133,8 @@ project's sign-off.
 |---|---|
 | `make ci` | the test command: model self-check, test cases, `signoff` lock, design, bench, coverage and mutants at the top, the slice through its clock tree with the floorplan check and the scan shift simulation, the four-state reset simulation, and early sign-off runs of both levels; about 25 minutes on 15 cores |
 | `make cases` | writes the test cases with the generator and the model |
-| `make slice-place`, `make slice-final`, `make slice-views`, `make top-final` | the flow by stage (synthesis, floorplan, power grid, global placement with scan stitching, placement, clock trees, routing, repair rounds on extracted parasitics, final database and GDS); each stage is redone when the content of its inputs changes |
-| `make signoff` | writes the test cases, builds both levels to GDS, runs `signoff run` on each and the project's own checks (`scripts/signoff.sh`) |
+| `make slice-place`, `make slice-final`, `make slice-views`, `make top-final` | the flow by stage (synthesis, floorplan, power grid, global placement with scan stitching, placement, clock trees, routing, hot-spot straps, repair rounds on extracted parasitics, final database and GDS); each stage is redone when the content of its inputs changes |
+| `make signoff` | writes the test cases, builds both levels to GDS, runs `signoff run` on each and the project's own checks (`scripts/signoff.sh`; `scripts/signoff.sh --own` runs the own checks alone on the sign-off runs in `build/signoff`) |
 | `make views` | the hand-off views of both levels in `build/rake_slice/views` and `build/rake_top/views`: GDS and netlist, the checked abstract, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make slice-floorplan-check` | holds the placed slice to its floorplan targets |
 | `make pictures` | the layout pictures in `doc/pictures` |
