@@ -2,17 +2,17 @@
 
 source flow/late.tcl
 
-if {$level eq "rake_top"} {
-
-  # Pass the top's routed database on unchanged
-  # The top's trial on l-clean's routing drew 123 straps, rerouted 1,981 nets
-  # clean and cut the drop by 60 to 70%, but its first repair round then
-  # strengthened 20 state SRAM input drivers (1 without the straps) and
-  # failed to legalize one repeater (DPL-0036). Until that is understood the
-  # top keeps its grid as pdngen drew it.
+# Pass the routed database on unchanged unless straps are asked for
+# The slice's straps left 20 Metal5 spacing markers (M5.b) along their edges
+# in sign-off's DRC (run m-hot), and the top's trial on l-clean's routing
+# failed its first repair round: 20 state SRAM input drivers had to be
+# strengthened (1 without the straps) and one repeater could not be legalized
+# (DPL-0036). Until both are mended the flow keeps the grids as pdngen drew
+# them, and HOTSPOT_STRAPS=1 runs the stage for the slice.
+if {!$::env(HOTSPOT_STRAPS) || $level eq "rake_top"} {
   file copy -force $build_dir/route.odb $build_dir/hotspot.odb
   file copy -force $report_dir/route_drc.rpt $report_dir/hotspot_drc.rpt
-  puts "hotspot: none at the top, route.odb passed on"
+  puts "hotspot: no straps, route.odb passed on"
   exit
 }
 
