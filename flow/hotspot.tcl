@@ -230,6 +230,20 @@ proc other_net_boxes {net_name layer_name} {
   return $boxes
 }
 
+# Collect a supply net's own Metal5 shapes, which a strap joins where they
+# come closer than the layer's spacing
+proc own_net_boxes {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -246,6 +260,7 @@ set strap_width [expr {round(1.2 * $dbu)}]
 set stack_pitch [expr {round(20.0 * $dbu)}]
 set end_margin [expr {round(0.5 * $dbu)}]
 set clearance [expr {round(0.3 * $dbu)}]
+set metal5_spacing [[$tech findLayer Metal5] getSpacing]
 set planned {}
 set drawn {}
 foreach net_name $nets {
@@ -255,6 +270,7 @@ foreach net_name $nets {
   set layout [dict get $layouts $net_name]
   set via_half [[[dict get $layout vias Metal1] getBBox] xMax]
   set blockers [other_net_boxes $net_name Metal5]
+  set own_boxes [own_net_boxes $net_name Metal5]
   foreach segment [dict get $hot $net_name] {
     # Keep to the piece of rail that holds the worst node, since rails stop
     # at the SRAMs
@@ -303,9 +319,27 @@ foreach net_name $nets {
 
     set strap_low [expr {min($low, [lindex $positions 0]) - ($index < 0 ? $via_half : 0)}]
     set strap_high [expr {max($high, [lindex $positions end]) + ($index + 1 >= [llength $xs] ? $via_half : 0)}]
-    set strap [list $strap_low [expr {$y - $strap_width / 2}] $strap_high [expr {$y + $strap_width / 2}]]
-    set bloated [list [expr {$strap_low - $clearance}] [expr {$y - $strap_width / 2 - $clearance}] \
-      [expr {$strap_high + $clearance}] [expr {$y + $strap_width / 2 + $clearance}]]
+    set strap_bottom [expr {$y - $strap_width / 2}]
+    set strap_top [expr {$y + $strap_width / 2}]
+
+    # Widen the strap onto a stripe of its own net closer than the spacing
+    # The slice's own Metal5 stripes lie 0.09 um from a strap over the rail
+    # next to them, which sign-off's DRC marked as a notch (M5.b, run m-hot).
+    foreach box $own_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x1 <= $strap_low || $x0 >= $strap_high} {
+        continue
+      }
+      if {$y0 >= $strap_top && $y0 - $strap_top < $metal5_spacing} {
+        set strap_top $y0
+      }
+      if {$y1 <= $strap_bottom && $strap_bottom - $y1 < $metal5_spacing} {
+        set strap_bottom $y1
+      }
+    }
+    set strap [list $strap_low $strap_bottom $strap_high $strap_top]
+    set bloated [list [expr {$strap_low - $clearance}] [expr {$strap_bottom - $clearance}] \
+      [expr {$strap_high + $clearance}] [expr {$strap_top + $clearance}]]
     set blocked 0
     foreach box $blockers {
       if {[overlaps $bloated $box]} {
