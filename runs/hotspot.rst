@@ -199,3 +199,54 @@ The maps of both trials, drawn by the stage, are in
 ``doc/pictures/hotspot/`` (``slice_VDD_before.png`` and so on). They are
 drawn at the stage's random activity, not at the workload's power that
 sign-off uses.
+
+The run ``m-hot``
+-----------------
+
+``m-hot`` is ``make signoff THREADS=8`` from a fresh clone of commit
+``44dd798``, with the top's pass-through of commit ``63d21cf`` pulled in
+while the slice's repair rounds ran (the slice's stamps did not change). The
+slice's stages gave the trial's figures at 8 threads as well (+0.059 ns
+setup, +0.052 ns hold after round 2). Its sign-off run (``-j 4``) failed on
+DRC alone::
+
+  FAIL  drc          3 of 4 items passed, 1258 s
+          fail rule/M5.b: 20 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (2185.00, 310.61) in rake_slice, ...
+  figures: ... power_mw=74.434 period_ns=8.68 setup_slack_ns=0.058185 hold_slack_ns=0.050662 ...
+  SIGNOFF FAIL rake_slice (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The make run was stopped in the top's first repair round, since the slice it
+would have placed could not sign off.
+
+Each marker pairs the edge of a strap with the edge of one of the slice's
+own Metal5 stripes of the same net, 0.09 um apart, for example at the VDD
+rail at y 309.96 um::
+
+  VDD Metal5 STRIPE 2135.0 309.36 2235.0 310.56     (strap over the rail)
+  VDD Metal5 STRIPE 32.5 310.65 2937.5 311.85       (the slice's stripe)
+
+The stage kept its straps clear of the other net's Metal5 only. A strap now
+widens onto a stripe of its own net that lies closer than the layer's
+spacing, which closes the gap into one shape.
+
+Drop at sign-off
+~~~~~~~~~~~~~~~~
+
+Sign-off's drop analysis of ``m-hot`` at the workload's power, against
+``l-clean`` on the same routing without the straps, read from the voltage
+files of both runs:
+
+============ ===================== =====================
+Slice        ``l-clean``           ``m-hot``
+============ ===================== =====================
+VDD worst    0.770 mV (0.064%)     0.770 mV (0.064%)
+VSS worst    1.542 mV (0.129%)     0.911 mV (0.076%)
+Setup, hold  +0.100 ns, +0.052 ns  +0.058 ns, +0.051 ns
+Power        74.43 mW              74.43 mW
+============ ===================== =====================
+
+At the workload's power the worst VDD node lies mid-slice (x 1,997 um),
+where the random activity of the stage found no hot rail, so the VDD figure
+did not move. The VSS worst moved from the slice's east end (x 2,978 um) to
+0.911 mV. The maps of both, drawn from sign-off's voltage files at the same
+scale by ``scripts/ir_map.py``, are ``doc/pictures/hotspot/signoff_slice_*``.
