@@ -36,11 +36,12 @@ registers, as the top's sign-off does (commit `e094c0a`), which removed the
 shift-mode miss of `j-top`.
 
 The commits after `50ae8dd` add tests for the top draw's survivors (the
-`dense` and `pilot_loss` runs), run the hot-spot stage between routing and
-the repair rounds at both levels (commit `44dd798`), and reroute the final
-stage's antenna nets in name order. The flow with the hot-spot stage has
-not yet been through a full run to sign-off; its trials on `l-clean`'s
-routed databases are in [its record](runs/hotspot.rst).
+`dense` and `pilot_loss` runs), add the hot-spot stage between routing and
+the repair rounds, with its straps off by default (see Open items), and
+reroute the final stage's antenna nets in name order. By default the
+hot-spot stage copies the routed database unchanged, so the default flow
+differs from that of `l-clean` only in that order; no full run has
+confirmed it yet.
 
 The RTL is frozen at commit `83aa17b`. Two slice modules changed since then
 for failing tests, with the reasons in
@@ -80,7 +81,7 @@ the mutant figures, which come from the draws on the test cases of commit
 | Flat timing, both modes and corners | no negative slack | func +0.100 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast); shift +0.332 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast) | `scripts/flat/timing.tcl` of commit `e094c0a` on `l-clean` | met |
 | Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all 20 chains of the top shift (4 of 437 or 435 flops in the top, 16 of 2,066 in the slices); the 5 hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` on `l-clean` | met |
 | Four-state reset simulation | no unknown on a control output after reset | 43 control outputs over 700 cycles, none unknown | `tests/xsim` in `l-clean` | met |
-| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice trial on `l-clean`'s routing: worst drop -70%, +0.059 ns setup after the repair rounds; top trial failed its repair round | [the hot-spot record](runs/hotspot.rst) | open |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice with straps (`m-hot`): +0.058 ns setup, VSS drop 0.129% to 0.076% at sign-off, 20 Metal5 notch markers; top trial failed its repair round | [the hot-spot record](runs/hotspot.rst) | open |
 
 ![Placed top](doc/pictures/top_placed.png)
 
@@ -93,16 +94,18 @@ cells are kept out of.
 
 ## Open items
 
-* The hot-spot stage runs in the flow between routing and the repair rounds
-  (commit `44dd798`). On a copy of `l-clean`'s routed slice it cut the
-  worst drop at random activity by 70% and the slice met timing after the
-  repair rounds (+0.059 ns setup, +0.052 ns hold on the flow's extraction).
-  At the top, the straps' trial cut the drop by 60 to 70% and routed clean,
-  but its first repair round failed to legalize a repeater (DPL-0036), so
-  the stage passes the top's routed database on unchanged (commit
-  `63d21cf`). No run with the stage has reached sign-off yet, so the IR
-  maps before and after the stage at sign-off, the top's own straps and
-  release 1.0 are still to come.
+* The hot-spot stage runs in the flow between routing and the repair
+  rounds, but passes the routed database on unless `HOTSPOT_STRAPS=1`
+  (slice only), so the signed-off databases have no straps. With the
+  straps, run `m-hot` took the slice through the repair rounds (+0.058 ns
+  setup, +0.051 ns hold at sign-off) and cut sign-off's VSS drop from
+  0.129% to 0.076%, but its DRC found 20 Metal5 notches between the straps
+  and the slice's own stripes of the same net; the stage now joins such
+  stripes (commit `a196ae3`), which has not yet been through sign-off. The
+  top's straps cut its drop by 60 to 70% in a trial, but its first repair
+  round then failed to legalize a repeater (DPL-0036), so the top keeps no
+  straps. The virus maps before and after at sign-off, and release 1.0,
+  are still to come ([the hot-spot record](runs/hotspot.rst)).
 * The final stage of the slice gave a database that differs in bytes from
   `i-slice`'s on the same input, with the same sign-off figures. The
   antenna nets' wires are now destroyed in name order (commit `b44b3a5`),
