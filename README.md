@@ -57,7 +57,7 @@ the mutant figures, which come from the draws on the test cases of commit
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | bench `+test=workload` on RTL, and sign-off's bench in `l-clean` | met |
 | Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | bench `+test=latency` on RTL | met |
-| LLRs equal to the model, bit and cycle | every word | all 12 runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes from three random starts and all ones | `signoff` bench and gatesim in `l-clean` | met |
+| LLRs equal to the model, bit and cycle | every word | all 12 runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes from three random starts and all ones | `signoff` bench and gatesim in `l-clean`, and again with the cases of `b7a4eed` on its final netlists | met |
 | Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 51,971 synthesized | `l-clean` | within the limit; 2.9 times the first estimate |
 | Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,972 synthesized | `l-clean` | within the limit; 2.0 times the first estimate |
 | Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `l-clean` | met |
