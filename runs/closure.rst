@@ -538,6 +538,20 @@ slice's floorplan check (``make slice-floorplan-check`` on the clock tree
 database of ``l-clean``) passed all 26 of its checks, at 52.7% utilization
 against 52% +- 2, and the final database reads 53.0%.
 
+The test cases of commit ``b7a4eed`` came after ``l-clean``. The sign-off
+command's function checks ran again with them on ``l-clean``'s netlists
+(``--only bench,gatesim,coverage,mutants`` at commit ``378d159``, each level
+in an output folder of its own), and all passed:
+
+========================= ========================= =========================
+Check                     Slice                     Top
+========================= ========================= =========================
+Bench, gate level         pass, 24 of 24            pass, 24 of 24
+Lines, branches covered   100%, 99.58%              99.74%, 99.35%
+Mutants, all              29 of 30                  29 of 30
+Mutants, control          20 of 20                  20 of 20
+========================= ========================= =========================
+
 Port budgets in the flat run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
