@@ -250,3 +250,25 @@ where the random activity of the stage found no hot rail, so the VDD figure
 did not move. The VSS worst moved from the slice's east end (x 2,978 um) to
 0.911 mV. The maps of both, drawn from sign-off's voltage files at the same
 scale by ``scripts/ir_map.py``, are ``doc/pictures/hotspot/signoff_slice_*``.
+
+The strapped slice signed off, ``n-hot``
+----------------------------------------
+
+``n-hot`` ran the stage of commit ``a196ae3`` with ``HOTSPOT_STRAPS=1`` on
+the routed slice of ``l-clean``, then the repair rounds, the final stage and
+the GDS stream of the same flow at 8 threads, each called by script in a
+build folder of its own rather than by make, and the sign-off command on the
+result (``-j 8``). The straps, stacks and rerouted nets were those of
+``m-hot`` (87 straps, 348 stacks, 613 nets, no router violation), and the
+repair rounds ended at the same slack::
+
+  timing: eco_2, extracted setup wns 0.059 ns tns 0.000 ns, hold wns 0.052 ns tns 0.000 ns
+  PASS  drc          3 of 3 items passed, 950 s
+  figures: ... power_mw=74.434 period_ns=8.68 setup_slack_ns=0.058185 hold_slack_ns=0.050662 ...
+  SIGNOFF PASS rake_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The widened straps closed every M5.b marker, and sign-off's drop is that of
+``m-hot`` (0.770 mV VDD, 0.911 mV VSS). Its test cases were those of commit
+``378d159``. The top was not built on this slice, and the flow's default
+still leaves the straps out, so the signed-off figures of the README remain
+those of ``l-clean``.

@@ -81,7 +81,7 @@ the mutant figures, which come from the draws on the test cases of commit
 | Flat timing, both modes and corners | no negative slack | func +0.100 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast); shift +0.332 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast) | `scripts/flat/timing.tcl` of commit `e094c0a` on `l-clean` | met |
 | Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all 20 chains of the top shift (4 of 437 or 435 flops in the top, 16 of 2,066 in the slices); the 5 hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` on `l-clean` | met |
 | Four-state reset simulation | no unknown on a control output after reset | 43 control outputs over 700 cycles, none unknown | `tests/xsim` in `l-clean` | met |
-| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice with straps (`m-hot`): +0.058 ns setup, VSS drop 0.129% to 0.076% at sign-off, 20 Metal5 notch markers; top trial failed its repair round | [the hot-spot record](runs/hotspot.rst) | open |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice with straps (`n-hot`): SIGNOFF PASS, +0.058 ns setup, VSS drop 0.129% to 0.076%; top trial failed its repair round; straps off in the default flow | [the hot-spot record](runs/hotspot.rst) | open |
 
 ![Placed top](doc/pictures/top_placed.png)
 
@@ -96,16 +96,16 @@ cells are kept out of.
 
 * The hot-spot stage runs in the flow between routing and the repair
   rounds, but passes the routed database on unless `HOTSPOT_STRAPS=1`
-  (slice only), so the signed-off databases have no straps. With the
-  straps, run `m-hot` took the slice through the repair rounds (+0.058 ns
-  setup, +0.051 ns hold at sign-off) and cut sign-off's VSS drop from
-  0.129% to 0.076%, but its DRC found 20 Metal5 notches between the straps
-  and the slice's own stripes of the same net; the stage now joins such
-  stripes (commit `a196ae3`), which has not yet been through sign-off. The
-  top's straps cut its drop by 60 to 70% in a trial, but its first repair
-  round then failed to legalize a repeater (DPL-0036), so the top keeps no
-  straps. The virus maps before and after at sign-off, and release 1.0,
-  are still to come ([the hot-spot record](runs/hotspot.rst)).
+  (slice only), so the signed-off databases of `l-clean` have no straps.
+  With the straps of commit `a196ae3`, the slice alone signed off in run
+  `n-hot` (SIGNOFF PASS, 30 checks, +0.058 ns setup, +0.051 ns hold), and
+  sign-off's VSS drop fell from 0.129% to 0.076% (VDD stayed at 0.064%).
+  The top has not been built on that slice. The top's own straps cut its
+  drop by 60 to 70% in a trial, but its first repair round then failed to
+  legalize a repeater (DPL-0036), so the top keeps no straps. The straps in
+  the default flow, the virus maps before and after at sign-off at both
+  levels, and release 1.0 are still to come
+  ([the hot-spot record](runs/hotspot.rst)).
 * The final stage of the slice gave a database that differs in bytes from
   `i-slice`'s on the same input, with the same sign-off figures. The
   antenna nets' wires are now destroyed in name order (commit `b44b3a5`),
