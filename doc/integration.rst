@@ -124,12 +124,11 @@ SRAM supply pins, both levels   14.4 mV (1.2%) 18 mV (1.5%)
 =============================== ============== ==========================
 
 The flow's hot-spot stage runs on each routed database before the repair
-rounds. It finds the rail segments whose drop at random activity on every
-input is at least 30% of the worst, and lays a 1.2 um Metal5 strap over each
-with Metal1 to Metal5 via stacks every 20 um. In the slice these straps stay
-in the final database. At the top the stage passes the database on
-unchanged for now. The closing run ``l-clean`` was built before the stage
-joined the flow, so its databases have no such straps.
+rounds. With ``HOTSPOT_STRAPS=1`` it finds the slice's rail segments whose
+drop at random activity on every input is at least 30% of the worst, and
+lays a 1.2 um Metal5 strap over each with Metal1 to Metal5 via stacks every
+20 um. By default, and always at the top, it passes the routed database on
+unchanged, so the databases of the closing run ``l-clean`` have no straps.
 
 Clocks
 ------
@@ -417,8 +416,9 @@ Open items
 =============================================== ======================================
 Item                                            Status
 =============================================== ======================================
-Hot-spot straps in the final databases          in the flow since commit ``44dd798``, not
-                                                yet through a full run to sign-off
+Hot-spot straps in the final databases          off by default; the strapped slice signs
+                                                off alone (run ``n-hot``), the top has
+                                                none
 Reference of the port budgets (mean arrival)    the Design plan gives 5.1 ns for the
 against the neighbours' balance                 neighbours (see Clocks)
 Capture mode constraints                        none, only ``func`` and ``shift`` are
