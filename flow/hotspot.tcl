@@ -3,12 +3,12 @@
 source flow/late.tcl
 
 # Pass the routed database on unchanged unless straps are asked for
-# The slice's straps left 20 Metal5 spacing markers (M5.b) along their edges
-# in sign-off's DRC (run m-hot), and the top's trial on l-clean's routing
-# failed its first repair round: 20 state SRAM input drivers had to be
-# strengthened (1 without the straps) and one repeater could not be legalized
-# (DPL-0036). Until both are mended the flow keeps the grids as pdngen drew
-# them, and HOTSPOT_STRAPS=1 runs the stage for the slice.
+# The slice's straps sign off once joined to the slice's own stripes (run
+# n-hot), but no top has been built on them yet, and the top's trial on
+# l-clean's routing failed its first repair round: 20 state SRAM input
+# drivers had to be strengthened (1 without the straps) and one repeater
+# could not be legalized (DPL-0036). Until then the flow keeps the grids as
+# pdngen drew them, and HOTSPOT_STRAPS=1 runs the stage for the slice.
 if {!$::env(HOTSPOT_STRAPS) || $level eq "rake_top"} {
   file copy -force $build_dir/route.odb $build_dir/hotspot.odb
   file copy -force $report_dir/route_drc.rpt $report_dir/hotspot_drc.rpt
