@@ -35,6 +35,13 @@ simulation. The flat run's port budgets now count from the top's own
 registers, as the top's sign-off does (commit `e094c0a`), which removed the
 shift-mode miss of `j-top`.
 
+Closed: sign-off of both levels at every target of the table below except
+the hot-spot straps. Open: the straps over the drop hot spots are not in
+the signed-off final databases (the slice signs off with them only in the
+separate run `n-hot`, and the top has none), release 1.0 has not been made,
+and the slice's final stage is not yet shown to repeat exactly (see Open
+items and `signoff/pending`).
+
 The commits after `50ae8dd` add tests for the top draw's survivors (the
 `dense` and `pilot_loss` runs), add the hot-spot stage between routing and
 the repair rounds, with its straps off by default (see Open items), and
@@ -51,7 +58,9 @@ The figures come from `l-clean` (commit `50ae8dd`), with its sign-off runs
 recorded in `runs/signoff.csv`, except the RTL figures, which come from the
 bench of commit `c403e92` with the `four_users` run of commit `c970cd2`, and
 the mutant figures, which come from the draws on the test cases of commit
-`b7a4eed`.
+`b7a4eed`. The hot-spot figures come from the trials on `l-clean`'s routing and
+from runs `m-hot` (commit `44dd798`) and `n-hot` (the stage of commit
+`a196ae3`), described in [the hot-spot record](runs/hotspot.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
