@@ -132,10 +132,9 @@ build/%/route.odb: build/%/route.stamp
 	LEVEL=$* THREADS=$(THREADS) $(TIMED) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl \
 	  2>&1 | tee $(@D)/logs/route.log | $(PROGRESS)
 
-# Straps over the drop hot spots of the routed database, for the slice only
-# and only with HOTSPOT_STRAPS=1 until the faults that flow/hotspot.tcl names
-# are mended; otherwise the stage passes the routed database on
-HOTSPOT_STRAPS ?= 0
+# Straps over the drop hot spots of the routed database at both levels;
+# HOTSPOT_STRAPS=0 passes the routed database on unchanged
+HOTSPOT_STRAPS ?= 1
 build/%/hotspot.stamp: build/%/route.odb flow/hotspot.tcl scripts/ir_map.py $(LATE) flow/%.tcl \
   constraints/%.func.sdc FORCE
 	$(call stamp,THREADS=$(THREADS) HOTSPOT_STRAPS=$(HOTSPOT_STRAPS))

@@ -268,7 +268,17 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # neighbours aside rather than moving far; every net whose pins moved is
 # routed again below. The top's wide displacement for its clock chains let
 # cells here move across the die and break routed paths (trial run d-top).
-detailed_placement -max_displacement {100 20}
+# A repeater that the repair drops over an SRAM strip of the top's band
+# must leave the strip and the hard blockage north of it, and where the
+# rows south of the strip are full it finds no site within that limit: in
+# the strapped top's first round, wire17301 (a sg13g2_buf_8 in the 20 um
+# gap between the two state SRAMs, 11 um above the last row) failed so
+# (DPL-0036). The cells that the first call left unplaced then get a wider
+# search; the cells it placed are legal already and stay.
+if {[catch {detailed_placement -max_displacement {100 20}} message]} {
+  puts "eco: legalizing within 100 sites and 20 rows failed ($message), again within 400 and 80"
+  detailed_placement -max_displacement {400 80}
+}
 
 # Take the wires off every net whose pins changed or moved
 set after [net_pins]

@@ -2,14 +2,12 @@
 
 source flow/late.tcl
 
-# Pass the routed database on unchanged unless straps are asked for
-# The slice's straps sign off once joined to the slice's own stripes (run
-# n-hot), but no top has been built on them yet, and the top's trial on
-# l-clean's routing failed its first repair round: 20 state SRAM input
-# drivers had to be strengthened (1 without the straps) and one repeater
-# could not be legalized (DPL-0036). Until then the flow keeps the grids as
-# pdngen drew them, and HOTSPOT_STRAPS=1 runs the stage for the slice.
-if {!$::env(HOTSPOT_STRAPS) || $level eq "rake_top"} {
+# Pass the routed database on unchanged when HOTSPOT_STRAPS=0
+# Straps are the default at both levels. The slice's straps sign off once
+# joined to the slice's own stripes (run n-hot). The top's first trial routed
+# clean and then stopped in its first repair round on a repeater that found
+# no site (DPL-0036), which flow/eco.tcl now legalizes with a wider search.
+if {!$::env(HOTSPOT_STRAPS)} {
   file copy -force $build_dir/route.odb $build_dir/hotspot.odb
   file copy -force $report_dir/route_drc.rpt $report_dir/hotspot_drc.rpt
   puts "hotspot: no straps, route.odb passed on"
