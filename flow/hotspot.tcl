@@ -256,6 +256,14 @@ proc overlaps {a b} {
 # slice's own Metal5 straps.
 set strap_width [expr {round(1.2 * $dbu)}]
 set stack_pitch [expr {round(20.0 * $dbu)}]
+# New stacks sit on the kit's 5 nm drawing grid: evenly spaced positions
+# fell between grid points at the top, and sign-off's DRC marked two stacks
+# there as off grid on Via1 to Via4 and Metal2 to Metal4 (release run of
+# commit 0e9a51b)
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
+proc on_grid {x} {
+  return [expr {round(double($x) / $::grid) * $::grid}]
+}
 set end_margin [expr {round(0.5 * $dbu)}]
 set clearance [expr {round(0.3 * $dbu)}]
 set metal5_spacing [[$tech findLayer Metal5] getSpacing]
@@ -305,13 +313,13 @@ foreach net_name $nets {
     if {$index >= 0 && $index + 1 < [llength $xs]} {
       set count [expr {max(1, round(double($span) / $stack_pitch)) - 1}]
       for {set step 1} {$step <= $count} {incr step} {
-        lappend positions [expr {$low + round(double($span) * $step / ($count + 1))}]
+        lappend positions [on_grid [expr {$low + round(double($span) * $step / ($count + 1))}]]
       }
     } else {
       set count [expr {max(1, round(double($span) / $stack_pitch))}]
       for {set step 1} {$step <= $count} {incr step} {
         set offset [expr {round(double($span) * $step / $count)}]
-        lappend positions [expr {$index < 0 ? $high - $offset : $low + $offset}]
+        lappend positions [on_grid [expr {$index < 0 ? $high - $offset : $low + $offset}]]
       }
     }
 

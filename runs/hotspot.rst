@@ -184,16 +184,39 @@ The first repair round then failed::
   [INFO DPL-0035]  wire17301
   [ERROR DPL-0036] Detailed placement failed.
 
-Without the straps the same round strengthened one SRAM driver. With them,
-19 more state SRAM inputs came over the 0.3 ns slew at which the round
-strengthens their drivers to ``sg13g2_buf_8``, presumably because their
-nets were among those routed again around the straps; that was not
-checked net by net. Where the larger drivers and
-the hold buffers went, one repeater found no legal site within the round's
-displacement limit. The cause was not followed further, so the stage now
-passes the top's routed database on unchanged (commit ``63d21cf``), and the
-top's straps stay open. A fix would keep the straps off the rows next to the
-state SRAMs' pin edges, or let the round's placement move farther there.
+An earlier version of this record said that the same round strengthened
+one SRAM driver without the straps. That was misread: ``l-clean``'s first
+round at the top strengthened the same 20 drivers (its second round, one),
+so the straps did not cause them. The stage then passed the top's routed
+database on unchanged (commit ``63d21cf``) until the failure was followed.
+
+Where the repeaters went
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round was run again on the same strapped database with a listing, just
+before legalization, of every movable cell whose outline lay over a macro.
+Fifteen of the repair's new repeaters did: eleven over the state SRAMs of
+the two LLR units and four over slices 1 and 2. The failing ``wire17301``
+(``sg13g2_buf_8``) lay at (2,314.8, 2,176.8) um, in the 20 um gap between
+the two state SRAMs (x 2,310.35 to 2,330.4 um). No row runs there: the
+rows end at y 2,143.26 um, below the SRAM strip, and a hard placement
+blockage covers the 60 um north of it. The nearest sites lie in the rows
+south of the strip, along the SRAMs' pin edges, where the round had just
+put its 20 ``sg13g2_buf_8`` drivers and 23 hold buffers, and none was free
+within 100 sites (48 um) and 20 rows. In ``l-clean`` the repair happened to
+drop no repeater so far from a free site.
+
+Since commit ``0e9a51b`` the round legalizes a second time within 400 sites
+and 80 rows when the first call fails. On this database the first call
+failed as before and the second placed every cell, with a total
+displacement of 62.2 um, so every cell but the few left by the first call
+kept its site::
+
+  eco: legalizing within 100 sites and 20 rows failed (DPL-0036), again within 400 and 80
+  Total Placement Failures:          0
+  total displacement         62.2 u
+
+The same commit made the straps the default at both levels.
 
 The maps of both trials, drawn by the stage, are in
 ``doc/pictures/hotspot/`` (``slice_VDD_before.png`` and so on). They are
