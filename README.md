@@ -35,12 +35,17 @@ simulation. The flat run's port budgets now count from the top's own
 registers, as the top's sign-off does (commit `e094c0a`), which removed the
 shift-mode miss of `j-top`.
 
-Closed: sign-off of both levels at every target of the table below except
-the hot-spot straps. Open: the straps over the drop hot spots are not in
-the signed-off final databases (the slice signs off with them only in the
-separate run `n-hot`, and the top has none), release 1.0 has not been made,
-and the slice's final stage is not yet shown to repeat exactly (see Open
-items and `signoff/pending`).
+Closed: sign-off of both levels at every target of the table below, on
+`l-clean`'s databases without hot-spot straps. Open: the release candidate
+run `r-cand` (commit `0e9a51b`, straps on at both levels, see
+[the release candidate record](runs/release.rst)) signed off the slice
+(SIGNOFF PASS, +0.058 ns setup, VSS drop 0.129% to 0.076%) but failed the
+top's DRC on two hot-spot via stacks off the 5 nm grid; its other 30 top
+checks passed (+0.317 ns setup, drop 0.660% VDD and 0.669% VSS against
+0.665% and 0.744% without straps). Commit `f5ba132` puts new stacks on the
+grid and has not been run. Release 1.0 has not been made, and the slice's
+final stage is not yet shown to repeat exactly (see `signoff/pending`).
+The figures of the table below are still those of `l-clean`.
 
 The commits after `50ae8dd` add tests for the top draw's survivors (the
 `dense` and `pilot_loss` runs), add the hot-spot stage between routing and
