@@ -49,11 +49,8 @@ The figures of the table below are still those of `l-clean`.
 
 The commits after `50ae8dd` add tests for the top draw's survivors (the
 `dense` and `pilot_loss` runs), add the hot-spot stage between routing and
-the repair rounds, with its straps off by default (see Open items), and
-reroute the final stage's antenna nets in name order. By default the
-hot-spot stage copies the routed database unchanged, so the default flow
-differs from that of `l-clean` only in that order; no full run has
-confirmed it yet.
+the repair rounds with its straps on at both levels since `0e9a51b`, and
+reroute the final stage's antenna nets in name order.
 
 The RTL is frozen at commit `83aa17b`. Two slice modules changed since then
 for failing tests, with the reasons in
@@ -95,7 +92,7 @@ from runs `m-hot` (commit `44dd798`) and `n-hot` (the stage of commit
 | Flat timing, both modes and corners | no negative slack | func +0.100 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast); shift +0.332 ns setup, +0.021 ns hold (slow), +0.048 ns hold (fast) | `scripts/flat/timing.tcl` of commit `e094c0a` on `l-clean` | met |
 | Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all 20 chains of the top shift (4 of 437 or 435 flops in the top, 16 of 2,066 in the slices); the 5 hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` on `l-clean` | met |
 | Four-state reset simulation | no unknown on a control output after reset | 43 control outputs over 700 cycles, none unknown | `tests/xsim` in `l-clean` | met |
-| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice with straps (`n-hot`): SIGNOFF PASS, +0.058 ns setup, VSS drop 0.129% to 0.076%; top trial failed its repair round; straps off in the default flow | [the hot-spot record](runs/hotspot.rst) | open |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | run `r-cand` (commit `0e9a51b`): slice SIGNOFF PASS with straps, +0.058 ns setup, VSS drop 0.129% to 0.076%; top +0.317 ns setup, drop 0.660%/0.669% (from 0.665%/0.744%), but DRC failed on two stacks off the 5 nm grid; fix `f5ba132` not run | [the release candidate record](runs/release.rst) | open |
 
 ![Placed top](doc/pictures/top_placed.png)
 
@@ -108,18 +105,17 @@ cells are kept out of.
 
 ## Open items
 
-* The hot-spot stage runs in the flow between routing and the repair
-  rounds, but passes the routed database on unless `HOTSPOT_STRAPS=1`
-  (slice only), so the signed-off databases of `l-clean` have no straps.
-  With the straps of commit `a196ae3`, the slice alone signed off in run
-  `n-hot` (SIGNOFF PASS, 30 checks, +0.058 ns setup, +0.051 ns hold), and
-  sign-off's VSS drop fell from 0.129% to 0.076% (VDD stayed at 0.064%).
-  The top has not been built on that slice. The top's own straps cut its
-  drop by 60 to 70% in a trial, but its first repair round then failed to
-  legalize a repeater (DPL-0036), so the top keeps no straps. The straps in
-  the default flow, the virus maps before and after at sign-off at both
-  levels, and release 1.0 are still to come
-  ([the hot-spot record](runs/hotspot.rst)).
+* Run `r-cand` (commit `0e9a51b`, straps on at both levels) signed off the
+  slice, and the top failed sign-off's DRC only: two hot-spot via stacks at
+  x 1,554 and 1,573 um, y 2,158.38 um, off the 5 nm grid (192 markers on
+  each of Via1 to Via4, 8 on each of Metal2 to Metal4). Commit `f5ba132`
+  rounds new stacks to the grid; no run has checked it. `signoff run
+  --release` was not run and release 1.0 has not been made. The after maps
+  at sign-off are not drawn yet; the before maps of both levels are in
+  `doc/pictures/hotspot/signoff_*_before.png` (from `l-clean`).
+* No clock buffers were respread at the SRAM pin edges. On `l-clean` the
+  20 um strip south of the top's two state SRAMs holds 21 and 9 clock
+  drivers at 68% and 75% cell density (`scripts/sram_edge_density.tcl`).
 * The final stage of the slice gave a database that differs in bytes from
   `i-slice`'s on the same input, with the same sign-off figures. The
   antenna nets' wires are now destroyed in name order (commit `b44b3a5`),
