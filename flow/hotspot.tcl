@@ -8,8 +8,7 @@ source flow/late.tcl
 # clean and then stopped in its first repair round on a repeater that found
 # no site (DPL-0036), which flow/eco.tcl now legalizes with a wider search.
 if {!$::env(HOTSPOT_STRAPS)} {
-  file copy -force $build_dir/route.odb $build_dir/hotspot.odb
-  file copy -force $report_dir/route_drc.rpt $report_dir/hotspot_drc.rpt
+  pass_on_route $build_dir/hotspot.odb $report_dir/hotspot_drc.rpt
   puts "hotspot: no straps, route.odb passed on"
   exit
 }
@@ -46,14 +45,7 @@ set supply_volts 1.08
 set nominal_volts 1.2
 estimate_parasitics -placement
 set_power_activity -input -activity 0.5
-utl::redirectStringBegin
-report_power
-set power_log [utl::redirectStringEnd]
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_log -> total_watts]} {
-  puts -nonewline $power_log
-  error "report_power printed no total"
-}
-set power_mw [expr {$total_watts * 1000.0}]
+set power_mw [reported_power_mw]
 puts [format "hotspot: %.1f mW at the slow corner" $power_mw]
 set_pdnsim_net_voltage -net $power_net -voltage $supply_volts
 set_pdnsim_net_voltage -net $ground_net -voltage 0.0

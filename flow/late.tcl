@@ -25,6 +25,29 @@ set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 
 
+# Total power (mW) that report_power prints for the loaded design
+proc reported_power_mw {} {
+  utl::redirectStringBegin
+  report_power
+  set power_log [utl::redirectStringEnd]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_log -> total_watts]} {
+    puts -nonewline $power_log
+    error "report_power printed no total"
+  }
+  return [expr {$total_watts * 1000.0}]
+}
+
+# Pass a stage's database and DRC report on unchanged. The copies are dated
+# now, since make would otherwise find them older than the stage's stamp and
+# run the stage again.
+proc pass_on_route {to_odb to_drc} {
+  file copy -force $::build_dir/route.odb $to_odb
+  file copy -force $::report_dir/route_drc.rpt $to_drc
+  set now [clock seconds]
+  file mtime $to_odb $now
+  file mtime $to_drc $now
+}
+
 # Read the views of the slow and fast corners into one session, for the
 # stages that repair setup and hold together. Timing views of a level are
 # still written one corner a session (views.tcl).

@@ -528,14 +528,7 @@ proc hotspot_supply {stage_mw} {
     set activity [expr {($low + $high) / 2.0}]
     set_power_activity -global -activity $activity -duty 0.5
     set_power_activity -input -activity $activity -duty 0.5
-    utl::redirectStringBegin
-    report_power
-    set power_log [utl::redirectStringEnd]
-    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_log -> total_watts]} {
-      puts -nonewline $power_log
-      error "report_power printed no total"
-    }
-    set cells_mw [expr {$total_watts * 1000.0}]
+    set cells_mw [reported_power_mw]
     if {$cells_mw > $target_mw} {
       set high $activity
     } else {
@@ -584,8 +577,7 @@ proc hotspot_supply {stage_mw} {
 # Pass the routed database on, with the drop maps and the report, when no
 # rail segment of the top is hot
 proc hotspot_pass_on {} {
-  file copy -force $::build_dir/route.odb $::build_dir/hotspot.odb
-  file copy -force $::report_dir/route_drc.rpt $::report_dir/hotspot_drc.rpt
+  pass_on_route $::build_dir/hotspot.odb $::report_dir/hotspot_drc.rpt
   set lines [list [format "hotspot: stage power %.1f mW, %.2f V, hot at %.0f%% of the worst drop" \
     $::power_mw $::supply_volts [expr {100 * $::hot_share}]]]
   lappend lines [format "%-6s %10s %10s %14s" net "worst mV" "worst %" "own rail mV"]
