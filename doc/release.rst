@@ -30,6 +30,9 @@ What changed since 1.0
   written from it (``make placement``).
 - The final stage allows six antenna repair rounds, and ``make signoff``
   runs the slice's sign-off beside the top's stages.
+- ``runs/signoff.csv`` holds the release run's own figures at both levels,
+  and a hot-spot stage that passes its database on no longer makes the
+  next ``make`` run it again.
 
 Sign-off state
 ~~~~~~~~~~~~~~

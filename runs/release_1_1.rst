@@ -249,10 +249,41 @@ make's passing slice run)::
   SIGNOFF PASS rake_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The commit titled "Release 1.1" adds only these records and the README's
-and release note's words on them to ``e0779b3``. No ``make signoff`` ran on
-that commit itself; its flow, test and sign-off files are those of
-``c94e9cc``, at which ``t-rel`` ran.
+The first commit titled "Release 1.1" (``783cb27``) added only these
+records and the README's and release note's words on them to ``e0779b3``.
+No ``make signoff`` ran on it, and its ``runs/signoff.csv`` still held
+release 1.0's figures except the top's excepted endpoints, within the
+record check's tolerance but not ``t-rel``'s own. It is superseded by the
+second commit titled "Release 1.1", below.
+
+The release commit
+------------------
+
+``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``
+ran on ``t-rel``'s databases at each level, side by side, each in a clone
+of ``c94e9cc`` and a folder of its own; the eight checks passed at both
+levels and wrote all 17 figures of ``runs/signoff.csv`` a level. Against
+release 1.0's record, the slice's cell area went from 1,146,220 to
+1,148,500 um2, wire length from 3,845,640 to 3,905,280 um and power from
+105.6 to 106.8 mW; the top's cell area from 434,429 to 435,041 um2, power
+from 475.0 to 479.1 mW, and its timed endpoints from 9,941 to 9,939.
+
+Two flow changes came with it, neither changing a result:
+
+- The hot-spot stages share one parser of ``report_power``'s total
+  (``flow/late.tcl``), where the slice's stage and the top's supply each
+  had their own.
+- When no rail is hot (or ``HOTSPOT_STRAPS=0``) the stage passes the routed
+  database and DRC report on by copies now dated when written, so make no
+  longer finds them older than the stage's stamp and runs the stage again.
+  The top's stage, rerun on ``t-rel``'s routed top with the change, wrote
+  a database equal byte for byte to ``route.odb`` and the same drops
+  (8.07 mV VDD, 7.62 mV VSS), top cell power (41.1 mW at activity 0.3027)
+  and stage power (468.1 mW) as in ``t-rel``.
+
+The second commit titled "Release 1.1" holds these and the README's and
+release note's words on them. Its own clean ``make signoff`` follows in
+the next section once it has run.
 
 Not run
 -------

@@ -3,33 +3,33 @@ rake_slice,bench_llr_latency_cycles,26
 rake_slice,bench_slice_msym_per_s,57.604
 rake_slice,bench_virus_from_ns,98926
 rake_slice,bench_virus_to_ns,157256
-rake_slice,cell_area_um2,1.14622e+06
+rake_slice,cell_area_um2,1.1485e+06
 rake_slice,core_area_um2,2.76444e+06
 rake_slice,die_area_um2,2.79252e+06
 rake_slice,excepted_endpoints,647
 rake_slice,exceptions,14
-rake_slice,hold_slack_ns,0.050662
+rake_slice,hold_slack_ns,0.050392
 rake_slice,max_delays_ns,28.68
 rake_slice,period_ns,8.68
-rake_slice,power_mw,105.641
-rake_slice,setup_slack_ns,0.058185
-rake_slice,synth_cells,51971
-rake_slice,timed_endpoints,42057
-rake_slice,wire_length_um,3.84564e+06
+rake_slice,power_mw,106.76
+rake_slice,setup_slack_ns,0.196751
+rake_slice,synth_cells,51985
+rake_slice,timed_endpoints,42067
+rake_slice,wire_length_um,3.90528e+06
 rake_top,bench_llr_latency_cycles,26
 rake_top,bench_slice_msym_per_s,57.604
 rake_top,bench_virus_from_ns,98926
 rake_top,bench_virus_to_ns,157256
-rake_top,cell_area_um2,434429
+rake_top,cell_area_um2,435041
 rake_top,core_area_um2,1.40671e+07
 rake_top,die_area_um2,1.41221e+07
 rake_top,excepted_endpoints,571
 rake_top,exceptions,14
-rake_top,hold_slack_ns,0.03479
+rake_top,hold_slack_ns,0.053452
 rake_top,max_delays_ns,28.68
 rake_top,period_ns,8.68
-rake_top,power_mw,474.982
-rake_top,setup_slack_ns,0.272875
+rake_top,power_mw,479.099
+rake_top,setup_slack_ns,0.310783
 rake_top,synth_cells,23972
-rake_top,timed_endpoints,9941
-rake_top,wire_length_um,2.45787e+06
+rake_top,timed_endpoints,9939
+rake_top,wire_length_um,2.45648e+06

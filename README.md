@@ -44,9 +44,16 @@ the items under Open items, none of which is a sign-off miss, so
 `signoff/pending` is empty.
 
 The table's figures come from run `t-rel` (make's sign-off runs and own
-checks), whose flow, test and sign-off files are those of commit `c94e9cc`
-(the same as in the Release 1.1 commit). The RTL figures come from the bench
-of that commit. No `make signoff` has run on the Release 1.1 commit itself.
+checks), whose flow, test and sign-off files are those of commit `c94e9cc`.
+The Release 1.1 commit adds to them `runs/signoff.csv` recorded from
+`t-rel`'s databases at both levels (areas, power, slack, endpoints, cells,
+wire length and bench figures), one shared `report_power` parser in the
+hot-spot stages, and pass-on copies dated when they are written, which
+leave every database and report as it was (the top's stage rerun on
+`t-rel`'s routed top gave the same database and figures). The RTL figures
+come from the bench of that commit. The release commit's own clean `make
+signoff` is recorded in [the release 1.1 record](runs/release_1_1.rst)
+once it has run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -106,9 +113,6 @@ channels, which the top's cells are kept out of.
 * The top's hot-spot stage scales its own cells' power by one activity
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
-* The top's hot-spot stage passes the routed database on by a copy that
-  keeps its date, so each later `make` runs that stage again (about
-  2.5 minutes, same result).
 * The top's draw leaves `user_started` without reset (`u_slice_2`) as a
   survivor, argued to change no output in [the mutant record](runs/mutants.rst),
   and the slice's draw leaves the deskew buffer's `second_half` without
