@@ -313,6 +313,16 @@ paths:
 	@mkdir -p runs/paths
 	for level in rake_slice rake_top; do python3 scripts/path_excerpts.py build/signoff/$$level $$level runs/paths/$$level.txt; done
 
+# Antenna check of each level's GDS with a diode counted only where the
+# layer being etched already joins it (stricter than the kit's deck and
+# sign-off); about 17 minutes for the slice and 39 for the top at 4 threads.
+# Not part of make signoff; see the release 1.1 record.
+.PHONY: strict-antenna
+strict-antenna: build/rake_slice/final.gds build/rake_top/final.gds
+	status=0; for level in rake_slice rake_top; do \
+	  python3 scripts/strict_antenna.py build/$$level/final.gds $$level build/strict_antenna --threads 4 || status=1; \
+	done; exit $$status
+
 # Feed points of the top's drop analysis, from its routed database
 power-sources: build/rake_top/final.odb
 	SOURCES_DB=$< SOURCES_OUT=signoff/rake_top.power.toml $(OPENROAD) -no_splash -exit scripts/power_sources.tcl

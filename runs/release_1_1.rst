@@ -285,9 +285,39 @@ The second commit titled "Release 1.1" holds these and the README's and
 release note's words on them. Its own clean ``make signoff`` follows in
 the next section once it has run.
 
+Antennas under a stricter count
+-------------------------------
+
+The kit's antenna deck, and with it sign-off's antenna check, exempts a
+gate whose net reaches any diffusion that can discharge it, counting the
+driver's even where only a higher metal joins it to the gate. While the
+lower metal is etched, that driver protects nothing. ``make
+strict-antenna`` (``scripts/strict_antenna.py``) writes a copy of the kit's
+deck at run time in which each layer's ratio counts only the diodes that its
+own connectivity reaches, and runs it on each level's GDS. On ``t-rel``'s
+final GDS (4 threads; slice 1,215 s, top 2,243 s) it finds three nets over
+rule Ant.b (cumulative metal to gate area, 200), each at two gate
+polygons:
+
+- slice: ``u_deskew.u_sram_3.u_ram`` pin ``B_ADDR[2]``, net ``net25532``,
+  at a gate inside the SRAM 53 um from its pin: 204.90 from Metal4 up;
+- top: ``u_llr_0.idle[5]_reg`` pin ``D``, net ``cross197_net_2``: 200.64
+  from Metal2 up;
+- top: ``_23742_`` (``sg13g2_a22oi_1``) pin ``B2``, net ``cross89_net_2``:
+  200.29 from Metal2 up.
+
+The slice's net appears once in the slice's GDS and again in the top's,
+where the slice is one cell. OpenROAD's checker gives the two top nets
+199.69 and 199.46 on Metal2: it leaves the gate pin's Metal1 out of the
+cumulative sum, which the deck counts (0.95 and 0.83). The two top nets
+have no diode, and their routes use Metal2 and Metal3 only, so their repeaters join them above Metal2. The
+final stage's antenna rounds repair only what OpenROAD's checker names, so
+nets within about 1% of the limit by its count can stand over it by the
+deck's. The check fails on these three nets; they are an open item, not a
+sign-off miss, since sign-off's antenna check and the kit's deck pass them.
+
 Not run
 -------
 
-No second seed of the virus candidates at the top, no drop check of the
-candidates themselves (see ``virus.rst``), and no strict antenna deck on
-the top's GDS.
+No second seed of the virus candidates at the top, and no drop check of the
+candidates themselves (see ``virus.rst``).

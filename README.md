@@ -113,6 +113,14 @@ channels, which the top's cells are kept out of.
 * The top's hot-spot stage scales its own cells' power by one activity
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
+* `make strict-antenna` counts a diode only where the layer being etched
+  already joins it, which the kit's deck and sign-off do not. On `t-rel`'s
+  GDS it fails on three nets over the cumulative ratio of 200: an SRAM
+  address input in the slice (204.90) and two crossing nets into top cells
+  (200.64 and 200.29), which OpenROAD's checker puts just under 200 because
+  it leaves Metal1 out ([the release 1.1 record](runs/release_1_1.rst),
+  Antennas under a stricter count). The final stage's antenna rounds have
+  no margin against that difference.
 * The top's draw leaves `user_started` without reset (`u_slice_2`) as a
   survivor, argued to change no output in [the mutant record](runs/mutants.rst),
   and the slice's draw leaves the deskew buffer's `second_half` without
@@ -144,6 +152,7 @@ project's sign-off.
 | `make views` | the hand-off views of both levels in `build/rake_slice/views` and `build/rake_top/views`: GDS and netlist, the checked abstract, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make slice-floorplan-check` | holds the placed slice to its floorplan targets |
 | `make pictures` | the layout pictures in `doc/pictures` |
+| `make strict-antenna` | runs the kit's antenna deck on both levels' GDS with a diode counted only where the etched layer already joins it (`scripts/strict_antenna.py`, about an hour at 4 threads); not part of `make signoff` |
 
 Build both levels at one thread count (`THREADS`, 8 by default). Each
 stage's stamp holds the count, because runs repeat exactly only at a fixed
