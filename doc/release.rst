@@ -37,11 +37,16 @@ What changed since 1.0
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The release run ``t-rel`` was ``make signoff THREADS=8`` from a fresh clone
-with an empty build folder (commits in the run record). Every step of
-make's sign-off passed, with SIGNOFF PASS at both levels, and
-``signoff run --release`` on the same databases gave SIGNOFF PASS at
-``rake_slice`` (30 checks) and ``rake_top`` (31 checks).
+Release 1.1 is the second commit titled "Release 1.1" (``d0c0a5e``); the
+first (``783cb27``) had no run of its own and kept release 1.0's figures in
+the sign-off record. The release run ``t-rel`` was ``make signoff
+THREADS=8`` from a fresh clone with an empty build folder (commits in the
+run record), and ``signoff run --release`` on its databases gave SIGNOFF
+PASS at both levels. The release commit's own clean ``make signoff``,
+run ``u-rel``, rebuilt ``t-rel``'s final databases byte for byte; every
+step of make's sign-off passed, with SIGNOFF PASS at ``rake_slice`` (30
+checks) and ``rake_top`` (31 checks), and ``signoff run --release`` on
+its databases gave SIGNOFF PASS at both levels as well.
 
 =============================== ================== ==================
 Figure                          Slice              Top
@@ -64,6 +69,9 @@ What is open
   edge at every level, which the block's constraints do not yet check, and
   no case writes a running user's finger map.
 - The top's hot-spot stage estimates its own cells' power by one activity.
+- The kit's antenna deck with a diode counted only where the etched layer
+  joins it (``make strict-antenna``) finds three nets at cumulative ratios
+  of 200.29 to 204.90 against 200, which sign-off and the kit's deck pass.
 
 The integration guide describes the pins, grids, clocks and contracts, and
 the project's run notes hold the release runs in full.

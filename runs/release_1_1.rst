@@ -1,7 +1,7 @@
 Release 1.1 runs
 ================
 
-Three ``make signoff THREADS=8`` runs decided release 1.1, each in a fresh
+Four ``make signoff THREADS=8`` runs decided release 1.1, each in a fresh
 clone with an empty build folder on one 15-core machine.
 
 ============ ============= ==========================================================
@@ -14,6 +14,8 @@ Run          Commit        What it was for
                            sign-off's supply, the slice's sign-off beside the top's
                            stages
 ``t-rel``    ``82bb0c8``   the release run, see Release run ``t-rel`` below
+``u-rel``    ``d0c0a5e``   the release commit's own run, see Release run ``u-rel``
+                           below
 ============ ============= ==========================================================
 
 ``s-base`` repeated release 1.0 figure for figure: the slice at +0.058 ns
@@ -282,8 +284,60 @@ Two flow changes came with it, neither changing a result:
   and stage power (468.1 mW) as in ``t-rel``.
 
 The second commit titled "Release 1.1" holds these and the README's and
-release note's words on them. Its own clean ``make signoff`` follows in
-the next section once it has run.
+release note's words on them. Its own clean ``make signoff`` is run
+``u-rel``, below.
+
+Release run ``u-rel``
+---------------------
+
+``u-rel`` was ``make signoff THREADS=8`` in a fresh clone of ``d0c0a5e``
+(the second commit titled "Release 1.1") with an empty build folder, from
+15:53 to 18:27 UTC (154 minutes), untouched while it ran. It took 30
+minutes longer than ``t-rel`` because two runs of the stricter antenna
+deck (4 threads each, one after the other) and a CI run shared the machine
+with it. Every step passed, with no recording before or during it::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rake_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+  signoff: failed steps: none
+  signoff: 14 passed, 0 failed
+
+Both levels' final databases are the same byte for byte as ``t-rel``'s
+(the GDS files differ only in the date in their header), and every figure
+of both sign-off reports equals ``t-rel``'s, so the README's figures are
+``u-rel``'s as well. The own checks gave ``t-rel``'s figures: clock window
+4.616 to 5.090 ns, summed drop 0.647% on the rail and 0.556% at the SRAM
+pins (VSS, slice 2). After the run, ``make top-hotspot THREADS=8`` in the
+clone ended in 6 s without running the stage, whose database is now dated
+when passed on; after ``t-rel`` the same target ran the stage again.
+
+Stage wall times of ``u-rel``, on the shared machine:
+
+======================= ========= =========
+Stage                   Slice (s) Top (s)
+======================= ========= =========
+synth                   47        16
+floorplan, pdn          11        31
+global_place            201       99
+place                   125       77
+cts                     125       291
+route                   1,055     754
+hotspot                 706       160
+eco (extract, 2 rounds) 1,184     615
+final                   364       622
+views                   158
+signoff                 1,279     2,582
+======================= ========= =========
+
+Then ``signoff run --release`` ran on ``u-rel``'s databases at both levels
+side by side, each with ``-j 7`` and a folder of its own (the top's levels
+check read ``u-rel``'s passing slice run), from 18:27 UTC: the slice in
+19.5 minutes, the top in 29.8::
+
+  SIGNOFF PASS rake_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Antennas under a stricter count
 -------------------------------

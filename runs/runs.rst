@@ -64,6 +64,8 @@ s-rc              slice   9a1f9e0   routed    +0.197     0         +0.050 0     
 s-rc              top     9332792   routed    +0.311     0         +0.053 0      0              (23,972)
 t-rel             slice   c94e9cc   routed    +0.197     0         +0.050 0      0              (51,985)
 t-rel             top     c94e9cc   routed    +0.311     0         +0.053 0      0              (23,972)
+u-rel             slice   d0c0a5e   routed    +0.197     0         +0.050 0      0              (51,985)
+u-rel             top     d0c0a5e   routed    +0.311     0         +0.053 0      0              (23,972)
 ================= ======= ========= ========= ========== ========= ====== ====== ============== ================
 
 Area: ``first-rtl`` had 53.1% utilization on a 4,455 um wide slice,
@@ -132,7 +134,9 @@ Via1 to Via4 and 8 on each of Metal2 to Metal4; ``r-virus``'s top failed the
 drop limit at 0.943%; ``r-wide`` is the release run (``release.rst``).
 ``s-base`` rebuilt release 1.0 from a fresh clone and ``s-rc`` is release
 1.1's candidate; ``s-rc``'s top failed sign-off on one antenna net and one
-recorded figure (``release_1_1.rst``).
+recorded figure (``release_1_1.rst``). ``t-rel`` is the release 1.1 run of
+its flow, and ``u-rel`` the release commit's own clean run, which rebuilt
+``t-rel``'s final databases byte for byte (``release_1_1.rst``).
 
 Records
 -------

@@ -19,15 +19,15 @@ TopMetal1 straps that are the slice's supply pins.
 
 ## Status
 
-Release 1.1 signs off at both levels in its release run. That run, `t-rel`, was
-`make signoff THREADS=8` in a fresh clone of commit `82bb0c8` with an empty
-build folder, moved to commit `c94e9cc` before the last two changes' stages
-ran (see [the release 1.1 record](runs/release_1_1.rst)). It built both
-levels to GDS in 124 minutes, and every step of make's sign-off passed:
-`signoff run` gave SIGNOFF PASS at `rake_slice` (30 checks) and
-`rake_top` (31 checks), and the project's own checks passed. On the same
-databases `signoff run --release` gave SIGNOFF PASS at `rake_slice` (30
-checks) and `rake_top` (31 checks). The release note is
+Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, and it
+signs off at both levels in its own clean run. That run, `u-rel`, was
+`make signoff THREADS=8` in a fresh clone of `d0c0a5e` with an empty build
+folder (see [the release 1.1 record](runs/release_1_1.rst)). It built both
+levels to GDS in 154 minutes on a shared machine, and every step of make's
+sign-off passed: `signoff run` gave SIGNOFF PASS at `rake_slice` (30
+checks) and `rake_top` (31 checks), and the project's own checks passed.
+On the same databases `signoff run --release` gave SIGNOFF PASS at
+`rake_slice` (30 checks) and `rake_top` (31 checks). The release note is
 [doc/release.rst](doc/release.rst).
 
 Release 1.1 adds, against 1.0: the pick events registered ahead of the
@@ -44,16 +44,15 @@ the items under Open items, none of which is a sign-off miss, so
 `signoff/pending` is empty.
 
 The table's figures come from run `t-rel` (make's sign-off runs and own
-checks), whose flow, test and sign-off files are those of commit `c94e9cc`.
-The Release 1.1 commit adds to them `runs/signoff.csv` recorded from
-`t-rel`'s databases at both levels (areas, power, slack, endpoints, cells,
-wire length and bench figures), one shared `report_power` parser in the
-hot-spot stages, and pass-on copies dated when they are written, which
-leave every database and report as it was (the top's stage rerun on
-`t-rel`'s routed top gave the same database and figures). The RTL figures
-come from the bench of that commit. The release commit's own clean `make
-signoff` is recorded in [the release 1.1 record](runs/release_1_1.rst)
-once it has run.
+checks, at commit `c94e9cc`'s flow). `u-rel` rebuilt `t-rel`'s final
+databases byte for byte and gave every figure of both sign-off reports and
+of the own checks again, so they are the release commit's figures too. The
+release commit adds to `c94e9cc` `runs/signoff.csv` recorded from `t-rel`'s
+databases, one shared `report_power` parser in the hot-spot stages, and
+pass-on copies dated when they are written. The RTL figures come from the
+bench of that commit. Later commits add records, README text and the
+`make strict-antenna` target with its script, which `make signoff` does not
+run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
