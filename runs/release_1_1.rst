@@ -361,7 +361,11 @@ polygons:
   200.29 from Metal2 up.
 
 The slice's net appears once in the slice's GDS and again in the top's,
-where the slice is one cell. OpenROAD's checker gives the two top nets
+where the slice is one cell. The slice's net drives ``B_ADDR[2]`` of two
+deskew SRAMs (``u_sram_1`` and ``u_sram_3``) and one ``a22oi`` gate;
+OpenROAD's checker gives ``u_sram_3``'s pin 275.2 at Metal4 against a
+required 96,852, because it counts the driver's diffusion as protection
+for every layer, while the deck finds the driver joined only above Metal4. OpenROAD's checker gives the two top nets
 199.69 and 199.46 on Metal2: it leaves the gate pin's Metal1 out of the
 cumulative sum, which the deck counts (0.95 and 0.83). The two top nets
 have no diode, and their routes use Metal2 and Metal3 only, so their repeaters join them above Metal2. The
