@@ -40,11 +40,13 @@ that runs the slice's sign-off beside the top's stages.
 
 Closed: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
-the items under Open items, none of which is a sign-off miss, so
-`signoff/pending` is empty. One of the project's own checks fails:
-`make strict-antenna`, which counts antenna diodes more strictly than the
-kit's deck and sign-off, finds three nets just over the limit (Open
-items); it is not part of `make signoff`.
+the items under Open items, none of which is a sign-off miss. One of the
+project's own checks fails: `make strict-antenna`, which counts antenna
+diodes more strictly than the kit's deck and sign-off, finds three nets
+just over the limit (Open items); it is not part of `make signoff`, and
+`signoff/pending` lists it, with its figures, as its only row
+(`own:strict_antenna`), added after the release runs `u-rel` and `t-rel`,
+in which the file was empty.
 
 The table's figures come from run `t-rel` (make's sign-off runs and own
 checks, at commit `c94e9cc`'s flow). `u-rel` rebuilt `t-rel`'s final
