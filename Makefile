@@ -29,7 +29,7 @@ timed = /usr/bin/time -a -o $(@D)/logs/wall_time.txt -f "$(1) %e s"
 TIMED = $(call timed,$(basename $(@F)))
 
 # Progress lines of the flow scripts; the whole log goes to logs/
-PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|cts|route|hotspot|eco|final|views|timing|utilization|congestion|constraints|check):|ERROR|Error/p'
+PROGRESS := sed -u -n -E '/^(synth|floorplan|pdn|place|cts|route|hotspot|eco|final|views|timing|utilization|congestion|constraints|check|spares):|ERROR|Error/p'
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # runs again on changed content and never on a date alone. Flow scripts are
@@ -43,7 +43,8 @@ endef
 
 .PHONY: FORCE all slice top ci ci-flow clean \
   slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-floorplan-check \
-  top-synth top-floorplan top-pdn top-gpl top-place slice-cts slice-route top-cts top-route slice-eco top-eco slice-final top-final slice-scan-shift slice-gpl-odb top-synth-netlist
+  top-synth top-floorplan top-pdn top-gpl top-place slice-cts slice-route top-cts top-route slice-eco top-eco slice-final top-final slice-scan-shift slice-gpl-odb top-synth-netlist \
+  slice-spares top-spares slice-spares-test spare-sites
 FORCE:
 
 all: top-place
@@ -101,7 +102,8 @@ build/%/pdn.odb: build/%/pdn.stamp
 	  2>&1 | tee $(@D)/logs/pdn.log | $(PROGRESS)
 
 # Global placement and scan stitching
-build/%/global_place.stamp: build/%/pdn.odb flow/global_place.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
+build/%/global_place.stamp: build/%/pdn.odb flow/global_place.tcl flow/spares.tcl flow/sram_edges.tcl \
+  flow/%_spare_sites.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
 	$(call stamp,THREADS=$(THREADS))
 
 build/%/global_place.odb: build/%/global_place.stamp
@@ -258,6 +260,29 @@ slice-floorplan-check: build/rake_slice/$(CHECK_STAGE).odb
 	LEVEL=rake_slice THREADS=$(THREADS) CHECK_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  scripts/check_floorplan.tcl 2>&1 | tee build/rake_slice/logs/check_floorplan.log | $(PROGRESS)
 
+# Spare groups of a level's database: complete, fixed, tied and clear of the
+# keep-outs, with their distances to each region and to the candidate fixes
+# (build/LEVEL/reports/spares.txt). The test removes one spare cell from a
+# copy of the placed slice and expects the check to fail on it.
+SPARES_STAGE ?= final
+slice-spares: build/rake_slice/$(SPARES_STAGE).odb
+	LEVEL=rake_slice THREADS=$(THREADS) CHECK_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  scripts/check_spares.tcl 2>&1 | tee build/rake_slice/logs/spares.log | $(PROGRESS)
+
+top-spares: build/rake_top/$(SPARES_STAGE).odb
+	LEVEL=rake_top THREADS=$(THREADS) CHECK_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  scripts/check_spares.tcl 2>&1 | tee build/rake_top/logs/spares.log | $(PROGRESS)
+
+slice-spares-test: build/rake_slice/global_place.odb
+	scripts/test_check_spares.sh $<
+
+# Spare group sites from a level's placed database, for flow/LEVEL_spare_sites.tcl
+spare-sites:
+	for level in rake_slice rake_top; do \
+	  LEVEL=$$level THREADS=$(THREADS) SITES_DB=build/$$level/place.odb SITES_OUT=flow/$${level}_spare_sites.tcl \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_sites.tcl; \
+	done
+
 # Scan shift simulation of the placed slice, whose chains are stitched at
 # global placement
 slice-scan-shift: build/rake_slice/global_place.odb
@@ -286,7 +311,7 @@ SIGNOFF_JOBS ?= 6
 SLICE_SIGNOFF_INPUTS := build/rake_slice/final.odb build/rake_slice/synth.v \
   $(SLICE_VIEWS) $(RTL) tb/rake_tb.sv designs/rake_slice.json signoff/rake_slice.toml \
   signoff/rake_slice.limits.toml constraints/rake_slice.func.sdc constraints/rake_slice.shift.sdc \
-  $(CASE_INPUTS) scripts/signoff.sh
+  $(CASE_INPUTS) scripts/signoff.sh scripts/check_spares.tcl flow/spares.tcl
 
 build/rake_slice/signoff.stamp: $(SLICE_SIGNOFF_INPUTS) FORCE
 	$(call stamp)
@@ -370,20 +395,20 @@ build/%/place.def: build/%/place.odb
 build/%/final.def: build/%/final.odb
 	echo "read_db $<; write_def $@" | $(OPENROAD) -no_splash -exit > /dev/null
 
-doc/pictures/slice_placed.png: build/rake_slice/place.def scripts/layout_picture.py
+doc/pictures/slice_placed.png: build/rake_slice/place.def scripts/layout_picture.py scripts/spare_marks.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS)" klayout -zz -r scripts/layout_picture.py
 
-doc/pictures/slice_routed.png: build/rake_slice/final.def scripts/layout_picture.py
+doc/pictures/slice_routed.png: build/rake_slice/final.def scripts/layout_picture.py scripts/spare_marks.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS)" klayout -zz -r scripts/layout_picture.py
 
-doc/pictures/top_placed.png: build/rake_top/place.def scripts/top_picture.py build/rake_slice/views/rake_slice.lef
+doc/pictures/top_placed.png: build/rake_top/place.def scripts/top_picture.py scripts/spare_marks.py build/rake_slice/views/rake_slice.lef
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS) build/rake_slice/views/rake_slice.lef" \
 	  PICTURE_WIDTH=700 klayout -zz -r scripts/top_picture.py
 
-doc/pictures/top_routed.png: build/rake_top/final.def scripts/top_picture.py build/rake_slice/views/rake_slice.lef
+doc/pictures/top_routed.png: build/rake_top/final.def scripts/top_picture.py scripts/spare_marks.py build/rake_slice/views/rake_slice.lef
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS) build/rake_slice/views/rake_slice.lef" \
 	  PICTURE_WIDTH=700 klayout -zz -r scripts/top_picture.py

@@ -328,11 +328,165 @@ holds 2,066 flops (chain 3 with 1,948 on ``clk`` and 118 on ``clk_ring``),
 and the top's own chains 437 flops each, chain 3 435 (309 on ``clk`` and 126
 on ``clk_ring``).
 
+The chains also hold the spare flops, 34 in each slice and 16 at the top,
+which join them by location like every other flop. A flop that a metal-only
+fix takes into use is then already on a chain, so the fix needs no change to
+the chains (Spare cells).
+
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``rst_ring_n`` at 1, and run both clocks at up to 50 MHz from one source.
 ``scan_en`` also enables every clock gate, so that all flops shift. The
 tester has 5 ns outside the block at ``scan_in`` and at ``scan_out``. The
 constraints time no capture mode with ``test_mode`` at 1 and ``scan_en`` at 0.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made in the metal layers alone. They stand in groups of 25 cells, each
+group three rows high and about 33 um wide, beside the logic where fixes are
+most likely to land.
+
+================================ ===== ====================================
+Cell                             Count Use
+================================ ===== ====================================
+``sg13g2_sdfrbpq_1``             2     one bit of new state each
+``sg13g2_nand2_1``               2     decode, enables
+``sg13g2_nor2_1``                2     decode, enables
+``sg13g2_and2_1``                1     qualified enables
+``sg13g2_or2_1``                 1     set terms, merged events
+``sg13g2_xor2_1``                1     parity, compare, toggle
+``sg13g2_xnor2_1``               1     compare
+``sg13g2_mux2_1``                1     an inserted select, a read bit
+``sg13g2_a21oi_1``               1     strobes, set and clear
+``sg13g2_o21ai_1``               1     hold or load terms
+``sg13g2_a22oi_1``               1     two-way selects
+``sg13g2_inv_1``                 2     polarity
+``sg13g2_inv_4``                 1     polarity on a longer net
+``sg13g2_buf_2``                 1     a repeater for a new net
+``sg13g2_buf_8``                 1     a repeater for a long or loaded net
+``sg13g2_tielo``                 5     ties of the inputs above
+``sg13g2_tiehi``                 1     ties of the flops' resets
+================================ ===== ====================================
+
+The mix follows what a fix in this design usually needs. A missed case or a
+new status bit takes a flop or two, a decode of a few NAND and NOR gates, and
+a mux or an OR into an existing path. The design itself is mostly NAND, NOR,
+XNOR, AOI and OAI gates (run ``t-rel``'s synthesis), so these cells match the
+logic that a fix is cut into. The buffers and the larger inverter carry a new
+net across a region. Every input is tied, each flop's ``RESET_B`` high and the
+rest low, with no tie cell above the kit's fanout limit of 8, and the tie
+cells are free to serve as tie-offs for the fix.
+
+=========== =============================================== ======
+Level       Region, by the registers that mark it            Groups
+=========== =============================================== ======
+slice       lanes and decision loop (``u_datapath.g_lane``,  6
+            ``g_update``, ``u_estimates``)
+slice       combiner and slicer                              2
+slice       scheduler and finger state                       3
+slice       register block (``u_regs``, ``slot_*``,          3
+            ``bus_*``)
+slice       deskew control (``u_deskew``, ``u_input``)       3
+top         LLR unit 0                                       3
+top         LLR unit 1                                       3
+top         ring node (flops on ``clk_ring``)                1
+top         band registers (``bus_*``, ``skip_count``,       1
+            ``phase``, ``llr_data``)
+=========== =============================================== ======
+
+Each group's site is the centre of one cluster of its region's registers in
+release 1.1's placement. ``make spare-sites`` writes them to
+``flow/LEVEL_spare_sites.tcl`` from the placed databases in ``build``. The
+flow puts each group at the free site nearest its centre before global
+placement and fixes it there, so that the logic is placed around it. No group
+lies in an SRAM's halo, in the 20 um strips along the SRAMs' pin edges that
+are kept for their pin registers, or under a placement blockage, which at the
+top covers the channels, the corridor and the rows beside the state SRAMs.
+
+Every spare cell is named ``spare_REGION_N_CELL`` (for example
+``spare_registers_1_mux_0``), and its tie nets ``spare_REGION_N_tie_lo_K`` and
+``spare_REGION_N_tie_hi_0``. In the top's flat netlist a slice's spares are
+``u_slice_I/spare_...``. The gates, the tie cells and the tie nets carry the
+do-not-touch mark, which keeps them through repair, resizing, antenna repair
+and filler insertion, and every spare cell is fixed in place. An ECO script
+must clear the mark on a cell and on its tie net before it rewires them,
+because OpenROAD refuses to connect or disconnect either while it is set.
+``make slice-spares`` and ``make top-spares`` check the final databases. The
+check fails on a group that lacks a cell, has a changed cell, a moved or
+unfixed cell, an input that is not on a spare tie net, a driven output other
+than a flop's scan output, or an overlap with a keep-out, and it writes the
+counts and distances to ``build/LEVEL/reports/spares.txt``.
+
+Spare flops and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is on the ungated ``clk`` from the start, or on
+``clk_ring`` in the top's ring-node group. The tree builder balances the
+spare flops with the other sinks, and the clock window and tree checks judge
+them with the rest. A fix that uses a spare flop rewires only its ``D``,
+``Q`` and ``RESET_B`` pins, so it changes no clock net and leaves the clock
+window as built. ``RESET_B`` moves from the tie-high to the region's
+synchronized reset (``rst_sync_n`` in the slice). The spare flops draw clock
+power in every cycle, which sign-off's power and drop figures include.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are scan flops and join the chains by location like every
+other flop. A flop that a fix takes into use is then already on a chain, so
+the fix neither breaks a chain nor has to stitch one, and its new logic stays
+testable. With ``D`` tied low, an unused spare flop captures 0. The chains are
+longer by the spare flops, 34 a slice and 16 at the top.
+
+Candidate fixes
+~~~~~~~~~~~~~~~
+
+Two fixes from the open items have been worked out at gate level, so that the
+groups near their logic can be shown to suffice. Both land in the slice's
+register block. They have been checked only as logic equations (exhaustive
+truth tables), not simulated, timed or checked for equivalence, and they need
+an RTL patch, bench cases and an Interface specification change of their own.
+
+The first gives the slice a status flag register at 0x14, which reads 0
+today. Bit 0 goes to 1 when the overflow counter (0x13) counts an event and
+stays at 1 until the host writes 0x14 or ``rst_n`` is asserted. An event in
+the same cycle as the clearing write leaves the flag at 1, and ``rst_ring_n``
+alone leaves it as it is. The host can then clear the flag after it handles an
+overflow and poll one bit, even after the counter has stopped at 0xFFFF. The
+fix taps ``u_regs.overflow_events``, the held ``bus_addr`` and ``bus_write``,
+``u_ring_port.req_sync_reg`` and the clk side's acknowledge, and it is cut in
+at the ``D`` pin of ``u_ring_node.xfer_rdata[0]_reg``.
+
+The second is bit 1 of the same register, set by the sequence error counter
+(0x10) under the same rules. A slot that the block takes for another needs
+every mapped finger of its user to miss two pilots in a row, and such a
+finger counts a sequence error first. The flag does not name the user or the
+slot. The slot number beyond its parity itself cannot be made a metal-only
+fix, because it never enters the block: all 40 bits of a stream word are in
+use and the pilot carries only the parity.
+
+============================= ===================== ======================
+Cell                          Overflow flag         Sequence error flag
+============================= ===================== ======================
+``sg13g2_sdfrbpq_1``          1                     1
+``sg13g2_nor2_1``             4
+``sg13g2_nand2_1``            3                     1
+``sg13g2_and2_1``             2
+``sg13g2_or2_1``              2
+``sg13g2_mux2_1``             2
+``sg13g2_a21oi_1``            2
+``sg13g2_o21ai_1``                                  2
+``sg13g2_a22oi_1``                                  1
+``sg13g2_inv_1``              2                     2
+``sg13g2_inv_4``                                    2
+============================= ===================== ======================
+
+The second fix uses the first one's address decode and strobes. Together they
+need the cells of two groups, and the register block has three, so one group's
+worth is left for a correction. The spare check covers each fix and both
+together from the complete groups nearest their registers, and reports the
+distance to the farthest group it takes (release 1.2 record).
 
 Despreader
 ----------

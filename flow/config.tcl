@@ -79,6 +79,10 @@ set scan_chains 4
 set scan_column 40.0
 set lockup_latch sg13g2_dllrq_1
 
+# Clock drivers and spare cells stay out of this depth (um) along each SRAM
+# pin edge
+set sram_strip_depth 20.0
+
 # Power grid
 set power_net VDD
 set ground_net VSS

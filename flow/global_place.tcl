@@ -1,6 +1,9 @@
 # Global placement and scan stitching
 
 source flow/common.tcl
+source flow/sram_edges.tcl
+source flow/spares.tcl
+source flow/${level}_spare_sites.tcl
 
 read_views $timing_corner
 read_db $build_dir/pdn.odb
@@ -15,6 +18,9 @@ set_routing
 if {[info commands before_global_placement] ne ""} {
   before_global_placement
 }
+
+# Fix the spare groups in place before the logic is placed around them
+place_spares
 puts "place: global placement at density $place_density"
 global_placement -timing_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad
@@ -166,7 +172,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set dead {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in [list [lindex $tie_low 0] [lindex $tie_high 0] sg13g2_buf_1]} {
+  if {$master in [list [lindex $tie_low 0] [lindex $tie_high 0] sg13g2_buf_1] && ![is_spare $inst]} {
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -13,8 +13,6 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_margin 0.05
 
-# Clock drivers stay out of this depth (um) along each SRAM pin edge
-set sram_strip_depth 20.0
 if {![info exists dpl_args]} {
   set dpl_args {}
 }

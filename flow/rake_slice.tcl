@@ -51,3 +51,13 @@ set sram_m5_pitch 15.12
 
 # Placement
 set place_density 0.60
+
+# Spare groups by region: their count, the clock of their flops and the
+# registers that mark the region
+set spare_regions {
+  lanes {groups 6 clock clk registers {u_datapath.g_lane* u_datapath.g_update* u_datapath.u_estimates*}}
+  combiner {groups 2 clock clk registers {u_datapath.u_combiner* u_datapath.u_slicer* cmb_*}}
+  scheduler {groups 3 clock clk registers {u_scheduler* u_finger_state* finger_* active_* seed_*}}
+  registers {groups 3 clock clk registers {u_regs* slot_* bus_*}}
+  deskew {groups 3 clock clk registers {u_deskew.* lane_word* u_input*}}
+}

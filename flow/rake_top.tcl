@@ -67,6 +67,15 @@ set sram_m5_pitch 15.12
 # Placement
 set place_density 0.55
 
+# Spare groups by region: their count, the clock of their flops and the
+# registers that mark the region
+set spare_regions {
+  llr_0 {groups 3 clock clk registers {u_llr_0.*}}
+  llr_1 {groups 3 clock clk registers {u_llr_1.*}}
+  ring {groups 1 clock clk_ring registers {u_ring_node.* u_ring_port.* ring_data*}}
+  band {groups 1 clock clk registers {bus_* skip_count* phase_reg llr_data*}}
+}
+
 # Repeaters on the nets that cross the stack
 # The routed slices block every signal layer, so a net between an edge port
 # and a slice pin, or between two slices, runs in the free space: the strip

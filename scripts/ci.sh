@@ -29,6 +29,7 @@ step signoff_function signoff_step signoff/rake_top.toml --only "${CI_SIGNOFF_ON
 step slice_global_place make slice-gpl
 step floorplan_check make slice-floorplan-check
 step scan_shift make slice-scan-shift
+step spares_check make slice-spares-test
 step reset_xsim tests/xsim/run.sh
 step slice_early signoff_step signoff/rake_slice.toml --early "$(make -s slice-gpl-odb)"
 step top_early signoff_step signoff/rake_top.toml --early "$(make -s top-synth-netlist)"

@@ -6,6 +6,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+from spare_marks import macro_sizes, mark_groups, spare_groups
+
 def_path = os.environ["PICTURE_DEF"]
 out_path = os.environ["PICTURE_PNG"]
 lef_paths = os.environ["PICTURE_LEFS"].split()
@@ -20,6 +23,7 @@ config.produce_obstructions = True
 config.produce_blockages = False
 config.produce_cell_outlines = True
 config.produce_placement_blockages = False
+config.instance_property_name = "name"
 layout = db.Layout()
 layout.read(def_path, options)
 print("picture: read %s with %d LEF files" % (def_path, len(lef_paths)))
@@ -44,5 +48,20 @@ while not layer.at_end():
 view.zoom_fit()
 bbox = layout.top_cell().dbbox()
 height = max(200, int(width * bbox.height() / bbox.width()))
+
+# Mark the spare groups in magenta
+shown = view.cellview(0).layout()
+groups = spare_groups(shown.top_cell(), macro_sizes(lef_paths))
+marks = shown.layer(db.LayerInfo(999, 0, "spares"))
+mark_groups(shown.top_cell(), marks, groups, bbox.width() / width)
+properties = lay.LayerProperties()
+properties.source = "999/0@1"
+properties.name = "spares"
+properties.fill_color = 0xff40c0
+properties.frame_color = 0xff40c0
+properties.dither_pattern = 0
+properties.width = 2
+view.insert_layer(view.begin_layers(), properties)
+print("picture: %d spare groups marked" % len(groups))
 view.save_image(out_path, width, height)
 print("picture: wrote %s, %d x %d pixels" % (out_path, width, height))

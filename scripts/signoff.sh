@@ -44,6 +44,8 @@ record_steps() {
 slice_checks() {
   step slice_utilization env LEVEL=rake_slice THREADS="$threads" CHECK_DB=build/rake_slice/final.odb \
     openroad -exit -no_init -threads "$threads" scripts/check_utilization.tcl
+  step spares_slice env LEVEL=rake_slice THREADS="$threads" CHECK_DB=build/rake_slice/final.odb \
+    openroad -exit -no_init -threads "$threads" scripts/check_spares.tcl
   step xsim tests/xsim/run.sh
   step scan_shift_slice python3 scripts/scan_shift/scan_shift.py rake_slice build/rake_slice/final.v \
     --work build/scan_shift/rake_slice
@@ -62,6 +64,8 @@ flat_checks() {
 }
 
 top_checks() {
+  step spares_top env LEVEL=rake_top THREADS="$threads" CHECK_DB=build/rake_top/final.odb \
+    openroad -exit -no_init -threads "$threads" scripts/check_spares.tcl
   step scan_shift_top python3 scripts/scan_shift/scan_shift.py rake_top build/rake_top/final.v build/rake_slice/final.v \
     --work build/scan_shift/rake_top
   step chain_domains_top python3 scripts/scan_shift/chain_domains.py rake_top build/rake_top/final.v build/rake_slice/final.v \

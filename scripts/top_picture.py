@@ -6,6 +6,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+from spare_marks import macro_sizes, mark_groups, spare_groups
+
 def_path = os.environ["PICTURE_DEF"]
 out_path = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "700"))
@@ -53,6 +56,10 @@ layout.read(def_path, options)
 top = layout.top_cell()
 die = top.dbbox()
 print("picture: read %s with %d LEF files, die %.1f x %.1f um" % (def_path, len(lef_paths), die.width(), die.height()))
+
+# Find the spare groups before the instances are cleared
+groups = spare_groups(top, macro_sizes(lef_paths))
+print("picture: %d spare groups" % len(groups))
 
 # Sort the placed instances by master
 outline_layer = layout.find_layer(config.cell_outline_layer)
@@ -125,6 +132,7 @@ styles = [
     ("strip", 0x30c8d8, 0x30c8d8, 1, 2),
     ("band", 0x88d048, 0x88d048, 1, 2),
     ("corridor", 0xf0a030, 0xf0a030, 1, 2),
+    ("spares", 0xff40c0, 0xff40c0, 0, 1),
     ("slice names", 0xffffff, 0xffffff, 0, 0),
     ("strip name", 0x30c8d8, 0x30c8d8, 0, 0),
     ("band name", 0x88d048, 0x88d048, 0, 0),
@@ -152,6 +160,9 @@ for box in straps:
     else:
         line = db.DBox(middle.x - pixel / 2, box.bottom, middle.x + pixel / 2, box.top)
     top.shapes(layers["straps"]).insert(line)
+
+# Mark the spare groups
+mark_groups(top, layers["spares"], groups, pixel)
 
 # Frame the regions
 top.shapes(layers["strip"]).insert(strip)

@@ -147,7 +147,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, test cases, the placement check, `signoff` lock, design, bench, coverage and mutants at the top, the slice through its clock tree with the floorplan check and the scan shift simulation, the four-state reset simulation, and early sign-off runs of both levels; about 25 minutes on 15 cores |
+| `make ci` | the test command: model self-check, test cases, the placement check, `signoff` lock, design, bench, coverage and mutants at the top, the slice through its clock tree with the floorplan check, the scan shift simulation and the spare check's test, the four-state reset simulation, and early sign-off runs of both levels; about 25 minutes on 15 cores |
 | `make cases` | writes the test cases with the generator and the model |
 | `make placement` | compares the LLR placement generator with the reference model word by word |
 | `make slice-place`, `make slice-final`, `make slice-views`, `make top-final` | the flow by stage (synthesis, floorplan, power grid, global placement with scan stitching, placement, clock trees, routing, hot-spot straps, repair rounds on extracted parasitics, final database and GDS); each stage is redone when the content of its inputs changes |
@@ -156,6 +156,8 @@ project's sign-off.
 | `make views` | the hand-off views of both levels in `build/rake_slice/views` and `build/rake_top/views`: GDS and netlist, the checked abstract, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make slice-floorplan-check` | holds the placed slice to its floorplan targets |
 | `make pictures` | the layout pictures in `doc/pictures` |
+| `make slice-spares`, `make top-spares` | checks that every spare group of the final database is complete, fixed, tied and clear of the keep-outs, and writes the counts by type and region and the distances to each region and candidate fix to `build/LEVEL/reports/spares.txt`; `make signoff` runs both; `make slice-spares-test` shows the check failing on a copy of the placed slice with one spare removed |
+| `make spare-sites` | writes the spare groups' sites (`flow/LEVEL_spare_sites.tcl`) from the placed databases in `build` |
 | `make strict-antenna` | runs the kit's antenna deck on both levels' GDS with a diode counted only where the etched layer already joins it (`scripts/strict_antenna.py`, about an hour at 4 threads); not part of `make signoff` |
 
 Build both levels at one thread count (`THREADS`, 8 by default). Each
