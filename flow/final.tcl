@@ -29,35 +29,38 @@ proc antenna_violations {} {
   return [list $count $found]
 }
 
-# Mend the antenna violations that routing left
-# A diode goes beside each gate pin that check_antennas names, the net's
-# wires are taken off, and the router routes those nets again with the fill
-# taken out, so that the diodes find room next to their gates. Only the
-# diodes are legalized; the routed cells stay where they are. A diode that
-# the router joins above the violating layer protects nothing, so a net can
-# need a further round (run s-rc: one top net at a ratio of 211 after three).
+# Mend the antennas that routing left, with a margin
+# OpenROAD's checker leaves Metal1 out of a gate's sum, which the kit's rule
+# counts, so a net that it puts just under the limit can be over it in the
+# layout (run t-rel: 199.69 here, 200.64 by the deck). Each round gives a
+# diode to every gate over 90% of the limit by repair_antennas, with the
+# routed cells locked so that only the diodes are legalized. The nets of the
+# new diodes lose their wires, and the router routes them again with the
+# fill taken out, so that the diodes find room next to their gates. A diode
+# that the router joins above the violating layer protects nothing, so a net
+# can need a further round (run s-rc: one top net at a ratio of 211 after
+# three).
+set antenna_margin 10
 set round 0
 lassign [antenna_violations] count found
 puts "final: $count antenna nets after routing"
-while {$count > 0 && $round < 6} {
+while {$round < 6} {
   incr round
   remove_fillers
   global_route -start_incremental
   set locked [lock_placed_cells]
-  set touched {}
-  foreach violation $found {
-    lassign $violation net_name inst_name pin_name
-    set net [$block findNet $net_name]
-    set inst [$block findInst $inst_name]
-    if {$net eq "NULL" || $inst eq "NULL"} {
-      error "antenna report names $net_name at $inst_name, which do not exist"
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_cell} {
+      dict set diodes [$inst getName] 1
     }
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] antenna_fix_${round}_[llength $touched]]
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend touched $net
+  }
+  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_cell && ![dict exists $diodes [$inst getName]]} {
+      lappend touched [[$inst findITerm A] getNet]
+    }
   }
   detailed_placement {*}$dpl_args
   unlock_cells $locked
@@ -72,9 +75,16 @@ while {$count > 0 && $round < 6} {
   global_route -end_incremental
   global_connect
   filler_placement $filler_cells
+  puts "final: round $round gave [llength $touched] diodes"
+  if {![llength $touched]} {
+    break
+  }
   detailed_route -output_drc $report_dir/final_drc.rpt -droute_end_iter 64 -verbose 1
   lassign [antenna_violations] count found
   puts "final: $count antenna nets after round $round"
+}
+if {$count > 0 || [llength $touched]} {
+  puts "final: WARNING $count antenna nets, and [llength $touched] gates within the margin, left after $round rounds"
 }
 global_connect
 
