@@ -405,8 +405,10 @@ are kept for their pin registers, or under a placement blockage, which at the
 top covers the channels, the corridor and the rows beside the state SRAMs.
 
 Every spare cell is named ``spare_REGION_N_CELL`` (for example
-``spare_registers_1_mux_0``), and its tie nets ``spare_REGION_N_tie_lo_K`` and
-``spare_REGION_N_tie_hi_0``. In the top's flat netlist a slice's spares are
+``spare_registers_1_mux_0``), and the tie cells ``spare_REGION_N_tie_lo_K``
+and ``spare_REGION_N_tie_hi_0`` drive nets of their own name with ``_net``
+appended. A net may not share an instance's name, because Verilator then
+refuses the netlist. In the top's flat netlist a slice's spares are
 ``u_slice_I/spare_...``. The gates, the tie cells and the tie nets carry the
 do-not-touch mark, which keeps them through repair, resizing, antenna repair
 and filler insertion, and every spare cell is fixed in place. An ECO script

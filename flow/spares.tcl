@@ -180,7 +180,7 @@ proc tie_spare_pins {block group pins kind} {
   set index 0
   for {set first 0} {$first < [llength $pins]} {incr first $::spare_tie_fanout} {
     set cell [$block findInst ${group}tie_${kind}_$index]
-    set net [odb::dbNet_create $block ${group}tie_${kind}_$index]
+    set net [odb::dbNet_create $block ${group}tie_${kind}_${index}_net]
     foreach iterm [$cell getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net

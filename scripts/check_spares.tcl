@@ -94,7 +94,7 @@ dict for {group cells} $groups {
       if {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
           lappend failures "$group: [$inst getName]/$pin is open"
-        } elseif {$pin ni {CLK SCD SCE} && ![string match ${spare_prefix}*tie_* [$net getName]]} {
+        } elseif {$pin ni {CLK SCD SCE} && ![string match ${spare_prefix}*tie_*_net [$net getName]]} {
           lappend failures "$group: [$inst getName]/$pin is on [$net getName], not a spare tie net"
         }
       } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match tie_* $name] && ![string match flop_* $name]} {
