@@ -374,6 +374,74 @@ nets within about 1% of the limit by its count can stand over it by the
 deck's. The check fails on these three nets; they are an open item, not a
 sign-off miss, since sign-off's antenna check and the kit's deck pass them.
 
+Excepted endpoints between releases 1.0 and 1.1
+-----------------------------------------------
+
+The top's ``excepted_endpoints`` fell from 575 (release 1.0's record, run
+``r-wide``) to 571 (``s-rc``, and ``t-rel``'s record) with the same
+constraints, while its ``timed_endpoints`` fell from 9,941 to 9,939. The same pairing runs through
+the record's history: 571 with 9,939 at ``df6c69e``, 573 with 9,940 at
+``378d159`` and 575 with 9,941 at ``4a62c76``, where only the top's grid
+and hot-spot stage had changed. Each timed endpoint that the top gains or
+loses so moves the excepted count by two, as an endpoint under a
+``set_max_delay`` and the ``set_false_path -hold`` with the same points
+would. The four are therefore most likely two endpoints counted twice. The
+cause is not traced yet.
+
+Two builds were compared: ``e10``, release 1.0 (``4a62c76``) rebuilt with
+``THREADS=8``, and ``b11``, the current flow (equal to ``d0c0a5e`` in
+``flow/``, ``rtl/`` and ``constraints/``), also at
+``THREADS=8``. What is the same in both:
+
+- the top's synthesized netlist, byte for byte;
+- the slice's slow Liberty view in structure: 278 timing groups by pin,
+  related pin and timing type, with no difference;
+- at the top's global placement and at placement, the timed endpoints
+  (8,125 in ``func``, 7,615 in ``shift``) and the endpoints of the paths
+  between each exception's points, pin for pin, except one.
+
+The one difference is the ``clk_ring`` flop that follows the lockup latch
+of the top's last chain, which the chains' location order picks:
+``u_ring_node.in_data_reg[6]_reg/SCD`` in ``e10`` and
+``u_ring_node.in_data_reg[5]_reg/SCD`` in ``b11``, each launched from
+``scan_lockup_3/Q``. The count is the same.
+
+================================================ ============ ============
+Endpoints at the top's placement                 ``e10``      ``b11``
+================================================ ============ ============
+``func``, timed                                  8,125        8,125
+``func``, ``clk_ring`` to ``clk``                121          121
+``func``, ``clk`` to ``clk_ring``                18           18
+``func``, from ``rst_n`` and ``rst_ring_n``      14           14
+``shift``, timed                                 7,615        7,615
+``shift``, ``clk_ring`` to ``clk``               116          116
+``shift``, ``clk`` to the ``clk_ring`` D pins    17           17
+================================================ ============ ============
+
+The two endpoints therefore leave in a stage after placement (clock tree,
+routing, hot-spot, repair rounds or final), or they belong to a class that
+sign-off counts and these lists do not. Sign-off counted 9,941 timed
+endpoints on ``r-wide``'s final top, against the 8,125 that ``e10``'s
+placed top lists here.
+
+Not checked: sign-off's ``exceptions`` check on either build's final top,
+and the lists above on the clock tree, routed and final databases, because
+neither build had reached the top's clock tree stage when this record was
+written. The next step is ``signoff run signoff/rake_top.toml --only
+exceptions`` on each final top, each with a folder of its own, and a diff of
+the endpoints that its logs name.
+
+Commands::
+
+  make top-final THREADS=8                       # e10, in a clone of 4a62c76
+  LEVEL=rake_top THREADS=1 MODE=func STAGE=place LIST_DIR=lists/func \
+    openroad -exit -no_init -threads 1 scripts/exception_endpoints.tcl
+
+``scripts/exception_endpoints.tcl`` reads the slow views, the stage's
+database and the mode's SDC, and writes the timed endpoints
+(``sta::endpoints``) and the endpoints of ``find_timing_paths -path_delay
+max`` between each exception's points.
+
 Not run
 -------
 
