@@ -396,9 +396,13 @@ Two builds were compared: ``e10``, release 1.0 (``4a62c76``) rebuilt with
 - the top's synthesized netlist, byte for byte;
 - the slice's slow Liberty view in structure: 278 timing groups by pin,
   related pin and timing type, with no difference;
-- at the top's global placement and at placement, the timed endpoints
-  (8,125 in ``func``, 7,615 in ``shift``) and the endpoints of the paths
-  between each exception's points, pin for pin, except one.
+- at the top's global placement, placement and clock tree stages, the
+  endpoints of the paths between each exception's points, pin for pin,
+  except one;
+- the timed endpoints at placement (8,125 in ``func``, 7,615 in
+  ``shift``), and at the clock tree stage apart from the outputs of the
+  tree's dummy loads (``clkload*``), of which ``e10`` has 25 and ``b11``
+  30.
 
 The one difference is the ``clk_ring`` flop that follows the lockup latch
 of the top's last chain, which the chains' location order picks:
@@ -418,15 +422,17 @@ Endpoints at the top's placement                 ``e10``      ``b11``
 ``shift``, ``clk`` to the ``clk_ring`` D pins    17           17
 ================================================ ============ ============
 
-The two endpoints therefore leave in a stage after placement (clock tree,
-routing, hot-spot, repair rounds or final), or they belong to a class that
-sign-off counts and these lists do not. Sign-off counted 9,941 timed
+The dummy loads are layout's own and are not excepted, and they move the
+count the other way (five more in 1.1). The two endpoints therefore leave
+in a stage after the clock tree (routing, hot-spot, repair rounds or
+final), or they belong to a class that sign-off counts and these lists do
+not. Sign-off counted 9,941 timed
 endpoints on ``r-wide``'s final top, against the 8,125 that ``e10``'s
 placed top lists here.
 
 Not checked: sign-off's ``exceptions`` check on either build's final top,
-and the lists above on the clock tree, routed and final databases, because
-neither build had reached the top's clock tree stage when this record was
+and the lists above on the routed, hot-spot, repair and final databases,
+because neither build had reached the top's routing when this record was
 written. The next step is ``signoff run signoff/rake_top.toml --only
 exceptions`` on each final top, each with a folder of its own, and a diff of
 the endpoints that its logs name.
