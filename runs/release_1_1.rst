@@ -422,7 +422,7 @@ Endpoints at the top's placement                 ``e10``      ``b11``
 ``shift``, ``clk`` to the ``clk_ring`` D pins    17           17
 ================================================ ============ ============
 
-The dummy loads are layout's own and are not excepted, and they move the
+The tree builder adds the dummy loads, no exception covers them, and they move the
 count the other way (five more in 1.1). The two endpoints therefore leave
 in a stage after the clock tree (routing, hot-spot, repair rounds or
 final), or they belong to a class that sign-off counts and these lists do
