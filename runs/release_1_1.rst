@@ -377,76 +377,81 @@ sign-off miss, since sign-off's antenna check and the kit's deck pass them.
 Excepted endpoints between releases 1.0 and 1.1
 -----------------------------------------------
 
-The top's ``excepted_endpoints`` fell from 575 (release 1.0's record, run
+The top's ``excepted_endpoints`` fell from 575 (release 1.0, run
 ``r-wide``) to 571 (``s-rc``, and ``t-rel``'s record) with the same
-constraints, while its ``timed_endpoints`` fell from 9,941 to 9,939. The same pairing runs through
-the record's history: 571 with 9,939 at ``df6c69e``, 573 with 9,940 at
-``378d159`` and 575 with 9,941 at ``4a62c76``, where only the top's grid
-and hot-spot stage had changed. Each timed endpoint that the top gains or
-loses so moves the excepted count by two, as an endpoint under a
-``set_max_delay`` and the ``set_false_path -hold`` with the same points
-would. The four are therefore most likely two endpoints counted twice. The
-cause is not traced yet.
+constraints, while ``timed_endpoints`` fell from 9,941 to 9,939. Both
+counts follow the antenna diodes on the reset nets. The functional SDC bounds the resets with a ``set_max_delay`` and a
+``set_false_path -hold`` that name only ``-from [get_ports {rst_n
+rst_ring_n}]``. With no ``-to``, the timer ends a path under them at every
+pin on the reset nets that drives nothing, and a diode's ``A`` pin is such
+a pin. Each diode on a reset net therefore adds one timed endpoint and two
+excepted ones, which is the pairing seen in the record (573 with 9,940 at
+``378d159``, 575 with 9,941 at ``4a62c76``, where only the top's grid and
+hot-spot stage had changed).
+
+The routing stage places the first eight. Before global routing it puts a
+diode beside every slice input pin (``slice_diode_*``), and four slices
+each take ``rst_n`` and ``rst_ring_n``. From the listing at global routing
+(``e10``, ``func``)::
+
+  slice_diode_86/A max:setup:rst_n
+  slice_diode_87/A max:setup:rst_ring_n
+  u_reset_sync.meta_reg/RESET_B max:recovery:rst_n
+  u_slice_0/rst_n max:setup:rst_n
+
+The reset nets run through repeater chains to all four slices (52 nets in
+``e10`` at global routing), so the final stage's antenna rounds can put
+further diodes on them, and how many depends on the routed layout.
+Release 1.0's final top most likely held two such diodes and release 1.1's
+none, but neither final top has been listed yet.
 
 Two builds were compared: ``e10``, release 1.0 (``4a62c76``) rebuilt with
 ``THREADS=8``, and ``b11``, the current flow (equal to ``d0c0a5e`` in
-``flow/``, ``rtl/`` and ``constraints/``), also at
-``THREADS=8``. What is the same in both:
+``flow/``, ``rtl/`` and ``constraints/``), also at ``THREADS=8``. The
+script counts the way sign-off's ``exceptions`` check does, so its sums
+over both modes compare with the recorded figures.
 
-- the top's synthesized netlist, byte for byte;
-- the slice's slow Liberty view in structure: 278 timing groups by pin,
-  related pin and timing type, with no difference;
-- at the top's global placement, placement and clock tree stages, the
-  endpoints of the paths between each exception's points, pin for pin,
-  except one;
-- the timed endpoints at placement (8,125 in ``func``, 7,615 in
-  ``shift``), and at the clock tree stage apart from the outputs of the
-  tree's dummy loads (``clkload*``), of which ``e10`` has 25 and ``b11``
-  30.
+===================================== ========== ========== ========== ==========
+Top, both modes                       ``e10``               ``b11``
+------------------------------------- --------------------- ---------------------
+Stage                                 excepted   timed      excepted   timed
+===================================== ========== ========== ========== ==========
+Clock tree                            555        9,931      555        9,931
+Global routing                        571        9,939      571        9,939
+Sign-off of the release's final top   575        9,941      571        9,939
+===================================== ========== ========== ========== ==========
 
-The one difference is the ``clk_ring`` flop that follows the lockup latch
-of the top's last chain, which the chains' location order picks:
-``u_ring_node.in_data_reg[6]_reg/SCD`` in ``e10`` and
-``u_ring_node.in_data_reg[5]_reg/SCD`` in ``b11``, each launched from
-``scan_lockup_3/Q``. The count is the same.
+The last row is the record's (``r-wide`` for 1.0, ``s-rc`` for 1.1), not
+these builds'. At global routing every exception covers the same number of
+endpoints in both builds. Only the reset bounds changed from the clock
+tree, from 14 to 22 endpoints each. The ``clk`` to ``clk_ring`` lists
+differ in one flop name, the ``clk_ring`` flop that follows the last
+chain's lockup latch (``u_ring_node.in_data_reg[6]_reg/SCD`` in ``e10``,
+``[5]`` in ``b11``), and the count is the same.
 
-================================================ ============ ============
-Endpoints at the top's placement                 ``e10``      ``b11``
-================================================ ============ ============
-``func``, timed                                  8,125        8,125
-``func``, ``clk_ring`` to ``clk``                121          121
-``func``, ``clk`` to ``clk_ring``                18           18
-``func``, from ``rst_n`` and ``rst_ring_n``      14           14
-``shift``, timed                                 7,615        7,615
-``shift``, ``clk_ring`` to ``clk``               116          116
-``shift``, ``clk`` to the ``clk_ring`` D pins    17           17
-================================================ ============ ============
-
-The tree builder adds the dummy loads, no exception covers them, and they move the
-count the other way (five more in 1.1). The two endpoints therefore leave
-in a stage after the clock tree (routing, hot-spot, repair rounds or
-final), or they belong to a class that sign-off counts and these lists do
-not. Sign-off counted 9,941 timed
-endpoints on ``r-wide``'s final top, against the 8,125 that ``e10``'s
-placed top lists here.
+The count is therefore a matter of layout and says nothing about the
+constraints' reach. Giving both reset lines a ``-to`` that names the
+reset synchronizers' flops and the slices' reset pins would keep the
+diodes out of it.
 
 Not checked: sign-off's ``exceptions`` check on either build's final top,
-and the lists above on the routed, hot-spot, repair and final databases,
-because neither build had reached the top's routing when this record was
-written. The next step is ``signoff run signoff/rake_top.toml --only
-exceptions`` on each final top, each with a folder of its own, and a diff of
-the endpoints that its logs name.
+and the listing on the routed, hot-spot, repair and final databases. Both
+builds were still in detailed routing when this was written, so the two
+diodes of release 1.0 are inferred from the counts and have not been seen.
+The next step is to run the check and the listing on each final top and
+look for ``antenna_fix_*/A`` among the reset bounds' endpoints.
 
 Commands::
 
   make top-final THREADS=8                       # e10, in a clone of 4a62c76
-  LEVEL=rake_top THREADS=1 MODE=func STAGE=place LIST_DIR=lists/func \
+  LEVEL=rake_top THREADS=1 MODE=func STAGE=global_route LIST_DIR=lists/gr \
     openroad -exit -no_init -threads 1 scripts/exception_endpoints.tcl
 
-``scripts/exception_endpoints.tcl`` reads the slow views, the stage's
-database and the mode's SDC, and writes the timed endpoints
-(``sta::endpoints``) and the endpoints of ``find_timing_paths -path_delay
-max`` between each exception's points.
+``scripts/exception_endpoints.tcl`` holds the path exceptions back while
+the SDC is read, applies the delay limits, and lists the endpoints of
+every exception's minimum and maximum paths with recovery and gating
+checks on. It then applies the false paths and lists the endpoints that
+are still timed.
 
 Not run
 -------
