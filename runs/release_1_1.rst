@@ -408,8 +408,9 @@ none, but neither final top has been listed yet.
 Two builds were compared: ``e10``, release 1.0 (``4a62c76``) rebuilt with
 ``THREADS=8``, and ``b11``, the current flow (equal to ``d0c0a5e`` in
 ``flow/``, ``rtl/`` and ``constraints/``), also at ``THREADS=8``. The
-script counts the way sign-off's ``exceptions`` check does, so its sums
-over both modes compare with the recorded figures.
+script's sums over both modes give 571 and 9,939 on ``b11``'s globally
+routed top, the figures recorded for release 1.1's final top, so they are
+compared with the record below.
 
 ===================================== ========== ========== ========== ==========
 Top, both modes                       ``e10``               ``b11``

@@ -14,8 +14,8 @@ read_views $timing_corner
 read_db $build_dir/$stage.odb
 
 # Hold the path exceptions back while the SDC is read
-# Sign-off counts each exception's endpoints with the delay limits in place
-# and the false paths not yet applied, so they are replayed in that order.
+# Each exception's endpoints are listed with the delay limits in place and
+# the false paths not yet applied, so they are replayed in that order.
 set held {}
 foreach command {set_false_path set_max_delay} {
   rename ::$command {}
@@ -27,7 +27,7 @@ foreach command {set_false_path set_max_delay} {
   namespace eval :: [list namespace import ::sta::$command]
 }
 
-# Time as sign-off does
+# Time with propagated clocks, recovery and gating checks
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
