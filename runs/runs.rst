@@ -169,3 +169,5 @@ Records
   release 1.1.
 * ``virus.rst``: the power virus search over five stimuli at both levels,
   and the workload's new virus window.
+* ``release_1_2.rst``: spare cells, the antenna margin and the runs toward
+  release 1.2.

@@ -38,7 +38,20 @@ by search over five stimuli, the LLR placement contract with a generator
 checked word by word against the reference model, and a `make signoff`
 that runs the slice's sign-off beside the top's stages.
 
-Closed: every target in the table below at both levels, with the slice's
+Main has moved on from release 1.1 toward release 1.2, which is not yet
+recorded. It adds spare cells at both levels (17 groups of 25 cells in each
+slice, 8 at the top; Integration notes, Spare cells), an antenna margin in
+the final stage with diodes at the deskew SRAMs' address pins, two `tool:`
+rows in `signoff/pending`, and the traced cause of the top's excepted
+endpoints moving between releases 1.0 and 1.1 ([the release 1.1
+record](runs/release_1_1.rst), Excepted endpoints). Its release run has not
+finished (see [the release 1.2 record](runs/release_1_2.rst)), so no
+figure in the table below comes from main's flow, and the table still
+describes release 1.1 at `d0c0a5e`. On main's flow, CI passed 11 of 11
+steps at `0f770a9`, and the release candidate's slice had +0.214 ns setup
+and +0.046 ns hold after its clock tree at 53.2% utilization (run `w-rel`).
+
+Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
 the items under Open items, none of which is a sign-off miss. One of the
 project's own checks fails: `make strict-antenna`, which counts antenna
@@ -123,8 +136,19 @@ channels, which the top's cells are kept out of.
   address input in the slice (204.90) and two crossing nets into top cells
   (200.64 and 200.29), which OpenROAD's checker puts just under 200 because
   it leaves Metal1 out ([the release 1.1 record](runs/release_1_1.rst),
-  Antennas under a stricter count). The final stage's antenna rounds have
-  no margin against that difference.
+  Antennas under a stricter count). Main's final stage repairs every gate
+  over 90% of the limit and the slice has a diode at each deskew SRAM
+  address pin; whether that passes the check awaits the release 1.2 run.
+  `signoff/pending` lists sign-off's count as a `tool:` row with this check
+  standing in, and the deskew SRAMs' write energy as a second `tool:` row.
+* The top's excepted endpoints follow the antenna diodes on the reset nets,
+  because the reset bounds in the functional SDC name no `-to`. Release
+  1.0's two extra pins are inferred, not listed, since neither final top
+  was rebuilt to the end; a `-to` on both reset lines is proposed, not
+  applied.
+* The two candidate spare-cell fixes (Integration notes, Spare cells) are
+  checked as logic equations only; they need an RTL patch, bench cases and
+  an Interface specification change before a metal-only change uses them.
 * The top's draw leaves `user_started` without reset (`u_slice_2`) as a
   survivor, argued to change no output in [the mutant record](runs/mutants.rst),
   and the slice's draw leaves the deskew buffer's `second_half` without
