@@ -86,23 +86,57 @@ Release runs
 ------------
 
 ``w-rel`` is ``make signoff THREADS=8`` in a fresh clone of ``0f770a9``
-with an empty build folder, started at 01:25 UTC. At the time of writing it
-had placed the slice with 17 spare groups (+0.439 ns setup at placement,
-50.0% utilization), built its clock tree (+0.214 ns setup and +0.046 ns
-hold after repair, 53.2%, no clock driver in the SRAM pin-edge strips) and
-repaired it at global routing (+0.083 ns setup, +0.050 ns hold), and was in
-the slice's detailed routing. Its sign-off, ``signoff run --release`` and
-``make strict-antenna`` have not run, so release 1.2 is not recorded and no
-target is claimed for main's flow.
+with an empty build folder, started at 01:25 UTC. Its slice reached its
+final database and GDS at 03:50:
+
+============================== ========================================
+Slice stage                    ``w-rel``
+============================== ========================================
+Placement                      +0.439 ns setup, 50.0% utilization
+Clock tree, after repair       +0.214 ns setup, +0.046 ns hold, 53.2%
+Global routing, after repair   +0.083 ns setup, +0.050 ns hold
+Detailed routing               0 router violations, 11 antenna nets
+Repair round 2, extracted      +0.276 ns setup, +0.051 ns hold
+Final antenna rounds           15 nets after routing; round 1 gave 23
+                               diodes and left 0 nets; round 2 found no
+                               gate over 180
+Final utilization              53.5% (``scripts/check_utilization.tcl``)
+============================== ========================================
+
+``scripts/check_spares.tcl`` on the slice's final database passed: 17
+groups complete of 17, 425 cells, 5,922 um2, 0.51% of the cell area.
+
+=========== ========= ====== ====================================================
+Region      Registers Groups Distance to the nearest complete group (um):
+                             centroid, median, 90%, worst
+=========== ========= ====== ====================================================
+lanes       5,148     6      244, 194, 331, 530
+combiner    131       2      108, 99, 196, 388
+scheduler   1,954     3      103, 164, 295, 410
+registers   268       3      142, 64, 121, 176
+deskew      439       3      28, 264, 365, 426
+=========== ========= ====== ====================================================
+
+The distances are Manhattan, from each register to the centre of its
+nearest group. Both candidate fixes take their cells from the register
+block's groups ``registers_2`` and ``registers_0``: the overflow flag's
+farthest group lies 231 um from the centroid of the registers it joins, the
+sequence error flag's 187 um, and both together 222 um. By type the slice
+holds 34 scan flops, 34 each of nand2, nor2 and inv_1, 17 each of the other
+gates and buffers, 85 tielo and 17 tiehi.
+
+The top had not started its stages when this was written, and neither
+level's sign-off, ``signoff run --release`` nor the top's ``make
+strict-antenna`` had run, so release 1.2 is not recorded and no target is
+claimed for main's flow beyond the slice figures above.
 
 Not run
 -------
 
 - The release run to its end, its sign-off at either level, ``signoff run
   --release`` and ``make strict-antenna`` on release 1.2's GDS.
-- The spare check on a final database at either level (it ran on the
-  slice's global placement only), and the top's spare groups past global
-  placement (trial ``tt``: 8 groups placed, +0.417 ns at global placement,
+- The spare check on the top's final database, and the top's spare groups
+  past global placement (trial ``tt``: 8 groups placed, +0.417 ns at global placement,
   chains of 441 and 440 flops).
 - The re-estimate of the deskew SRAMs' write-energy bound on release 1.2's
   databases; the ``tool:`` row quotes release 1.0's scaled figures.
