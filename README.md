@@ -48,8 +48,10 @@ record](runs/release_1_1.rst), Excepted endpoints). Its release run has not
 finished (see [the release 1.2 record](runs/release_1_2.rst)), so no
 figure in the table below comes from main's flow, and the table still
 describes release 1.1 at `d0c0a5e`. On main's flow, CI passed 11 of 11
-steps at `0f770a9`, and the release candidate's slice had +0.214 ns setup
-and +0.046 ns hold after its clock tree at 53.2% utilization (run `w-rel`).
+steps at `0f770a9`. In the release candidate `w-rel` the slice reached its
+final database with all 17 spare groups complete, 53.5% utilization,
++0.276 ns setup and +0.051 ns hold on its last extraction and no antenna
+net left; its sign-off had not run.
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
