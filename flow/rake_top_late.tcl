@@ -17,6 +17,11 @@ set clock_window {4.5 5.1}
 set clock_late_margin 0.10
 set trunk_buffer sg13g2_buf_4
 set chain_buffer sg13g2_buf_8
+# The flat clock window check, on sign-off's extraction, put the slices'
+# registers later than the repair rounds' own extraction does: by 46 ps
+# (run l-clean) and 41 ps (run x-rel). The repair rounds' tuning of the
+# slices' chains aims at a window moved earlier by this much.
+set clock_slice_offset 0.04
 set chain_pitch 150.0
 
 # Insertion delay of a hardened block's clock pin from its Liberty view
@@ -470,8 +475,9 @@ proc balance_clock_window {tolerance cell} {
       incr added
       incr count
     }
-    puts [format "eco: %s clk pin at %.3f ns with %d buffers, registers' middle %.3f" \
-      $name [pin_arrival $name/clk] $count [expr {[pin_arrival $name/clk] + $insertion}]]
+    set tuned [tune_clock_chain $name $first $last $low $high $target]
+    puts [format "eco: %s clk pin at %.3f ns with %d buffers%s, registers' middle %.3f" \
+      $name [pin_arrival $name/clk] $count $tuned [expr {[pin_arrival $name/clk] + $insertion}]]
   }
   report_clock_window "extracted" [clock_sinks]
 
@@ -483,6 +489,123 @@ proc balance_clock_window {tolerance cell} {
     }
   }
   close $handle
+}
+
+# First delay buffer of a slice's clock chain, the one on the port's net
+proc clock_chain_head {slice} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${slice}_clk_delay_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${slice}_clk_delay_* [[$driver getInst] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# How far a slice's registers lie outside the window, then how far their
+# middle lies from the window's middle, for a pin arrival
+proc chain_score {arrival first last low high target} {
+  set outside [expr {max(0.0, $arrival + $last - ($high - 0.01)) + max(0.0, $low + 0.01 - $arrival - $first)}]
+  return [list $outside [expr {abs($arrival + ($first + $last) / 2.0 - $target)}]]
+}
+
+# Tune a slice's clock chain at its head when its registers leave the window
+# The tree stage stops adding delay buffers to a chain once the pin comes
+# within 0.05 ns of its target, and routing and extraction then moved slice
+# 1's pin 53 ps later, so that its latest registers sat at 5.128 ns after
+# the second repair round, and at 5.169 ns in the flat check, with 1,112
+# pins of three slices after 5.1 ns (run x-rel); that slice's own insertion
+# spans 0.505 ns of the window's 0.6. Buffers are otherwise only added, so
+# a late slice is mended here. The head buffer of a buf_8 chain is worth
+# about 0.1 ns, more than the 0.075 ns that such a slice's pin may move
+# within the guard bands of 0.01 ns, so each
+# size of the head buffer is tried, with the head in place and with it taken
+# out (its loads then move to the port's net), and the choice that leaves
+# the registers least outside the window, then nearest its middle, is kept.
+# The repair round routes every net whose pins changed. Returns a note of
+# what was changed, or an empty string.
+proc tune_clock_chain {slice first last low high target} {
+  set db [ord::get_db]
+  set low [expr {$low - $::clock_slice_offset}]
+  set high [expr {$high - $::clock_slice_offset}]
+  set target [expr {$target - $::clock_slice_offset}]
+  set before [pin_arrival $slice/clk]
+  lassign [chain_score $before $first $last $low $high $target] outside
+  set head [clock_chain_head $slice]
+  if {$outside == 0.0 || $head eq ""} {
+    return ""
+  }
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set source [[$head findITerm A] getNet]
+  set output [[$head findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  set next ""
+  if {[llength $loads] == 1 && [string match ${slice}_clk_delay_* [[[lindex $loads 0] getInst] getName]]} {
+    set next [[lindex $loads 0] getInst]
+  }
+
+  # Try each choice and keep the best
+  set choices {}
+  foreach keep {1 0} {
+    if {!$keep} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      set sized $next
+    } else {
+      set sized $head
+    }
+    if {$sized eq ""} {
+      lappend choices [concat [chain_score [pin_arrival $slice/clk] $first $last $low $high $target] [list $keep ""]]
+    } else {
+      set original [[$sized getMaster] getName]
+      foreach size $sizes {
+        $sized swapMaster [$db findMaster $size]
+        set arrival [pin_arrival $slice/clk]
+        lappend choices [concat [chain_score $arrival $first $last $low $high $target] [list $keep $size]]
+        puts [format "eco: %s clk chain %s head as %s: pin at %.3f ns" $slice [expr {$keep ? "with its" : "without its first"}] $size $arrival]
+      }
+      $sized swapMaster [$db findMaster $original]
+    }
+    if {!$keep} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  # Least outside first, then nearest the middle (lsort is stable)
+  set choices [lsort -real -index 0 [lsort -real -index 1 $choices]]
+  lassign [lindex $choices 0] best_outside best_off keep size
+
+  # Apply it
+  set note ""
+  if {!$keep} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    append note ", [$head getName] taken out"
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $output
+    set head $next
+  }
+  if {$size ne "" && [[$head getMaster] getName] ne $size} {
+    append note ", [$head getName] as $size"
+    $head swapMaster [$db findMaster $size]
+  }
+  puts [format "eco: %s clk chain tuned from %.3f to %.3f ns at its pin%s, %.3f ns outside the window" \
+    $slice $before [pin_arrival $slice/clk] $note $best_outside]
+  return $note
 }
 
 # Clock balance of the repair rounds on extracted parasitics
