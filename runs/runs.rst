@@ -169,5 +169,6 @@ Records
   release 1.1.
 * ``virus.rst``: the power virus search over five stimuli at both levels,
   and the workload's new virus window.
-* ``release_1_2.rst``: spare cells, the antenna margin and the runs toward
-  release 1.2.
+* ``release_1_2.rst``: spare cells, the antenna margin, the candidate runs
+  ``w-rel`` and ``x-rel`` toward release 1.2, the clock window miss and its
+  fix.

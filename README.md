@@ -42,26 +42,35 @@ Main has moved on from release 1.1 toward release 1.2, which is not yet
 recorded. It adds spare cells at both levels (17 groups of 25 cells in each
 slice, 8 at the top; Integration notes, Spare cells), an antenna margin in
 the final stage with diodes at the deskew SRAMs' address pins, two `tool:`
-rows in `signoff/pending`, and the traced cause of the top's excepted
-endpoints moving between releases 1.0 and 1.1 ([the release 1.1
-record](runs/release_1_1.rst), Excepted endpoints). Its release run has not
-finished (see [the release 1.2 record](runs/release_1_2.rst)), so no
-figure in the table below comes from main's flow, and the table still
-describes release 1.1 at `d0c0a5e`. On main's flow, CI passed 11 of 11
-steps at `0f770a9`. In the release candidate `w-rel` the slice reached its
-final database with all 17 spare groups complete, 53.5% utilization,
-+0.276 ns setup and +0.051 ns hold on its last extraction and no antenna
-net left; its sign-off had not run.
+rows in `signoff/pending`, the traced cause of the top's excepted endpoints
+moving between releases 1.0 and 1.1 ([the release 1.1
+record](runs/release_1_1.rst), Excepted endpoints), and a tuning of the
+slices' clock chains in the top's repair rounds (`f4f8b57`).
+
+The release candidate `x-rel` (`make signoff THREADS=8` in a fresh clone
+of `c45e25f`, [the release 1.2 record](runs/release_1_2.rst)) is no
+release. Both levels gave SIGNOFF PASS (slice 30 checks, top 31), the
+slice also under `signoff run --release`, and the spare checks passed at
+both levels (slice 53.5% utilization; +0.191 ns setup, +0.050 ns hold;
+top +0.256 and +0.034 ns). One of make's own steps failed: the flat clock
+window, 4.571 to 5.169 ns with 1,112 of 34,434 `clk` pins after 5.1 ns in
+three slices, because the slice's own insertion now spans 0.505 ns and the
+repair rounds could only add clock delay. `make strict-antenna` passed the
+slice and failed the top on one gate inside a state SRAM (254.32 against
+200). The chain tuning of `f4f8b57`, run again on a copy of `x-rel`'s
+strapped top (trial `x-fix`), gave a flat window of 4.548 to 5.062 ns with
+no pin outside; no clean run has used it yet. The runs also showed that the
+flow no longer repeats to the byte at a fixed thread count (Open items).
+CI passed 11 of 11 steps at `0f770a9`; a CI run on `f4f8b57` had not
+ended when this was written.
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
-the items under Open items, none of which is a sign-off miss. One of the
-project's own checks fails: `make strict-antenna`, which counts antenna
-diodes more strictly than the kit's deck and sign-off, finds three nets
-just over the limit (Open items); it is not part of `make signoff`, and
-`signoff/pending` lists it, with its figures, as its only row
-(`own:strict_antenna`), added after the release runs `u-rel` and `t-rel`,
-in which the file was empty.
+the items under Open items. On main's flow the clock window target is
+unmet in the one complete run (`x-rel`) and met only in the partial
+trial, and `make strict-antenna` fails at the top; `signoff/pending`
+lists sign-off's antenna count and the deskew SRAMs' write energy as
+`tool:` rows with their figures from `x-rel`.
 
 The table's figures come from run `t-rel` (make's sign-off runs and own
 checks, at commit `c94e9cc`'s flow). `u-rel` rebuilt `t-rel`'s final
@@ -133,16 +142,23 @@ channels, which the top's cells are kept out of.
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
 * `make strict-antenna` counts a diode only where the layer being etched
-  already joins it, which the kit's deck and sign-off do not. On `t-rel`'s
-  GDS it fails on three nets over the cumulative ratio of 200: an SRAM
-  address input in the slice (204.90) and two crossing nets into top cells
-  (200.64 and 200.29), which OpenROAD's checker puts just under 200 because
-  it leaves Metal1 out ([the release 1.1 record](runs/release_1_1.rst),
-  Antennas under a stricter count). Main's final stage repairs every gate
-  over 90% of the limit and the slice has a diode at each deskew SRAM
-  address pin; whether that passes the check awaits the release 1.2 run.
-  `signoff/pending` lists sign-off's count as a `tool:` row with this check
-  standing in, and the deskew SRAMs' write energy as a second `tool:` row.
+  already joins it, which the kit's deck and sign-off do not. On release
+  1.1's GDS (`t-rel`) it failed on three nets just over 200. On `x-rel`'s
+  GDS the slice passes, with the final stage's margin and the diodes at the
+  deskew SRAM address pins, and the top fails on one input of
+  `u_llr_1`'s state SRAM at 254.32 from Metal3 up: the top has no diodes
+  at its state SRAMs' pins. `signoff/pending` lists sign-off's count as a
+  `tool:` row with this check standing in.
+* The flat clock window failed in `x-rel` (4.571 to 5.169 ns). The slice's
+  own clock insertion spans 0.505 ns of the window's 0.6 (0.406 ns in
+  release 1.1's slice), which leaves a slice's pin a band of 0.095 ns; the
+  top's chain tuning (`f4f8b57`) met it in the partial trial `x-fix`, and
+  a clean run with it is still to come. Narrowing the slice's own spread
+  would give more room.
+* The flow no longer repeats to the byte at 8 threads: `w-rel` and `x-rel`,
+  on the same flow, part at the slice's detailed placement (24,700 and
+  24,698 cells mirrored), after which every stage differs a little. The
+  cause is not found.
 * The top's excepted endpoints follow the antenna diodes on the reset nets,
   because the reset bounds in the functional SDC name no `-to`. Release
   1.0's two extra pins are inferred, not listed, since neither final top
