@@ -61,8 +61,8 @@ slice and failed the top on one gate inside a state SRAM (254.32 against
 strapped top (trial `x-fix`), gave a flat window of 4.548 to 5.062 ns with
 no pin outside; no clean run has used it yet. The runs also showed that the
 flow no longer repeats to the byte at a fixed thread count (Open items).
-CI passed 11 of 11 steps at `0f770a9`; a CI run on `f4f8b57` had not
-ended when this was written.
+CI passed 11 of 11 steps at `f4f8b57`, in a clean clone with an empty
+home; later commits change records, the README and `signoff/pending`.
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
