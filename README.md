@@ -68,9 +68,11 @@ Closed at release 1.1: every target in the table below at both levels, with the 
 hot-spot straps in its final database and timing closed after them. Open:
 the items under Open items. On main's flow the clock window target is
 unmet in the one complete run (`x-rel`) and met only in the partial
-trial, and `make strict-antenna` fails at the top; `signoff/pending`
+trial, and `make strict-antenna` fails at the top. `signoff/pending`
 lists sign-off's antenna count and the deskew SRAMs' write energy as
-`tool:` rows with their figures from `x-rel`.
+`tool:` rows with their figures from `x-rel`, and the project's own misses
+as rows of their own: the clock window, the top's strict antenna gate and
+the lost repeatability, each with its figure.
 
 The table's figures come from run `t-rel` (make's sign-off runs and own
 checks, at commit `c94e9cc`'s flow). `u-rel` rebuilt `t-rel`'s final
