@@ -881,7 +881,8 @@ Byte   Contents
 A node takes a frame whose hop count is 0, whose command is a read or a write
 and whose done and busy bits are 0. It passes any other frame on, with the hop
 count less one where it is not 0. Slice 0 is hop 0, slice 1 hop 1, the top
-hop 2, slice 2 hop 3 and slice 3 hop 4.
+hop 2, slice 2 hop 3 and slice 3 hop 4. A node that takes a frame changes
+only its done and busy bits, and for a done read bytes 2 and 3.
 
 Node timing. Each node registers the ring input. Byte ``b`` of a frame is in
 the input register one cycle after it was at the node's input. When byte 3 is
@@ -939,8 +940,10 @@ Address      Access    Contents
 0x13         RO        overflows
 ============ ========= =================================================
 
-Reads of ``G`` and ``M`` return the shadow copy. Counters are 16 bits and
-stop at 0xFFFF. Writes to read-only or unused addresses are taken and have no
+Reads of ``G`` and ``M`` return the shadow copy. ``G`` and ``M`` read 0 in
+bits 15:8, which writes ignore. Counters are 16 bits and stop at 0xFFFF. A
+counter read returns the count at the start of the cycle in which the ``clk``
+side carries it out. Writes to read-only or unused addresses are taken and have no
 effect. Unused addresses read 0.
 
 Top registers
@@ -955,9 +958,11 @@ Address      Access    Contents
 0x80 + j     RO        skipped noise updates of unit ``j``
 ============ ========= =================================================
 
-A noise read takes port A for one cycle when port A is not carrying a merged
-write, and the data is taken the cycle after. The skip counters are 16 bits
-and stop at 0xFFFF. Writes to 0x80 and above are taken and have no effect,
+A noise read takes port A in the first cycle in which its synchronized request
+is high and port A carries no merged write. The data is taken and the
+acknowledge raised in the next cycle. The skip counters are 16 bits and stop
+at 0xFFFF. A counter read returns the count at the start of the cycle in which
+the ``clk`` side carries it out. Writes to 0x80 and above are taken and have no effect,
 and unused addresses read 0.
 
 A scale write is taken (done) when the top node starts its transfer. While
@@ -985,6 +990,8 @@ cycle                                0's pilot. A pilot of the other parity on
 Noise write and ring read of port A  The ring read wins; the noise update is
                                      skipped and counted
 Merged scale write and ring read     The merged write wins; the ring read waits
+Counter read and a counted event in  The read returns the count at the start of
+one cycle                            the cycle, without the event
 Scale write while one is pending     The ring transfer waits, and the ring sees
                                      the top busy
 Ring write and the user's slot       The active copy takes the shadow as it
