@@ -522,10 +522,16 @@ class Case:
                  len(self.result.ring_out), time.time() - started), flush=True)
         print("%s: status counters %s, skipped noise updates %s"
               % (self.name, self.result.counters, self.result.skips), flush=True)
+        # Judge every check before failing, so that one miss hides no other
+        missed = []
         for text, test in self.checks:
-            if not test(self.result):
-                raise ValueError("%s: expected outputs do not show that %s" % (self.name, text))
-            print("%s: shows that %s" % (self.name, text), flush=True)
+            if test(self.result):
+                print("%s: shows that %s" % (self.name, text), flush=True)
+            else:
+                print("%s: does not show that %s" % (self.name, text), flush=True)
+                missed.append(text)
+        if missed:
+            raise ValueError("%s: expected outputs do not show that %s" % (self.name, "; nor that ".join(missed)))
 
     # Building blocks of the runs
 
