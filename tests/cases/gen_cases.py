@@ -36,6 +36,8 @@ WRITE = 1
 READ = 2
 DONE = 0x04
 BUSY = 0x02
+FLIGHT_PASSES = 8
+FLIGHT_BOUND = 4
 
 GAIN_BASE = 0x00
 MAP_BASE = 0x08
@@ -559,6 +561,27 @@ class Case:
             last[node] = op.attempts[0]
             ops.append(op)
         return ops
+
+    def resend_at_once(self, ops, passes):
+        """Send each frame of `ops` again in the ring cycle after its last
+        byte comes back busy, found by running the model, until it is done
+        or has gone round `passes` times."""
+        for op in ops:
+            op.tries = len(op.attempts)
+        while True:
+            last = max(start for op in self.ops for start in op.attempts)
+            self.judge_ring(self.simulate(last + RING_DELAY + 8))
+            again = [op for op in ops if op.reply is None and op.outcomes[-1][0] == "busy"
+                     and len(op.attempts) < passes]
+            if not again:
+                return
+            for op in again:
+                start = op.attempts[-1] + RING_DELAY + 4
+                if not self.free_at(start):
+                    raise ValueError("%s: no room on the ring for %s at ring cycle %d" % (self.name, op.label, start))
+                self.occupy(op, start)
+                op.tries += 1
+            print("%s: %d busy reads sent again at once" % (self.name, len(again)), flush=True)
 
     def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=(), styles=None, full=False):
         """Make the fingers of users given as (slice, user, map) and return
@@ -1840,6 +1863,27 @@ def case_ring():
     waiting = case.read("top", SKIP_BASE, cursor + 80, resend=False, label="read while the top waits")
     case.lay_out()
     case.settle_ring()
+
+    # Two reads in flight to one node, the second 6, 7, 8 or 11 ring cycles
+    # after the first, each sent again as soon as it comes back busy. Two
+    # nodes take their pairs at a time, and a pass takes 29 ring cycles, so
+    # the four frames of a group keep their places on the ring.
+    held = {(op.frame()[0], op.address): op.data & 0xFF for op in case.ops
+            if op.command == WRITE and op.reply is not None}
+    pairs = [("slice1", SEQUENCE_ERRORS, MAP_BASE + 5, 6), ("slice0", OVERFLOWS, GAIN_BASE + 6, 7),
+             ("slice2", MISSING_FINGERS, MAP_BASE + 3, 8), ("slice3", FORCED_READS, GAIN_BASE + 1, 11)]
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    flights = []
+    for index, (node, first_address, second_address, spacing) in enumerate(pairs):
+        begin = cursor + index // 2 * (FLIGHT_PASSES * (RING_DELAY + 4) + 8) + index % 2 * 12
+        reads = [case.read(node, address, begin + offset, pinned=True, resend=False,
+                           label="%s read 0x%02x in flight with another" % (node, address))
+                 for address, offset in ((first_address, 0), (second_address, spacing))]
+        for op in reads:
+            op.tries = 1
+        case.lay_out()
+        flights.append((node, spacing, reads, held.get((WRITE << 6 | HOPS[node] << 3, second_address))))
+    case.resend_at_once([op for node, spacing, reads, value in flights for op in reads], FLIGHT_PASSES)
     case.trim(100)
     case.check("noise samples saturate in both units, from many different noise averages",
                lambda result: all(len({noise for index, address, noise, sample, saturated, scale, values
@@ -1854,6 +1898,18 @@ def case_ring():
                lambda result: any(reply_value(op) for op in noise_reads[:-2]))
     case.check("the top answers busy behind a pending scale",
                lambda result: [state for state, frame in waiting.outcomes] == ["busy", "busy"])
+
+    def flights_done(result):
+        for node, spacing, reads, value in flights:
+            passes = ["done at pass %d" % len(op.attempts) if op.reply else "not done in %d passes" % len(op.attempts)
+                      for op in reads]
+            print("ring: %s, reads 0x%02x and 0x%02x %d ring cycles apart: %s"
+                  % (node, reads[0].address, reads[1].address, spacing, ", ".join(passes)), flush=True)
+        return all(op.reply is not None and len(op.attempts) <= FLIGHT_BOUND
+                   for node, spacing, reads, value in flights for op in reads) \
+            and all(reply_value(reads[1]) == value for node, spacing, reads, value in flights)
+    case.check("two reads in flight to one node, each sent again as soon as it comes back busy, are done within "
+               "%d passes, and a gain or map read returns the value written" % FLIGHT_BOUND, flights_done)
     return case
 
 
