@@ -841,6 +841,14 @@ def held_edges(node, start, reset_ps, release_ps, carried_ps):
     return (carried_ps - RING_EDGE_PS) // RING_PS - decide
 
 
+def acknowledge_seen(node, start):
+    """clk_ring edge at which the ring side's first flop takes the
+    acknowledge of a transfer that a frame entering the ring at `start`
+    opens in an idle node."""
+    acknowledge_ps = CLK_PS // 2 + CLK_PS * transfer_cycle(node, start)
+    return -(-(acknowledge_ps - RING_EDGE_PS) // RING_PS)
+
+
 def align(node, target, lowest):
     """Choose a ring start from `lowest` on and an even shift of the user's
     traffic so that a transfer to `node` is carried out exactly in cycle
@@ -2067,6 +2075,68 @@ def case_clk_reset():
     checked = case.read_block(after, reads)
     case.write("top", scale_address(2, 5, 2), 0x0123, after + 8, label="scale write after the reset")
     case.settle_ring()
+
+    # Read the noise of the user-codes whose scales the next reset meets
+    kept = [(0, 3, 1), (3, 6, 0)]
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    noise_before = case.read_block(cursor, [("top", scale_address(*key)) for key in kept], spacing=16)
+    case.settle_ring()
+
+    # rst_n low for 16 ring cycles with rst_ring_n high, and writes to every
+    # node, each decided at one of the 4th to 10th clk_ring edges after the
+    # fall. A node that has a frame already gets another only where no
+    # other node's frame fits.
+    fall = clk_at(max(op.attempts[-1] for op in case.ops) + 60)
+    first_edge = -(-(CLK_PS * fall - RING_EDGE_PS) // RING_PS)
+    case.reset_main(fall, clk_at(first_edge + 16) - fall)
+    nodes = ["slice0", "slice1", "top", "slice2", "slice3"]
+    in_reset = []
+    for offset in range(4, 11):
+        fitting = [node for node in nodes if case.free_at(first_edge + offset - 1 - NODE_DELAY * HOPS[node] - 4)]
+        fresh = [node for node in fitting if node not in [frame[0] for frame in in_reset]]
+        if not fitting:
+            continue
+        node = (fresh or fitting)[0]
+        start = first_edge + offset - 1 - NODE_DELAY * HOPS[node] - 4
+        if node == "top":
+            key = kept[[frame[0] for frame in in_reset].count("top")]
+            op = case.write(node, scale_address(*key), 0x0ABC, start, pinned=True, resend=False,
+                            label="scale write at edge %d of rst_n" % offset)
+        else:
+            user = [frame[0] for frame in in_reset].count(node)
+            op = case.write(node, GAIN_BASE + user, 0x40 + offset, start, pinned=True, resend=False,
+                            label="gain write at edge %d of rst_n" % offset)
+        case.lay_out()
+        in_reset.append((node, offset, op))
+    case.notes.append("writes during rst_n: " + ", ".join("%s at edge %d" % frame[:2] for frame in in_reset))
+    if sorted({frame[0] for frame in in_reset}) != sorted(nodes):
+        raise ValueError("clk_reset: not every node gets a write during rst_n")
+
+    # Read back what those writes would have changed
+    released = max(clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY), clk_at(first_edge + 16)) + 40
+    backs = []
+    for node, offset, op in in_reset:
+        backs.append(case.read(node, op.address, ring_at(released), label="%s read-back after rst_n" % node))
+        case.lay_out()
+    case.settle_ring()
+
+    # A gain read that the clk side carries out just before rst_n falls.
+    # rst_n falls 1 ns after the ring side's second flop has taken the
+    # acknowledge, so the read buffer is filled at the next clk_ring edge,
+    # before the clk side can carry the read out again after a release 4
+    # cycles later. The frame is sent again until it is done.
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    case.write("slice2", GAIN_BASE + 3, 167, cursor, label="gain 167 before the cut read")
+    case.settle_ring()
+    start = max(op.attempts[-1] for op in case.ops) + 40
+    cut = case.read("slice2", GAIN_BASE + 3, start, pinned=True, label="gain read cut by rst_n")
+    case.lay_out()
+    seen_ps = RING_EDGE_PS + RING_PS * acknowledge_seen("slice2", start)
+    cut_fall = (seen_ps + RING_PS + 1000) // CLK_PS + 1
+    case.reset_main(cut_fall, 4)
+    case.notes.append("rst_n falls %.1f ns after the ring side first takes the acknowledge"
+                      % ((CLK_PS * cut_fall - seen_ps) / 1000.0))
+    case.settle_ring()
     case.trim(100)
     case.check("settings return to their reset values, except the writes held over the reset",
                lambda result: [reply_value(op) for op in checked[:2]] == [64, 0xFF]
@@ -2075,6 +2145,25 @@ def case_clk_reset():
                lambda result: [reply_value(op) for op in checked[2:-2:6]] == [0] * SLICES)
     case.check("every user restarts with its leader alone in the seed slot and every other finger later in the slot",
                lambda result: restarts_seen(result, accepted, leaders))
+
+    def refused_in_reset(result):
+        before = {op.address: reply_value(op) for op in noise_before}
+        for (node, offset, op), back in zip(in_reset, backs):
+            print("clk_reset: %s %s: %s, read back 0x%04x%s"
+                  % (node, op.label, ", ".join(state for state, frame in op.outcomes), reply_value(back),
+                     " (noise 0x%04x before)" % before[op.address] if node == "top" else ""), flush=True)
+        return all(0 < value for value in before.values()) \
+            and all([state for state, frame in op.outcomes] == ["busy"] for node, offset, op in in_reset) \
+            and all(reply_value(back) == (before[op.address] if node == "top" else 64)
+                    for (node, offset, op), back in zip(in_reset, backs))
+    case.check("writes to every node between the 4th and 10th clk_ring edge after rst_n falls come back busy and "
+               "are not carried out: gains read 64 and the scales' user-codes keep their noise", refused_in_reset)
+
+    def cut_read(result):
+        print("clk_reset: gain read cut by rst_n: %s, data 0x%04x"
+              % (", ".join(state for state, frame in cut.outcomes), reply_value(cut)), flush=True)
+        return reply_value(cut) in (167, 64)
+    case.check("a gain read carried out just before rst_n completes with 167 or the reset value 64", cut_read)
     return case
 
 
