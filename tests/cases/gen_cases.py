@@ -1598,13 +1598,58 @@ def case_overwrite():
         case.notes.append("slice 0: the reads of word %d in cycles %d and %d meet their writes"
                           % (target, pick + 1, pick + 2))
     case.settle_ring()
+    before, after, in_flight = overwrite_in_flight(case)
+    case.settle_ring()
     case.trim(100)
     case.check("slices 0 to 2 force reads and slice 3 does not",
                lambda result: [counters[2] > 0 for counters in result.counters] == [True, True, True, False])
     case.check("the finger that jumps ahead overflows its ring", lambda result: result.counters[1][3] > 0)
     case.check("reads in slice 0 return the words written to their addresses in the same cycle",
                lambda result: meetings_seen(result, meetings) and result.counters[0][0] == 0)
+
+    def counted_in_flight(result):
+        taken = {ridx for slice_, finger, user, ridx, rcode, word in result.collisions
+                 if (slice_, finger, user, rcode) == (0, 4, in_flight, 1)}
+        print("overwrite: %d code-1 reads of user %d take finger 4's word 32 places on, overflow counter "
+              "0x%04x before and 0x%04x after" % (len(taken), in_flight, reply_value(before), reply_value(after)),
+              flush=True)
+        return taken == set(range(20)) and reply_value(after) - reply_value(before) == 20
+    case.check("20 code-1 reads in flight take the word that overwrites theirs, and the overflow counter counts "
+               "each of these overwrites once", counted_in_flight)
     return case
+
+
+def overwrite_in_flight(case, user=1):
+    """A read in flight meets the overwrite. User `user` of slice 0 has
+    fingers 0 and 4, finger 4 sends words 0 to 31 one a cycle and finger 0
+    one word every 16 cycles. Finger 4's word m from 32 to 51 is at the west
+    edge in the cycle of the code-1 pick of index m - 32. Returns the reads
+    of slice 0's overflow counter before and after, and the user."""
+    users, writes = case.add_users([(0, user, 0x11)])
+    cursor = case.configure(max(op.attempts[-1] for op in case.ops) + 24, writes)
+    before = case.read("slice0", OVERFLOWS, cursor + 8, label="overflows before the reads in flight")
+    case.settle_ring()
+    leader, lagger = users[0, user][4], users[0, user][0]
+    start = max(clk_at(before.attempts[-1] + RING_DELAY + 8), max(max(words) for words in case.words if words) + 100)
+    case.place(leader.stream, start, leader.pilot(0))
+    case.place(lagger.stream, start + 1, lagger.pilot(0))
+    for n in range(32):
+        case.place(leader.stream, start + 2 + n, leader.symbol(0, n))
+    for n in range(52):
+        case.place(lagger.stream, start + 40 + 16 * n, lagger.symbol(0, n))
+
+    # Place the overwriting words in the pick cycles of a run without them
+    def picks():
+        return {ridx: pick for slice_, chosen, ridx, rcode, mask, seed, pick in case.simulate(probe=True).slots
+                if (slice_, chosen, rcode) == (0, user, 1)}
+    planned = picks()
+    for m in range(32, 52):
+        case.place(leader.stream, planned[m - 32], leader.symbol(0, m))
+    if any(picks()[ridx] != pick for ridx, pick in planned.items()):
+        raise ValueError("%s: the overwriting words move the picks of user %d" % (case.name, user))
+    after = case.read("slice0", OVERFLOWS, ring_at(start + 40 + 16 * 52) + 20,
+                      label="overflows after the reads in flight")
+    return before, after, user
 
 
 BURST_WORDS = 48
@@ -2203,6 +2248,37 @@ def case_idle():
     settled = case.configure(ring_at(start), mover_writes)
     bursts = {(1, 7, 3): range(SLOT_WORDS - 30, SLOT_WORDS + 42)}
     run_through_slot(case, moving, clk_at(settled + RING_DELAY) + 16, 36, 60, bursts)
+
+    # User 5 of slice 3 reads fingers 0 and 1, one index every 24 cycles,
+    # which the picks left by the movers allow. A slower pace would let the
+    # rejoined finger's lead force reads between the words of finger 0.
+    # Finger 1 loses word 1889, so that word 1890 breaks its pair order,
+    # then takes the pilot of slot 1 and sends 45 words of that slot as fast
+    # as its stream allows. Its words 32 to 44 overwrite words 0 to 12 of
+    # slot 1 long before the reader moves there, and finger 0 completes
+    # slot 0 and sends the first 45 words of slot 1.
+    rejoining, rejoin_writes = case.add_users([(3, 5, 0x03)])
+    begin = clk_at(case.configure(settled + 12, rejoin_writes) + RING_DELAY) + 16
+    steady, rejoiner = rejoining[3, 5][:2]
+    burst = 45
+    pace = 24
+    for finger in (steady, rejoiner):
+        case.release(finger.stream, begin, finger.pilot(0))
+    for n in range(SLOT_WORDS):
+        case.release(steady.stream, begin + pace * (n + 1), steady.symbol(0, n), slack=4)
+        if n <= 1890 and n != 1889:
+            case.release(rejoiner.stream, begin + pace * (n + 1), rejoiner.symbol(0, n), slack=4)
+    case.release(steady.stream, begin + pace * SLOT_WORDS + pace // 2, steady.pilot(1), slack=4)
+    for n in range(burst):
+        case.release(steady.stream, begin + pace * (SLOT_WORDS + 1 + n), steady.symbol(1, n), slack=4)
+    rejoined_at = begin + pace * 1892
+    case.release(rejoiner.stream, rejoined_at, rejoiner.pilot(1), slack=400)
+    ahead = [rejoiner.symbol(1, n) for n in range(burst)]
+    for n, word in enumerate(ahead):
+        case.release(rejoiner.stream, rejoined_at + 2 + 2 * n, word, slack=400)
+    broken = begin + pace * 1891
+    rejoin_before = case.read("slice3", OVERFLOWS, ring_at(begin + pace * 1800), label="overflows before the rejoin")
+    case.lay_out()
     case.deliver()
 
     # A scale write for the stopped user waits as pending until the user
@@ -2259,6 +2335,20 @@ def case_idle():
                == [(n, rcode) for n in range(100, 140) for rcode in (0, 1)])
     case.check("the finger that goes ahead in slice 1 overflows, and the read-back shows it",
                lambda result: 0 < result.counters[1][3] == reply_value(counted[3 * SLICES + 1]))
+
+    def rejoin_counted(result):
+        slots = [slot for slot in result.slots if slot[:2] == (3, 5)]
+        seeds = [index for index, slot in enumerate(slots) if slot[5]]
+        taken = [slot for slot in slots[seeds[-1]:] if slot[4] >> 1 & 1 and slot[2] < 13]
+        written = next(cycle for cycle, word in case.words[rejoiner.stream].items() if word == ahead[-1])
+        rise = reply_value(counted[3 * SLICES + 3]) - reply_value(rejoin_before)
+        print("idle: slice 3 user 5 reads %d times from places that finger 1's words 32 to 44 overwrote, "
+              "and its overflow counter rises by %d" % (len(taken), rise), flush=True)
+        return transfer_cycle("slice3", rejoin_before.attempts[-1]) < broken \
+            and len(seeds) == 2 and len(taken) == 26 and written < slots[seeds[-1]][6] and rise >= 13
+    case.check("a rejoined finger's words 32 to 44 of the next slot overwrite its words 0 to 12, which the user "
+               "reads 26 times after its slot move, and the overflow counter counts at least these 13 overwrites",
+               rejoin_counted)
     return case
 
 
