@@ -909,6 +909,84 @@ def run_user(case, fingers, timing, offsets, slots, last_words=SLOT_WORDS, dropp
                 case.finger_slot(finger, slot, 0, 0, last=last, pilot=False, clock=clock)
 
 
+# Clean channels
+
+CLEAN_MAGNITUDE = 0.8
+CLEAN_SPREAD = 600
+CLEAN_SCALE = 0x4000
+CLEAN_WORDS = 120
+CLEAN_SETTLE = 4
+
+
+def clean_user(case, rng, slice_, user, gain, unit, start, words, points):
+    """Release the pilots and words 0 to `words` - 1 of a user whose eight
+    fingers see channels of magnitude 0.8 and no noise, at real chip
+    timing and within 600 cycles of each other. A constellation unit is
+    `unit` sample units, and each pilot carries 256 * unit / G times its
+    channel, the estimate at which z = R * d. The points go into `points`
+    under (slice, user, word, code). All draws come from `rng`, so that the
+    run's other words stay as they were."""
+    for finger in range(FINGERS):
+        stream = 2 * slice_ + (finger >> 1 & 1)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        channel = complex(CLEAN_MAGNITUDE * math.cos(angle), CLEAN_MAGNITUDE * math.sin(angle))
+        estimate = 256.0 * unit / gain * channel
+        if max(abs(estimate.real), abs(estimate.imag)) > 2047:
+            raise ValueError("%s: the estimate of G %d does not fit 12 bits" % (case.name, gain))
+        begin = start + rng.randint(0, CLEAN_SPREAD)
+        case.release(stream, begin, rake_model.pilot_word(user, finger, 0, int(round(estimate.real)),
+                                                          int(round(estimate.imag))))
+        for n in range(words):
+            pair = word_pair(n)
+            data = 0
+            for half in range(2):
+                key = (slice_, user, n, 2 * pair + half)
+                if key not in points:
+                    points[key] = complex(rng.choice(LEVELS), rng.choice(LEVELS))
+                sample = points[key] * unit * channel
+                data |= (to_byte(int(round(sample.imag))) << 8 | to_byte(int(round(sample.real)))) << (16 * half)
+            case.release(stream, begin + REAL_CHIP * word_chip(n), rake_model.symbol_word(user, finger, pair, data))
+
+
+def wrong_decisions(result, points, settle):
+    """For each user of `points`, the LLR words of slot 0 from word `settle`
+    on and how many of their LLRs are 0 or have the sign of the other bit
+    value than the transmitted point's."""
+    counts = {}
+    for (cycle, source, stream, data), label in zip(result.llr, result.labels):
+        pick, slice_, user, ridx, rcode, rpar = label[2:]
+        key = (slice_, user, ridx, rcode + 2 * word_pair(ridx))
+        if key not in points or ridx < settle:
+            continue
+        point = points[key]
+        bits = (point.real < 0, abs(point.real) > 2, point.imag < 0, abs(point.imag) > 2)
+        words, wrong = counts.get((slice_, user), (0, 0))
+        for index, bit in enumerate(bits):
+            value = rake_model.SIGNED8[data >> (8 * index) & 0xFF]
+            if value == 0 or (value < 0) != bit:
+                wrong += 1
+        counts[slice_, user] = (words + 1, wrong)
+    return counts
+
+
+def seed_llr(pilot, word, gain, scale):
+    """LLR word of code 0 of `word` for a user with one finger in its seed
+    slot, from the pilot's estimate, by the arithmetic of the Interface
+    specification."""
+    h_i = rake_model.sat(rake_model.signed(pilot & 0xFFFF, 16), 12)
+    h_q = rake_model.sat(rake_model.signed(pilot >> 16 & 0xFFFF, 16), 12)
+    s_i = rake_model.SIGNED8[word & 0xFF]
+    s_q = rake_model.SIGNED8[word >> 8 & 0xFF]
+    z_i = rake_model.sat((s_i * h_i + s_q * h_q) >> 6, 16)
+    z_q = rake_model.sat((s_q * h_i - s_i * h_q) >> 6, 16)
+    r = rake_model.usat((gain * (h_i * h_i + h_q * h_q) >> 8) >> 6, 16)
+    values = rake_model.axis_llrs(z_i, r) + rake_model.axis_llrs(z_q, r)
+    llr = 0
+    for index, value in enumerate(values):
+        llr |= rake_model.scaled_llr(value, scale) << (8 * index)
+    return llr
+
+
 # Full-rate traffic
 
 # Users come in two groups of four, finger by finger, so that four users
@@ -1971,6 +2049,14 @@ def case_ring_reset():
     groups = {0: (0, 3), 1: (2, 7), 2: (1, 6), 3: (4, 5)}
     members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
     users, writes = case.add_users(members)
+
+    # Users on clean channels, one a slice with G from 64 to 255 and one in
+    # slice 0 with G of 1, whose samples take 8 units a constellation unit
+    # so that its estimate fits 12 bits
+    clean = {(0, 6): (64, 24.0), (1, 4): (100, 24.0), (2, 3): (130, 24.0), (3, 2): (255, 24.0), (0, 7): (1, 8.0)}
+    for (slice_, user), (gain, unit) in clean.items():
+        writes.append((slice_node(slice_), GAIN_BASE + user, gain))
+        writes += [("top", scale_address(slice_, user, code), CLEAN_SCALE) for code in range(4)]
     end = case.configure(4, writes)
 
     # Pilots now, traffic through the whole run once its length is known
@@ -2016,10 +2102,80 @@ def case_ring_reset():
     case.settle_ring()
     last = clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY + 8)
     paced_words(case, users, groups, first, (last - first) // 32 + 4, 32)
+
+    # The clean users run 120 words alongside, from their own draws
+    points = {}
+    draws = random.Random(case.seed * 1000003 + 29)
+    for (slice_, user), (gain, unit) in clean.items():
+        clean_user(case, draws, slice_, user, gain, unit, start, CLEAN_WORDS, points)
+    case.deliver()
+    case.settle_ring()
+
+    # A scale write that the top has taken (done) and whose transfer waits
+    # for the pending register when rst_ring_n falls alone. Users 0 and 5
+    # of slice 2 are idle with map 0x01 and G 16. User 0 starts on a pilot,
+    # so scale A for its code 0 waits in the pending register for its first
+    # symbol, and scale B for code 0 of idle user 5 waits for A.
+    node = "slice2"
+    waiting, later = 0, 5
+    settings = [(node, MAP_BASE + user, 0x01) for user in (waiting, later)]
+    settings += [(node, GAIN_BASE + user, 16) for user in (waiting, later)]
+    settings += [("top", scale_address(2, user, code), 0x1000) for user in (waiting, later) for code in range(4)]
+    cursor = case.configure(max(op.attempts[-1] for op in case.ops) + 24, settings)
+    case.settle_ring()
+    first_finger = Finger(case, 2, waiting, 0, 16)
+    second_finger = Finger(case, 2, later, 0, 16)
+    begin = max(clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY + 8),
+                max(max(words) for words in case.words if words) + 40)
+    case.place(first_finger.stream, begin, first_finger.pilot(0))
+    scale_a = case.write("top", scale_address(2, waiting, 0), 0x2000, ring_at(begin) + 4, pinned=True,
+                         resend=False, label="scale A, pending for the first symbol")
+    case.lay_out()
+    scale_b = case.write("top", scale_address(2, later, 0), 0x0600, scale_a.attempts[0] + 16, pinned=True,
+                         resend=False, label="scale B, waiting for the pending register")
+    case.lay_out()
+
+    # Reset the ring once frame B is back. User 0's first words then free
+    # the pending register, and user 5 starts well after that.
+    accepted = case.reset_ring(scale_b.attempts[0] + RING_DELAY + 6, 2)
+    resumed = clk_at(accepted) + 8
+    for n in range(3):
+        case.place(first_finger.stream, resumed + 16 * n, first_finger.symbol(0, n))
+    pilot = second_finger.pilot(0)
+    word = second_finger.symbol(0, 0)
+    case.place(second_finger.stream, resumed + 200, pilot)
+    for n in range(3):
+        case.place(second_finger.stream, resumed + 208 + 16 * n, word if n == 0 else second_finger.symbol(0, n))
+    expected = seed_llr(pilot, word, 16, 0x0600)
+    unchanged = seed_llr(pilot, word, 16, 0x1000)
+    if expected == unchanged:
+        raise ValueError("ring_reset: scales 0x0600 and 0x1000 give the same LLR word")
+
     case.settle_ring()
     case.trim(100)
     case.check("some cut gain writes complete and some are lost",
                lambda result: len({reply_value(back) == data for data, back in outcomes}) == 2)
+
+    def decisions_right(result):
+        counts = wrong_decisions(result, points, CLEAN_SETTLE)
+        for (slice_, user), (gain, unit) in clean.items():
+            words, wrong = counts.get((slice_, user), (0, 0))
+            print("ring_reset: G %d, slice %d user %d: %d of %d LLRs of %d words wrong"
+                  % (gain, slice_, user, wrong, 4 * words, words), flush=True)
+        return all(counts.get(key) == (2 * (CLEAN_WORDS - CLEAN_SETTLE), 0) for key in clean)
+    case.check("on clean channels with G of 1, 64, 100, 130 and 255 every LLR from word %d on has the sign "
+               "of its bit" % CLEAN_SETTLE, decisions_right)
+
+    def scale_kept(result):
+        words = [data for (cycle, source, stream, data), label in zip(result.llr, result.labels)
+                 if label[3:7] == (2, later, 0, 0)]
+        print("ring_reset: first code-0 LLR word of user 5 of slice 2 %s, 0x%08x expected (0x%08x with the old "
+              "scale)"
+              % ("0x%08x" % words[0] if words else "missing", expected, unchanged), flush=True)
+        return [state for state, frame in scale_a.outcomes + scale_b.outcomes] == ["done", "done"] \
+            and words[:1] == [expected]
+    case.check("a scale write taken before rst_ring_n alone is carried out, so the first code-0 LLR word of the "
+               "user is 0x%08x, scaled by 0x0600" % expected, scale_kept)
     return case
 
 
