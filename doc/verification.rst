@@ -67,9 +67,10 @@ invocation. Run ``python3 tests/cases/gen_cases.py`` from the repository root
 to write them all again, or give test names to write only those. The script
 stops with an error when a stimulus breaks a rule of the interface
 specification (the model rejects it) or when the expected outputs do not show
-what the test is for, and it prints the status counters and ring read results
-of each test. Ring frames that come back busy are found by running the model
-and are sent again.
+what the test is for. It judges every such check of a run before it stops, so
+the error lists all that a run misses. It prints the status counters and ring
+read results of each test. Ring frames that come back busy are found by
+running the model and are sent again.
 
 Every finger sends its words in order, with the pilot before word 0 and the
 SF2 and SF4 words in the pattern of the word index. Tests at real chip timing
@@ -156,15 +157,21 @@ pilot_loss      118,504   Three slots, at real chip timing from chip 2,200 of sl
                           the end one word on the wrong stream alone, the last
                           error before the last read. The status counters are
                           read three times.
-overwrite       14,892    Fingers beyond the 40-chip bound: one 50 chips behind,
+overwrite       16,545    Fingers beyond the 40-chip bound: one 50 chips behind,
                           one that jumps 45 chips ahead and alone leads its user,
                           one that drifts from 30 to 50 chips behind. In the slice
                           of the finger 50 chips behind, fingers 3 and 7 send a
                           word 32 places ahead in the cycle that makes its write
                           meet the read of the same address, at four words, and
                           the read returns the written word. Forced reads and
-                          overflows are read back. The run starts from random
-                          register and memory values (see Random starts).
+                          overflows are read back. Then user 1 of slice 0 reads
+                          fingers 0 and 4, and finger 4's words 32 to 51 reach
+                          the west edge in the cycles of the code-1 picks of
+                          indices 0 to 19, so that 20 reads in flight take the
+                          word that overwrites theirs. The overflow counter
+                          must rise by exactly 20 between two reads around
+                          them. The run starts from random register and memory
+                          values (see Random starts).
 dense           49,155    Every finger of all 32 users completes its first 48
                           words on the same chips at real chip timing, so that
                           every stream takes bursts of 64 words, the last one
@@ -197,14 +204,39 @@ ring            28,795    Every register of every node written and read back,
                           back once it has settled; small channels with scales
                           from 0x0C00 to 0x8600, whose LLRs of both signs stay
                           inside the 8 bits; and full-size channels with scales
-                          up to 0xFFFF, whose LLRs saturate both ways.
-ring_reset      8,053     ``rst_ring_n`` falling in each ring cycle from one before
+                          up to 0xFFFF, whose LLRs saturate both ways. At the
+                          end each slice gets two reads in flight, the second
+                          6, 7, 8 or 11 ring cycles after the first (0x10 and
+                          0x0D in slice 1), each sent again in the ring cycle
+                          after its frame comes back busy. Each read must be
+                          done by its fourth frame, because it waits at most
+                          for the other read's transfer and collection, and
+                          the gain or map read must return the value written.
+ring_reset      9,778     ``rst_ring_n`` falling in each ring cycle from one before
                           to nine after the cycle in which a node opens a
                           gain-write transfer, one transfer for each offset, and
                           in three read transfers. A ring reset in the middle of
                           ring traffic to every node, with a write in the first
-                          line that the ring accepts afterwards.
-clk_reset       8,959     ``rst_n`` alone in the middle of the traffic of all 32
+                          line that the ring accepts afterwards. Alongside, five
+                          users on clean channels read 120 words at real chip
+                          timing with scale 0x4000: one in each slice with
+                          ``G`` of 64, 100, 130 and 255, and one in slice 0 with
+                          ``G`` of 1. Their eight fingers lie within 600 cycles,
+                          the samples take 24 units a constellation unit (8 for
+                          ``G`` of 1) through channels of magnitude 0.8, and each
+                          pilot carries the estimate at which ``z = R*d``. Every
+                          LLR from word 4 on must have the sign of its bit. The
+                          pilots carry the settled estimate rounded to whole
+                          units, so the 8 symbols left out only give the loop
+                          room to correct that rounding. At the end a scale
+                          write that the top has taken waits behind a pending
+                          scale when ``rst_ring_n`` alone falls for 2 ring
+                          cycles. Once the pending scale is merged, the held
+                          write must reach its idle user, whose first code-0
+                          LLR word must then equal the word that the generator
+                          computes from its pilot and samples with scale
+                          0x0600.
+clk_reset       10,687    ``rst_n`` alone in the middle of the traffic of all 32
                           users, with a scale write pending and a gain transfer
                           requested during the reset, and a second gain transfer
                           whose request rises late in the reset, so that the
@@ -219,7 +251,16 @@ clk_reset       8,959     ``rst_n`` alone in the middle of the traffic of all 32
                           is a forced read with its leading finger alone, and the
                           other fingers join later in the slot with their running
                           estimates. Settings and every status counter are read
-                          back afterwards.
+                          back afterwards. Then ``rst_n`` is low for 16 ring
+                          cycles with ``rst_ring_n`` high, and each node decides
+                          a write at one of the 4th to 9th ``clk_ring`` edges
+                          after the fall. Every such frame must come back busy
+                          and change nothing: the gain factors read 64
+                          afterwards, and the user-code whose scale was sent
+                          keeps its noise. Last, a gain read of 167 that the
+                          ``clk`` side carries out just before ``rst_n`` falls
+                          for 4 cycles, after the ring side's second flop has
+                          taken the acknowledge, must complete with 167 or 64.
 idle            82,357    Settings and scales written to idle users, a user that
                           stops and goes idle after 76,800 cycles, a scale held
                           pending until then with the top busy behind it, the
@@ -232,8 +273,16 @@ idle            82,357    Settings and scales written to idle users, a user that
                           through a whole slot into the next one. One of their
                           fingers sends the end of slot 0, its pilot and 40 words
                           of slot 1 as fast as its stream allows, so that it goes
-                          ahead and overwrites unread words. The status counters
-                          are read at the end.
+                          ahead and overwrites unread words. User 5 of slice 3
+                          reads fingers 0 and 1, one index every 24 cycles.
+                          Finger 1 breaks its pair order at word 1,890, takes
+                          the pilot of slot 1 and sends 45 words of it as fast
+                          as its stream allows, so that its words 32 to 44
+                          overwrite words 0 to 12 of slot 1, which the user
+                          reads 26 times after its slot move. The overflow
+                          counter of slice 3 must rise by at least 13 from a
+                          read before the break. The status counters are read
+                          at the end.
 =============== ========= =========================================================
 
 The throughput figure is taken from each LLR stream from its 17th word to its
@@ -253,9 +302,13 @@ You build the testbench with Verilator 5 (``--binary --timing``, timescale
 ``1ns/1ps``) from ``tb/rake_tb.sv``, the RTL, and the PDK's Verilog models of
 the two SRAMs and of the clock gate cell, which Verilator accepts as they are.
 Run it from the repository root with ``+test=NAME +period_ns=8.68``. The
-twelve runs take 26 to 35 s together on the RTL, as the sign-off bench check
-measures them (26.3 s with the tail of ``four_users``, 34.2 s with the second
-rejoining user of ``dense`` on a machine shared with other runs).
+twelve runs take about 40 s together on the RTL, as the sign-off bench check
+measures them on a machine shared with other runs: 37.8 s and 42.0 s in two
+runs with the tests on clean channels, reads in flight, resets against ring
+transfers and overflows in flight, where the same check gave 38.3 s on the
+stimulus before them.
+Sign-off asks for 40 s at most, because its gate-level and mutation checks
+repeat the runs, so a longer test must save its time elsewhere.
 
 Power virus
 -----------
