@@ -36,6 +36,8 @@ WRITE = 1
 READ = 2
 DONE = 0x04
 BUSY = 0x02
+FLIGHT_PASSES = 8
+FLIGHT_BOUND = 4
 
 GAIN_BASE = 0x00
 MAP_BASE = 0x08
@@ -522,10 +524,16 @@ class Case:
                  len(self.result.ring_out), time.time() - started), flush=True)
         print("%s: status counters %s, skipped noise updates %s"
               % (self.name, self.result.counters, self.result.skips), flush=True)
+        # Judge every check before failing, so that one miss hides no other
+        missed = []
         for text, test in self.checks:
-            if not test(self.result):
-                raise ValueError("%s: expected outputs do not show that %s" % (self.name, text))
-            print("%s: shows that %s" % (self.name, text), flush=True)
+            if test(self.result):
+                print("%s: shows that %s" % (self.name, text), flush=True)
+            else:
+                print("%s: does not show that %s" % (self.name, text), flush=True)
+                missed.append(text)
+        if missed:
+            raise ValueError("%s: expected outputs do not show that %s" % (self.name, "; nor that ".join(missed)))
 
     # Building blocks of the runs
 
@@ -553,6 +561,27 @@ class Case:
             last[node] = op.attempts[0]
             ops.append(op)
         return ops
+
+    def resend_at_once(self, ops, passes):
+        """Send each frame of `ops` again in the ring cycle after its last
+        byte comes back busy, found by running the model, until it is done
+        or has gone round `passes` times."""
+        for op in ops:
+            op.tries = len(op.attempts)
+        while True:
+            last = max(start for op in self.ops for start in op.attempts)
+            self.judge_ring(self.simulate(last + RING_DELAY + 8))
+            again = [op for op in ops if op.reply is None and op.outcomes[-1][0] == "busy"
+                     and len(op.attempts) < passes]
+            if not again:
+                return
+            for op in again:
+                start = op.attempts[-1] + RING_DELAY + 4
+                if not self.free_at(start):
+                    raise ValueError("%s: no room on the ring for %s at ring cycle %d" % (self.name, op.label, start))
+                self.occupy(op, start)
+                op.tries += 1
+            print("%s: %d busy reads sent again at once" % (self.name, len(again)), flush=True)
 
     def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=(), styles=None, full=False):
         """Make the fingers of users given as (slice, user, map) and return
@@ -812,6 +841,14 @@ def held_edges(node, start, reset_ps, release_ps, carried_ps):
     return (carried_ps - RING_EDGE_PS) // RING_PS - decide
 
 
+def acknowledge_seen(node, start):
+    """clk_ring edge at which the ring side's first flop takes the
+    acknowledge of a transfer that a frame entering the ring at `start`
+    opens in an idle node."""
+    acknowledge_ps = CLK_PS // 2 + CLK_PS * transfer_cycle(node, start)
+    return -(-(acknowledge_ps - RING_EDGE_PS) // RING_PS)
+
+
 def align(node, target, lowest):
     """Choose a ring start from `lowest` on and an even shift of the user's
     traffic so that a transfer to `node` is carried out exactly in cycle
@@ -870,6 +907,84 @@ def run_user(case, fingers, timing, offsets, slots, last_words=SLOT_WORDS, dropp
                 case.finger_slot(finger, slot, 0, 0, first=skipped[1] + 1, last=last, pilot=False, clock=clock)
             else:
                 case.finger_slot(finger, slot, 0, 0, last=last, pilot=False, clock=clock)
+
+
+# Clean channels
+
+CLEAN_MAGNITUDE = 0.8
+CLEAN_SPREAD = 600
+CLEAN_SCALE = 0x4000
+CLEAN_WORDS = 120
+CLEAN_SETTLE = 4
+
+
+def clean_user(case, rng, slice_, user, gain, unit, start, words, points):
+    """Release the pilots and words 0 to `words` - 1 of a user whose eight
+    fingers see channels of magnitude 0.8 and no noise, at real chip
+    timing and within 600 cycles of each other. A constellation unit is
+    `unit` sample units, and each pilot carries 256 * unit / G times its
+    channel, the estimate at which z = R * d. The points go into `points`
+    under (slice, user, word, code). All draws come from `rng`, so that the
+    run's other words stay as they were."""
+    for finger in range(FINGERS):
+        stream = 2 * slice_ + (finger >> 1 & 1)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        channel = complex(CLEAN_MAGNITUDE * math.cos(angle), CLEAN_MAGNITUDE * math.sin(angle))
+        estimate = 256.0 * unit / gain * channel
+        if max(abs(estimate.real), abs(estimate.imag)) > 2047:
+            raise ValueError("%s: the estimate of G %d does not fit 12 bits" % (case.name, gain))
+        begin = start + rng.randint(0, CLEAN_SPREAD)
+        case.release(stream, begin, rake_model.pilot_word(user, finger, 0, int(round(estimate.real)),
+                                                          int(round(estimate.imag))))
+        for n in range(words):
+            pair = word_pair(n)
+            data = 0
+            for half in range(2):
+                key = (slice_, user, n, 2 * pair + half)
+                if key not in points:
+                    points[key] = complex(rng.choice(LEVELS), rng.choice(LEVELS))
+                sample = points[key] * unit * channel
+                data |= (to_byte(int(round(sample.imag))) << 8 | to_byte(int(round(sample.real)))) << (16 * half)
+            case.release(stream, begin + REAL_CHIP * word_chip(n), rake_model.symbol_word(user, finger, pair, data))
+
+
+def wrong_decisions(result, points, settle):
+    """For each user of `points`, the LLR words of slot 0 from word `settle`
+    on and how many of their LLRs are 0 or have the sign of the other bit
+    value than the transmitted point's."""
+    counts = {}
+    for (cycle, source, stream, data), label in zip(result.llr, result.labels):
+        pick, slice_, user, ridx, rcode, rpar = label[2:]
+        key = (slice_, user, ridx, rcode + 2 * word_pair(ridx))
+        if key not in points or ridx < settle:
+            continue
+        point = points[key]
+        bits = (point.real < 0, abs(point.real) > 2, point.imag < 0, abs(point.imag) > 2)
+        words, wrong = counts.get((slice_, user), (0, 0))
+        for index, bit in enumerate(bits):
+            value = rake_model.SIGNED8[data >> (8 * index) & 0xFF]
+            if value == 0 or (value < 0) != bit:
+                wrong += 1
+        counts[slice_, user] = (words + 1, wrong)
+    return counts
+
+
+def seed_llr(pilot, word, gain, scale):
+    """LLR word of code 0 of `word` for a user with one finger in its seed
+    slot, from the pilot's estimate, by the arithmetic of the Interface
+    specification."""
+    h_i = rake_model.sat(rake_model.signed(pilot & 0xFFFF, 16), 12)
+    h_q = rake_model.sat(rake_model.signed(pilot >> 16 & 0xFFFF, 16), 12)
+    s_i = rake_model.SIGNED8[word & 0xFF]
+    s_q = rake_model.SIGNED8[word >> 8 & 0xFF]
+    z_i = rake_model.sat((s_i * h_i + s_q * h_q) >> 6, 16)
+    z_q = rake_model.sat((s_q * h_i - s_i * h_q) >> 6, 16)
+    r = rake_model.usat((gain * (h_i * h_i + h_q * h_q) >> 8) >> 6, 16)
+    values = rake_model.axis_llrs(z_i, r) + rake_model.axis_llrs(z_q, r)
+    llr = 0
+    for index, value in enumerate(values):
+        llr |= rake_model.scaled_llr(value, scale) << (8 * index)
+    return llr
 
 
 # Full-rate traffic
@@ -1561,13 +1676,58 @@ def case_overwrite():
         case.notes.append("slice 0: the reads of word %d in cycles %d and %d meet their writes"
                           % (target, pick + 1, pick + 2))
     case.settle_ring()
+    before, after, in_flight = overwrite_in_flight(case)
+    case.settle_ring()
     case.trim(100)
     case.check("slices 0 to 2 force reads and slice 3 does not",
                lambda result: [counters[2] > 0 for counters in result.counters] == [True, True, True, False])
     case.check("the finger that jumps ahead overflows its ring", lambda result: result.counters[1][3] > 0)
     case.check("reads in slice 0 return the words written to their addresses in the same cycle",
                lambda result: meetings_seen(result, meetings) and result.counters[0][0] == 0)
+
+    def counted_in_flight(result):
+        taken = {ridx for slice_, finger, user, ridx, rcode, word in result.collisions
+                 if (slice_, finger, user, rcode) == (0, 4, in_flight, 1)}
+        print("overwrite: %d code-1 reads of user %d take finger 4's word 32 places on, overflow counter "
+              "0x%04x before and 0x%04x after" % (len(taken), in_flight, reply_value(before), reply_value(after)),
+              flush=True)
+        return taken == set(range(20)) and reply_value(after) - reply_value(before) == 20
+    case.check("20 code-1 reads in flight take the word that overwrites theirs, and the overflow counter counts "
+               "each of these overwrites once", counted_in_flight)
     return case
+
+
+def overwrite_in_flight(case, user=1):
+    """A read in flight meets the overwrite. User `user` of slice 0 has
+    fingers 0 and 4, finger 4 sends words 0 to 31 one a cycle and finger 0
+    one word every 16 cycles. Finger 4's word m from 32 to 51 is at the west
+    edge in the cycle of the code-1 pick of index m - 32. Returns the reads
+    of slice 0's overflow counter before and after, and the user."""
+    users, writes = case.add_users([(0, user, 0x11)])
+    cursor = case.configure(max(op.attempts[-1] for op in case.ops) + 24, writes)
+    before = case.read("slice0", OVERFLOWS, cursor + 8, label="overflows before the reads in flight")
+    case.settle_ring()
+    leader, lagger = users[0, user][4], users[0, user][0]
+    start = max(clk_at(before.attempts[-1] + RING_DELAY + 8), max(max(words) for words in case.words if words) + 100)
+    case.place(leader.stream, start, leader.pilot(0))
+    case.place(lagger.stream, start + 1, lagger.pilot(0))
+    for n in range(32):
+        case.place(leader.stream, start + 2 + n, leader.symbol(0, n))
+    for n in range(52):
+        case.place(lagger.stream, start + 40 + 16 * n, lagger.symbol(0, n))
+
+    # Place the overwriting words in the pick cycles of a run without them
+    def picks():
+        return {ridx: pick for slice_, chosen, ridx, rcode, mask, seed, pick in case.simulate(probe=True).slots
+                if (slice_, chosen, rcode) == (0, user, 1)}
+    planned = picks()
+    for m in range(32, 52):
+        case.place(leader.stream, planned[m - 32], leader.symbol(0, m))
+    if any(picks()[ridx] != pick for ridx, pick in planned.items()):
+        raise ValueError("%s: the overwriting words move the picks of user %d" % (case.name, user))
+    after = case.read("slice0", OVERFLOWS, ring_at(start + 40 + 16 * 52) + 20,
+                      label="overflows after the reads in flight")
+    return before, after, user
 
 
 BURST_WORDS = 48
@@ -1834,6 +1994,27 @@ def case_ring():
     waiting = case.read("top", SKIP_BASE, cursor + 80, resend=False, label="read while the top waits")
     case.lay_out()
     case.settle_ring()
+
+    # Two reads in flight to one node, the second 6, 7, 8 or 11 ring cycles
+    # after the first, each sent again as soon as it comes back busy. Two
+    # nodes take their pairs at a time, and a pass takes 29 ring cycles, so
+    # the four frames of a group keep their places on the ring.
+    held = {(op.frame()[0], op.address): op.data & 0xFF for op in case.ops
+            if op.command == WRITE and op.reply is not None}
+    pairs = [("slice1", SEQUENCE_ERRORS, MAP_BASE + 5, 6), ("slice0", OVERFLOWS, GAIN_BASE + 6, 7),
+             ("slice2", MISSING_FINGERS, MAP_BASE + 3, 8), ("slice3", FORCED_READS, GAIN_BASE + 1, 11)]
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    flights = []
+    for index, (node, first_address, second_address, spacing) in enumerate(pairs):
+        begin = cursor + index // 2 * (FLIGHT_PASSES * (RING_DELAY + 4) + 8) + index % 2 * 12
+        reads = [case.read(node, address, begin + offset, pinned=True, resend=False,
+                           label="%s read 0x%02x in flight with another" % (node, address))
+                 for address, offset in ((first_address, 0), (second_address, spacing))]
+        for op in reads:
+            op.tries = 1
+        case.lay_out()
+        flights.append((node, spacing, reads, held.get((WRITE << 6 | HOPS[node] << 3, second_address))))
+    case.resend_at_once([op for node, spacing, reads, value in flights for op in reads], FLIGHT_PASSES)
     case.trim(100)
     case.check("noise samples saturate in both units, from many different noise averages",
                lambda result: all(len({noise for index, address, noise, sample, saturated, scale, values
@@ -1848,6 +2029,18 @@ def case_ring():
                lambda result: any(reply_value(op) for op in noise_reads[:-2]))
     case.check("the top answers busy behind a pending scale",
                lambda result: [state for state, frame in waiting.outcomes] == ["busy", "busy"])
+
+    def flights_done(result):
+        for node, spacing, reads, value in flights:
+            passes = ["done at pass %d" % len(op.attempts) if op.reply else "not done in %d passes" % len(op.attempts)
+                      for op in reads]
+            print("ring: %s, reads 0x%02x and 0x%02x %d ring cycles apart: %s"
+                  % (node, reads[0].address, reads[1].address, spacing, ", ".join(passes)), flush=True)
+        return all(op.reply is not None and len(op.attempts) <= FLIGHT_BOUND
+                   for node, spacing, reads, value in flights for op in reads) \
+            and all(reply_value(reads[1]) == value for node, spacing, reads, value in flights)
+    case.check("two reads in flight to one node, each sent again as soon as it comes back busy, are done within "
+               "%d passes, and a gain or map read returns the value written" % FLIGHT_BOUND, flights_done)
     return case
 
 
@@ -1856,6 +2049,14 @@ def case_ring_reset():
     groups = {0: (0, 3), 1: (2, 7), 2: (1, 6), 3: (4, 5)}
     members = [(slice_, user, 0xFF) for slice_, group in groups.items() for user in group]
     users, writes = case.add_users(members)
+
+    # Users on clean channels, one a slice with G from 64 to 255 and one in
+    # slice 0 with G of 1, whose samples take 8 units a constellation unit
+    # so that its estimate fits 12 bits
+    clean = {(0, 6): (64, 24.0), (1, 4): (100, 24.0), (2, 3): (130, 24.0), (3, 2): (255, 24.0), (0, 7): (1, 8.0)}
+    for (slice_, user), (gain, unit) in clean.items():
+        writes.append((slice_node(slice_), GAIN_BASE + user, gain))
+        writes += [("top", scale_address(slice_, user, code), CLEAN_SCALE) for code in range(4)]
     end = case.configure(4, writes)
 
     # Pilots now, traffic through the whole run once its length is known
@@ -1901,10 +2102,80 @@ def case_ring_reset():
     case.settle_ring()
     last = clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY + 8)
     paced_words(case, users, groups, first, (last - first) // 32 + 4, 32)
+
+    # The clean users run 120 words alongside, from their own draws
+    points = {}
+    draws = random.Random(case.seed * 1000003 + 29)
+    for (slice_, user), (gain, unit) in clean.items():
+        clean_user(case, draws, slice_, user, gain, unit, start, CLEAN_WORDS, points)
+    case.deliver()
+    case.settle_ring()
+
+    # A scale write that the top has taken (done) and whose transfer waits
+    # for the pending register when rst_ring_n falls alone. Users 0 and 5
+    # of slice 2 are idle with map 0x01 and G 16. User 0 starts on a pilot,
+    # so scale A for its code 0 waits in the pending register for its first
+    # symbol, and scale B for code 0 of idle user 5 waits for A.
+    node = "slice2"
+    waiting, later = 0, 5
+    settings = [(node, MAP_BASE + user, 0x01) for user in (waiting, later)]
+    settings += [(node, GAIN_BASE + user, 16) for user in (waiting, later)]
+    settings += [("top", scale_address(2, user, code), 0x1000) for user in (waiting, later) for code in range(4)]
+    cursor = case.configure(max(op.attempts[-1] for op in case.ops) + 24, settings)
+    case.settle_ring()
+    first_finger = Finger(case, 2, waiting, 0, 16)
+    second_finger = Finger(case, 2, later, 0, 16)
+    begin = max(clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY + 8),
+                max(max(words) for words in case.words if words) + 40)
+    case.place(first_finger.stream, begin, first_finger.pilot(0))
+    scale_a = case.write("top", scale_address(2, waiting, 0), 0x2000, ring_at(begin) + 4, pinned=True,
+                         resend=False, label="scale A, pending for the first symbol")
+    case.lay_out()
+    scale_b = case.write("top", scale_address(2, later, 0), 0x0600, scale_a.attempts[0] + 16, pinned=True,
+                         resend=False, label="scale B, waiting for the pending register")
+    case.lay_out()
+
+    # Reset the ring once frame B is back. User 0's first words then free
+    # the pending register, and user 5 starts well after that.
+    accepted = case.reset_ring(scale_b.attempts[0] + RING_DELAY + 6, 2)
+    resumed = clk_at(accepted) + 8
+    for n in range(3):
+        case.place(first_finger.stream, resumed + 16 * n, first_finger.symbol(0, n))
+    pilot = second_finger.pilot(0)
+    word = second_finger.symbol(0, 0)
+    case.place(second_finger.stream, resumed + 200, pilot)
+    for n in range(3):
+        case.place(second_finger.stream, resumed + 208 + 16 * n, word if n == 0 else second_finger.symbol(0, n))
+    expected = seed_llr(pilot, word, 16, 0x0600)
+    unchanged = seed_llr(pilot, word, 16, 0x1000)
+    if expected == unchanged:
+        raise ValueError("ring_reset: scales 0x0600 and 0x1000 give the same LLR word")
+
     case.settle_ring()
     case.trim(100)
     case.check("some cut gain writes complete and some are lost",
                lambda result: len({reply_value(back) == data for data, back in outcomes}) == 2)
+
+    def decisions_right(result):
+        counts = wrong_decisions(result, points, CLEAN_SETTLE)
+        for (slice_, user), (gain, unit) in clean.items():
+            words, wrong = counts.get((slice_, user), (0, 0))
+            print("ring_reset: G %d, slice %d user %d: %d of %d LLRs of %d words wrong"
+                  % (gain, slice_, user, wrong, 4 * words, words), flush=True)
+        return all(counts.get(key) == (2 * (CLEAN_WORDS - CLEAN_SETTLE), 0) for key in clean)
+    case.check("on clean channels with G of 1, 64, 100, 130 and 255 every LLR from word %d on has the sign "
+               "of its bit" % CLEAN_SETTLE, decisions_right)
+
+    def scale_kept(result):
+        words = [data for (cycle, source, stream, data), label in zip(result.llr, result.labels)
+                 if label[3:7] == (2, later, 0, 0)]
+        print("ring_reset: first code-0 LLR word of user 5 of slice 2 %s, 0x%08x expected (0x%08x with the old "
+              "scale)"
+              % ("0x%08x" % words[0] if words else "missing", expected, unchanged), flush=True)
+        return [state for state, frame in scale_a.outcomes + scale_b.outcomes] == ["done", "done"] \
+            and words[:1] == [expected]
+    case.check("a scale write taken before rst_ring_n alone is carried out, so the first code-0 LLR word of the "
+               "user is 0x%08x, scaled by 0x0600" % expected, scale_kept)
     return case
 
 
@@ -2005,6 +2276,68 @@ def case_clk_reset():
     checked = case.read_block(after, reads)
     case.write("top", scale_address(2, 5, 2), 0x0123, after + 8, label="scale write after the reset")
     case.settle_ring()
+
+    # Read the noise of the user-codes whose scales the next reset meets
+    kept = [(0, 3, 1), (3, 6, 0)]
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    noise_before = case.read_block(cursor, [("top", scale_address(*key)) for key in kept], spacing=16)
+    case.settle_ring()
+
+    # rst_n low for 16 ring cycles with rst_ring_n high, and writes to every
+    # node, each decided at one of the 4th to 10th clk_ring edges after the
+    # fall. A node that has a frame already gets another only where no
+    # other node's frame fits.
+    fall = clk_at(max(op.attempts[-1] for op in case.ops) + 60)
+    first_edge = -(-(CLK_PS * fall - RING_EDGE_PS) // RING_PS)
+    case.reset_main(fall, clk_at(first_edge + 16) - fall)
+    nodes = ["slice0", "slice1", "top", "slice2", "slice3"]
+    in_reset = []
+    for offset in range(4, 11):
+        fitting = [node for node in nodes if case.free_at(first_edge + offset - 1 - NODE_DELAY * HOPS[node] - 4)]
+        fresh = [node for node in fitting if node not in [frame[0] for frame in in_reset]]
+        if not fitting:
+            continue
+        node = (fresh or fitting)[0]
+        start = first_edge + offset - 1 - NODE_DELAY * HOPS[node] - 4
+        if node == "top":
+            key = kept[[frame[0] for frame in in_reset].count("top")]
+            op = case.write(node, scale_address(*key), 0x0ABC, start, pinned=True, resend=False,
+                            label="scale write at edge %d of rst_n" % offset)
+        else:
+            user = [frame[0] for frame in in_reset].count(node)
+            op = case.write(node, GAIN_BASE + user, 0x40 + offset, start, pinned=True, resend=False,
+                            label="gain write at edge %d of rst_n" % offset)
+        case.lay_out()
+        in_reset.append((node, offset, op))
+    case.notes.append("writes during rst_n: " + ", ".join("%s at edge %d" % frame[:2] for frame in in_reset))
+    if sorted({frame[0] for frame in in_reset}) != sorted(nodes):
+        raise ValueError("clk_reset: not every node gets a write during rst_n")
+
+    # Read back what those writes would have changed
+    released = max(clk_at(max(op.attempts[-1] for op in case.ops) + RING_DELAY), clk_at(first_edge + 16)) + 40
+    backs = []
+    for node, offset, op in in_reset:
+        backs.append(case.read(node, op.address, ring_at(released), label="%s read-back after rst_n" % node))
+        case.lay_out()
+    case.settle_ring()
+
+    # A gain read that the clk side carries out just before rst_n falls.
+    # rst_n falls 1 ns after the ring side's second flop has taken the
+    # acknowledge, so the read buffer is filled at the next clk_ring edge,
+    # before the clk side can carry the read out again after a release 4
+    # cycles later. The frame is sent again until it is done.
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    case.write("slice2", GAIN_BASE + 3, 167, cursor, label="gain 167 before the cut read")
+    case.settle_ring()
+    start = max(op.attempts[-1] for op in case.ops) + 40
+    cut = case.read("slice2", GAIN_BASE + 3, start, pinned=True, label="gain read cut by rst_n")
+    case.lay_out()
+    seen_ps = RING_EDGE_PS + RING_PS * acknowledge_seen("slice2", start)
+    cut_fall = (seen_ps + RING_PS + 1000) // CLK_PS + 1
+    case.reset_main(cut_fall, 4)
+    case.notes.append("rst_n falls %.1f ns after the ring side first takes the acknowledge"
+                      % ((CLK_PS * cut_fall - seen_ps) / 1000.0))
+    case.settle_ring()
     case.trim(100)
     case.check("settings return to their reset values, except the writes held over the reset",
                lambda result: [reply_value(op) for op in checked[:2]] == [64, 0xFF]
@@ -2013,6 +2346,25 @@ def case_clk_reset():
                lambda result: [reply_value(op) for op in checked[2:-2:6]] == [0] * SLICES)
     case.check("every user restarts with its leader alone in the seed slot and every other finger later in the slot",
                lambda result: restarts_seen(result, accepted, leaders))
+
+    def refused_in_reset(result):
+        before = {op.address: reply_value(op) for op in noise_before}
+        for (node, offset, op), back in zip(in_reset, backs):
+            print("clk_reset: %s %s: %s, read back 0x%04x%s"
+                  % (node, op.label, ", ".join(state for state, frame in op.outcomes), reply_value(back),
+                     " (noise 0x%04x before)" % before[op.address] if node == "top" else ""), flush=True)
+        return all(0 < value for value in before.values()) \
+            and all([state for state, frame in op.outcomes] == ["busy"] for node, offset, op in in_reset) \
+            and all(reply_value(back) == (before[op.address] if node == "top" else 64)
+                    for (node, offset, op), back in zip(in_reset, backs))
+    case.check("writes to every node between the 4th and 10th clk_ring edge after rst_n falls come back busy and "
+               "are not carried out: gains read 64 and the scales' user-codes keep their noise", refused_in_reset)
+
+    def cut_read(result):
+        print("clk_reset: gain read cut by rst_n: %s, data 0x%04x"
+              % (", ".join(state for state, frame in cut.outcomes), reply_value(cut)), flush=True)
+        return reply_value(cut) in (167, 64)
+    case.check("a gain read carried out just before rst_n completes with 167 or the reset value 64", cut_read)
     return case
 
 
@@ -2052,6 +2404,37 @@ def case_idle():
     settled = case.configure(ring_at(start), mover_writes)
     bursts = {(1, 7, 3): range(SLOT_WORDS - 30, SLOT_WORDS + 42)}
     run_through_slot(case, moving, clk_at(settled + RING_DELAY) + 16, 36, 60, bursts)
+
+    # User 5 of slice 3 reads fingers 0 and 1, one index every 24 cycles,
+    # which the picks left by the movers allow. A slower pace would let the
+    # rejoined finger's lead force reads between the words of finger 0.
+    # Finger 1 loses word 1889, so that word 1890 breaks its pair order,
+    # then takes the pilot of slot 1 and sends 45 words of that slot as fast
+    # as its stream allows. Its words 32 to 44 overwrite words 0 to 12 of
+    # slot 1 long before the reader moves there, and finger 0 completes
+    # slot 0 and sends the first 45 words of slot 1.
+    rejoining, rejoin_writes = case.add_users([(3, 5, 0x03)])
+    begin = clk_at(case.configure(settled + 12, rejoin_writes) + RING_DELAY) + 16
+    steady, rejoiner = rejoining[3, 5][:2]
+    burst = 45
+    pace = 24
+    for finger in (steady, rejoiner):
+        case.release(finger.stream, begin, finger.pilot(0))
+    for n in range(SLOT_WORDS):
+        case.release(steady.stream, begin + pace * (n + 1), steady.symbol(0, n), slack=4)
+        if n <= 1890 and n != 1889:
+            case.release(rejoiner.stream, begin + pace * (n + 1), rejoiner.symbol(0, n), slack=4)
+    case.release(steady.stream, begin + pace * SLOT_WORDS + pace // 2, steady.pilot(1), slack=4)
+    for n in range(burst):
+        case.release(steady.stream, begin + pace * (SLOT_WORDS + 1 + n), steady.symbol(1, n), slack=4)
+    rejoined_at = begin + pace * 1892
+    case.release(rejoiner.stream, rejoined_at, rejoiner.pilot(1), slack=400)
+    ahead = [rejoiner.symbol(1, n) for n in range(burst)]
+    for n, word in enumerate(ahead):
+        case.release(rejoiner.stream, rejoined_at + 2 + 2 * n, word, slack=400)
+    broken = begin + pace * 1891
+    rejoin_before = case.read("slice3", OVERFLOWS, ring_at(begin + pace * 1800), label="overflows before the rejoin")
+    case.lay_out()
     case.deliver()
 
     # A scale write for the stopped user waits as pending until the user
@@ -2108,6 +2491,20 @@ def case_idle():
                == [(n, rcode) for n in range(100, 140) for rcode in (0, 1)])
     case.check("the finger that goes ahead in slice 1 overflows, and the read-back shows it",
                lambda result: 0 < result.counters[1][3] == reply_value(counted[3 * SLICES + 1]))
+
+    def rejoin_counted(result):
+        slots = [slot for slot in result.slots if slot[:2] == (3, 5)]
+        seeds = [index for index, slot in enumerate(slots) if slot[5]]
+        taken = [slot for slot in slots[seeds[-1]:] if slot[4] >> 1 & 1 and slot[2] < 13]
+        written = next(cycle for cycle, word in case.words[rejoiner.stream].items() if word == ahead[-1])
+        rise = reply_value(counted[3 * SLICES + 3]) - reply_value(rejoin_before)
+        print("idle: slice 3 user 5 reads %d times from places that finger 1's words 32 to 44 overwrote, "
+              "and its overflow counter rises by %d" % (len(taken), rise), flush=True)
+        return transfer_cycle("slice3", rejoin_before.attempts[-1]) < broken \
+            and len(seeds) == 2 and len(taken) == 26 and written < slots[seeds[-1]][6] and rise >= 13
+    case.check("a rejoined finger's words 32 to 44 of the next slot overwrite its words 0 to 12, which the user "
+               "reads 26 times after its slot move, and the overflow counter counts at least these 13 overwrites",
+               rejoin_counted)
     return case
 
 
