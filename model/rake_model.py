@@ -29,6 +29,7 @@ RING_WRITE = 1
 RING_READ = 2
 DONE_BIT = 0x04
 BUSY_BIT = 0x02
+READ_HOLD = 64
 
 SEQUENCE_ERRORS = 0
 MISSING_FINGERS = 1
@@ -152,14 +153,19 @@ class RingNode:
         self.request = 0
         self.ack_meta = 0
         self.ack_sync = 0
+        self.ready_meta = 0
+        self.ready_sync = 0
         self.buffer = None
+        self.buffer_age = 0
+        self.collected = False
         self.loaded = None
 
     def clock(self, in_valid, in_data, port):
         request = self.request
         ack_sync = self.ack_sync
-        idle = not request and not ack_sync
+        idle = not request and not ack_sync and self.ready_sync
         self.loaded = None
+        self.collected = False
 
         # Decide a frame when byte 3 is in the input register
         if self.in_valid:
@@ -168,11 +174,17 @@ class RingNode:
             else:
                 self.loaded = self.decide(self.in_data, idle)
 
-        # Finish a transfer once the acknowledge is seen
+        # Finish a transfer once the acknowledge is seen, and age the read
+        # buffer until its read collects it
         if request and ack_sync:
             self.request = 0
-            if not self.held_write:
-                self.buffer = (self.held_address, port.read_data)
+        if request and ack_sync and not self.held_write:
+            self.buffer = (self.held_address, port.read_data)
+            self.buffer_age = 0
+        elif self.collected or self.buffer_age == READ_HOLD - 1:
+            self.buffer = None
+        elif self.buffer is not None:
+            self.buffer_age += 1
 
         # Shift the output register
         if self.loaded is not None:
@@ -193,6 +205,8 @@ class RingNode:
         self.in_data = in_data if in_valid else 0
         self.ack_sync = self.ack_meta
         self.ack_meta = port.ack
+        self.ready_sync = self.ready_meta
+        self.ready_meta = port.ready
 
     def decide(self, last_byte, idle):
         header, address, data_high = self.frame
@@ -214,12 +228,12 @@ class RingNode:
                 header |= BUSY_BIT
             return [header, address, data_high, data_low]
 
-        # Take a read
+        # Take a read. A miss starts a transfer only into an empty buffer.
         if self.buffer is not None and self.buffer[0] == address:
             data = self.buffer[1]
-            self.buffer = None
+            self.collected = True
             return [header | DONE_BIT, address, data >> 8 & 0xFF, data & 0xFF]
-        if idle:
+        if idle and self.buffer is None:
             self.start(0, address, 0)
         return [header | BUSY_BIT, address, data_high, data_low]
 
@@ -234,13 +248,20 @@ class RingPort:
     """The clk side of a ring node's transfer."""
 
     def __init__(self):
+        # The read data register has no reset
+        self.read_data = 0
         self.clear()
 
     def clear(self):
         self.request_meta = 0
         self.request_sync = 0
         self.ack = 0
-        self.read_data = 0
+        self.write_open = 0
+        self.ready = 0
+
+    def active(self):
+        """Whether the register bus carries a transfer in this cycle."""
+        return (self.request_sync and not self.ack) or self.write_open
 
     def clock(self, done, data, node):
         if self.request_sync and not self.ack:
@@ -248,10 +269,17 @@ class RingPort:
                 self.ack = 1
                 if not node.held_write:
                     self.read_data = data
-        elif not self.request_sync and self.ack:
+            elif node.held_write:
+                self.ack = 1
+                self.write_open = 1
+        elif self.write_open:
+            if done:
+                self.write_open = 0
+        elif not self.request_sync:
             self.ack = 0
         self.request_sync = self.request_meta
         self.request_meta = node.request
+        self.ready = 1
 
 
 class Slice:
@@ -541,7 +569,7 @@ class Slice:
         bus_done = False
         bus_data = 0
         bus_write = None
-        if port.request_sync and not port.ack:
+        if port.active():
             bus_done = True
             if node.held_write:
                 bus_write = (node.held_address, node.held_data)
@@ -812,7 +840,7 @@ class TopLevel:
         data = 0
         load = None
         read_unit = None
-        if port.request_sync and not port.ack:
+        if port.active():
             address = node.held_address
             if node.held_write:
                 if address < 0x80:

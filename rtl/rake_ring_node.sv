@@ -12,11 +12,13 @@ module rake_ring_node (
   output logic [7:0]  xfer_addr,
   output logic [15:0] xfer_wdata,
   input  logic        xfer_ack,
-  input  logic [15:0] xfer_rdata
+  input  logic [15:0] xfer_rdata,
+  input  logic        xfer_ready
 );
 
   import rake_pkg::RING_WRITE;
   import rake_pkg::RING_READ;
+  import rake_pkg::READ_HOLD;
 
   logic        in_valid_reg;
   logic [7:0]  in_data_reg;
@@ -26,7 +28,9 @@ module rake_ring_node (
   logic [7:0]  frame_data_high;
 
   logic        ack_sync;
+  logic        ready_sync;
   logic        read_valid;
+  logic [5:0]  read_age;
   logic [7:0]  read_address;
   logic [15:0] read_data;
 
@@ -41,6 +45,7 @@ module rake_ring_node (
   logic        taken;
   logic        idle;
   logic        read_hit;
+  logic        read_expired;
   logic        start_write;
   logic        start_read;
   logic        return_read;
@@ -86,11 +91,14 @@ module rake_ring_node (
   assign done_bit = frame_header[2];
   assign busy_bit = frame_header[1];
   assign taken = (hop == 3'd0) && (command == RING_WRITE || command == RING_READ) && !done_bit && !busy_bit;
-  assign idle = !xfer_req && !ack_sync;
+  assign idle = !xfer_req && !ack_sync && ready_sync;
   assign read_hit = read_valid && (read_address == frame_address);
+  assign read_expired = (read_age == 6'(READ_HOLD - 1));
 
+  // Start a read only into an empty buffer. Replacing data that its read
+  // has not collected lets two reads in flight evict each other forever.
   assign start_write = frame_end && taken && (command == RING_WRITE) && idle;
-  assign start_read = frame_end && taken && (command == RING_READ) && !read_hit && idle;
+  assign start_read = frame_end && taken && (command == RING_READ) && !read_valid && idle;
   assign return_read = frame_end && taken && (command == RING_READ) && read_hit;
 
   // Build the outgoing frame
@@ -134,12 +142,19 @@ module rake_ring_node (
     end
   end
 
-  // Synchronize the acknowledge
+  // Synchronize the acknowledge and the clk side's ready bit
   rake_sync u_ack_sync (
     .clk(clk_ring),
     .rst_n(rst_ring_n),
     .d(xfer_ack),
     .q(ack_sync)
+  );
+
+  rake_sync u_ready_sync (
+    .clk(clk_ring),
+    .rst_n(rst_ring_n),
+    .d(xfer_ready),
+    .q(ready_sync)
   );
 
   // Raise the request, drop it on the acknowledge
@@ -163,18 +178,22 @@ module rake_ring_node (
     end
   end
 
-  // Fill the read buffer, empty it on return
+  // Fill the read buffer, empty it on return or when it has aged out
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       read_valid <= 1'b0;
+      read_age <= 6'd0;
       read_address <= 8'd0;
       read_data <= 16'd0;
     end else if (xfer_req && ack_sync && !xfer_write) begin
       read_valid <= 1'b1;
+      read_age <= 6'd0;
       read_address <= xfer_addr;
       read_data <= xfer_rdata;
-    end else if (return_read) begin
+    end else if (return_read || read_expired) begin
       read_valid <= 1'b0;
+    end else if (read_valid) begin
+      read_age <= read_age + 6'd1;
     end
   end
 

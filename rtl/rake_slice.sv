@@ -31,6 +31,7 @@ module rake_slice (
   logic [15:0] xfer_wdata;
   logic        xfer_ack;
   logic [15:0] xfer_rdata;
+  logic        xfer_ready;
   logic        bus_valid;
   logic        bus_write;
   logic [7:0]  bus_addr;
@@ -128,7 +129,8 @@ module rake_slice (
     .xfer_addr(xfer_addr),
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
-    .xfer_rdata(xfer_rdata)
+    .xfer_rdata(xfer_rdata),
+    .xfer_ready(xfer_ready)
   );
 
   rake_ring_port u_ring_port (
@@ -140,6 +142,7 @@ module rake_slice (
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
     .xfer_rdata(xfer_rdata),
+    .xfer_ready(xfer_ready),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

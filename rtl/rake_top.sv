@@ -38,6 +38,7 @@ module rake_top (
   logic [15:0] xfer_wdata;
   logic        xfer_ack;
   logic [15:0] xfer_rdata;
+  logic        xfer_ready;
   logic        bus_valid;
   logic        bus_write;
   logic [7:0]  bus_addr;
@@ -178,7 +179,8 @@ module rake_top (
     .xfer_addr(xfer_addr),
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
-    .xfer_rdata(xfer_rdata)
+    .xfer_rdata(xfer_rdata),
+    .xfer_ready(xfer_ready)
   );
 
   rake_ring_port u_ring_port (
@@ -190,6 +192,7 @@ module rake_top (
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
     .xfer_rdata(xfer_rdata),
+    .xfer_ready(xfer_ready),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

@@ -104,8 +104,8 @@ reason = "lockup latch between the last clk flop and the first clk_ring flop of 
 # Configuration ring)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.xfer_req_reg"]
-reason = "the transfer request and its acknowledge each cross through a two-flop synchronizer of rake_sync"
+from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.u_ready_sync.d_reg", "u_ring_node.xfer_req_reg"]
+reason = "the transfer request, its acknowledge and the clk side's ready bit each cross through a two-flop synchronizer of rake_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -123,19 +123,19 @@ reason = "rst_n is released through the clk domain's reset synchronizer"
 scheme = "qualified"
 from = ["u_ring_node.xfer_rdata[*]_reg"]
 to = ["u_ring_node.read_data[*]_reg"]
-reason = "read data is held from the acknowledge until the request falls, and is taken only after the synchronized acknowledge"
+reason = "read data is held from the acknowledge until the next transfer, and is taken only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["bus_addr[*]_reg", "bus_write_reg"]
 to = ["u_regs.shadow_gain[*]_reg", "u_regs.shadow_map[*]_reg", "u_ring_node.xfer_rdata[*]_reg"]
-reason = "address and direction are held while the request is up, and are used only after the synchronized request"
+reason = "address and direction are held from before the request until the acknowledge has fallen, and are used only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["bus_wdata[*]_reg"]
 to = ["u_regs.shadow_gain[*]_reg", "u_regs.shadow_map[*]_reg"]
-reason = "write data is held while the request is up, and is written only after the synchronized request"
+reason = "write data is held from before the request until the acknowledge has fallen, and is written only after the synchronized request"
 
 [[crossing]]
 scheme = "static"

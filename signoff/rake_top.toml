@@ -89,8 +89,8 @@ reason = "lockup latch between the last clk flop and the first clk_ring flop of 
 # Configuration ring)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.xfer_req_reg"]
-reason = "the transfer request and its acknowledge each cross through a two-flop synchronizer of rake_sync"
+from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.u_ready_sync.d_reg", "u_ring_node.xfer_req_reg"]
+reason = "the transfer request, its acknowledge and the clk side's ready bit each cross through a two-flop synchronizer of rake_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -120,9 +120,9 @@ reason = "the last chain ends on whichever clk_ring flop its placement order put
 scheme = "qualified"
 from = ["u_ring_node.xfer_rdata[*]_reg"]
 to = ["u_ring_node.read_data[*]_reg"]
-reason = "read data is held from the acknowledge until the request falls, and is taken only after the synchronized acknowledge"
+reason = "read data is held from the acknowledge until the next transfer, and is taken only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["bus_addr[*]_reg", "bus_write_reg", "bus_wdata[*]_reg"]
-reason = "address, direction and write data are held while the request is up, and the top's registers, skip counters, LLR units and state SRAMs use them only after the synchronized request"
+reason = "address, direction and write data are held from before the request until the acknowledge has fallen, and the top's registers, skip counters, LLR units and state SRAMs use them only after the synchronized request, or while a write taken after it stays open"
