@@ -137,10 +137,106 @@ def test_ring_frames():
     assert len(result.ring_out) == 16
 
 
+def outcome(frames, start):
+    """Whether the frame sent at `start` came back done or busy."""
+    header = frames[start + 25][0]
+    return "done" if header & rake_model.DONE_BIT else "busy" if header & rake_model.BUSY_BIT else "passed"
+
+
+def test_reads_in_flight():
+    print("test: reads of different addresses in flight to one node")
+    clk = [stim(0), stim(0)] + [stim()] * 1998
+    sends = [
+        (20, 0x10), (26, 0x0B),    # two reads, each sent again 29 cycles later
+        (49, 0x10), (55, 0x0B),
+        (78, 0x10), (84, 0x0B),
+        (150, 0x11),               # a read that is never sent again
+        (170, 0x12), (217, 0x12),  # decided while the buffer still holds 0x11
+        (221, 0x13),               # decided after the buffer has aged out
+        (250, 0x13), (254, 0x12),
+    ]
+    frames = [(start, [0x88, address, 0x00, 0x00]) for start, address in sends]
+    result = rake_model.simulate(clk, ring_lines(320, frames))
+    returned = returned_frames(result)
+    seen = [outcome(returned, start) for start, address in sends]
+    print("  outcomes", seen)
+    assert seen == ["busy", "busy", "done", "busy", "busy", "done",
+                    "busy", "busy", "busy", "busy", "done", "busy"]
+    assert returned[78 + 25][2:] == [0x00, 0x00]
+    assert returned[84 + 25][2:] == [0x00, 0xFF]
+    assert returned[250 + 25][2:] == [0x00, 0x00]
+
+
+def test_busy_while_clk_in_reset():
+    print("test: writes decided around an rst_n of 300 cycles")
+    clk = [stim(0), stim(0)] + [stim()] * 398 + [stim(0)] * 300 + [stim()] * 1300
+    writes = [
+        (66, [0x40, 0x03, 0x00, 0x11]),   # slice 0 decides at the second edge after the fall
+        (71, [0x40, 0x04, 0x00, 0x22]),   # and at the seventh
+        (114, [0x48, 0x05, 0x00, 0x33]),  # slice 1 at the second edge after clk edge k + 2
+        (105, [0x58, 0x06, 0x00, 0x44]),  # slice 2 at the third
+    ]
+    reads = [(180, 0x80, 0x03), (186, 0x88, 0x05), (260, 0x80, 0x04), (266, 0x98, 0x06)]
+    frames = writes + [(start, [byte0, address, 0x00, 0x00]) for start, byte0, address in reads]
+    frames += [(start + 40, [byte0, address, 0x00, 0x00]) for start, byte0, address in reads]
+    result = rake_model.simulate(clk, ring_lines(400, frames))
+    returned = returned_frames(result)
+    seen = [outcome(returned, start) for start, frame in writes]
+    values = [returned[start + 65][3] for start, byte0, address in reads]
+    print("  write outcomes", seen, "values read back", ["%02x" % value for value in values])
+    assert seen == ["done", "busy", "busy", "done"]
+    assert values == [0x11, 0x40, 0x40, 0x44]
+
+
+def test_open_scale_write_and_ring_reset():
+    print("test: a scale write waiting for the pending register over rst_ring_n")
+    clk = [stim(0), stim(0)] + [stim()] * 2498
+    clk[800] = stim(words=((0, pilot(0, 0, 0, 100, 0)),))
+    for n in range(2):
+        clk[1400 + n] = stim(words=((0, symbol(0, 0, 0, WORD_DATA)),))
+    frames = [
+        (4, [0x50, 0x00, 0x10, 0x00]),    # scales of slice 0 user 0, codes 0 and 1
+        (12, [0x50, 0x01, 0x10, 0x00]),
+        (20, [0x48, 0x08, 0x00, 0x01]),   # user 0 maps finger 0 alone, in slice 0
+        (28, [0x40, 0x08, 0x00, 0x01]),
+        (145, [0x50, 0x00, 0x20, 0x00]),  # waits in the pending register for the first symbol
+        (170, [0x50, 0x04, 0x06, 0x00]),  # user 1 code 0: done, then open behind it
+        (300, [0x90, 0x04, 0x00, 0x00]),  # noise of user 1 code 0 after the direct write
+        (330, [0x90, 0x04, 0x00, 0x00]),
+    ]
+    lines = ring_lines(400, frames)
+    for cycle in (210, 211):
+        lines[cycle] &= ~(1 << 9)
+    result = rake_model.simulate(clk, lines)
+    returned = returned_frames(result)
+    print("  scale writes", outcome(returned, 145), outcome(returned, 170), "noise read", returned[355])
+    assert outcome(returned, 145) == "done"
+    assert outcome(returned, 170) == "done"
+    assert returned[355] == [0x84, 0x04, 0x00, 0x00]
+
+
+def test_read_just_before_clk_reset():
+    print("test: a read carried out 47.7 ns before rst_n falls")
+    # Slice 2 decides the read at ring edge 99 and carries it out in clk
+    # cycle 575. rst_n falls at line 581, after the ring side's first
+    # acknowledge flop and before the read buffer is filled.
+    clk = [stim(0), stim(0)] + [stim()] * 579 + [stim(0)] * 6 + [stim()] * 1413
+    frames = [(10, [0x58, 0x05, 0x00, 0xA7]), (80, [0x98, 0x05, 0x00, 0x00]), (120, [0x98, 0x05, 0x00, 0x00])]
+    result = rake_model.simulate(clk, ring_lines(200, frames))
+    returned = returned_frames(result)
+    print("  read frames", returned[105], returned[145])
+    assert outcome(returned, 80) == "busy"
+    assert returned[145] == [0x84, 0x05, 0x00, 0xA7]
+
+
 TESTS = [
     test_isolated_word_latency_and_arithmetic,
     test_missing_scale_is_an_error,
     test_ring_frames,
+    test_reads_in_flight,
+    test_busy_while_clk_in_reset,
+    test_open_scale_write_and_ring_reset,
+    test_read_just_before_clk_reset,
 ]
 
 
