@@ -247,14 +247,15 @@ reset either domain alone, and the other domain keeps its state.
 Reset            Effect
 ================ ===========================================================
 ``rst_n``        clears finger and user states, estimates, status counters,
-                 pipelines, the phase register and pending scale writes.
-                 Gain factors return to 64 and finger maps to 0xFF. The
+                 pipelines, the phase register, pending scale writes and
+                 the scale writes that wait for them. Gain factors return to 64 and finger maps to 0xFF. The
                  contents of the deskew and state SRAMs, and so the scales,
-                 are kept.
+                 are kept. The ring nodes answer busy while the ``clk``
+                 logic is in reset.
 ``rst_ring_n``   clears the ring nodes' byte pipelines, read buffers and
                  requests. Settings and counters on the ``clk`` side are
-                 kept, and a transfer that the ``clk`` side has already seen
-                 completes with its intended values.
+                 kept, and a write that the ``clk`` side has taken is
+                 carried out with its intended values.
 ================ ===========================================================
 
 While a domain is in reset its inputs are ignored and its outputs are 0. When
@@ -648,17 +649,24 @@ never happens:
    ``map_allowed`` bit, at the output of your synchronizer, was 1 in ring
    cycle ``r - 1``.
 4. Assert ``rst_n`` only while no map write is in the ring, except as in
-   rule 5, and send map writes only while ``rst_n`` is high. Every map is
-   0xFF after ``rst_n`` and every user idle, so write the maps again under
-   rule 2.
-5. Assert ``rst_ring_n`` alone only while no map write is in the ring. To
-   reset the ring with a map write in it, for example when a frame does not
-   come back, hold ``rst_n`` low over the whole time that ``rst_ring_n`` is
-   low, asserting it no later and releasing it no earlier, and write the
-   maps again under rule 2. The ring reset clears the node's request while
-   the ``clk`` side is in reset, so the write is never carried out late. A
-   ring reset alone could leave the block and the generator with different
-   maps, and nothing would show it.
+   rule 5. A map write that a slice has started but not yet carried out
+   when ``rst_n`` falls is carried out after the release, and the generator
+   has discarded its notice by then. Let byte 0 of a map write enter the
+   ring only in a ring cycle that begins after ``rst_n`` has risen. The
+   slice then decides it after the few ring cycles past the release in
+   which it still answers busy (Interface specification, Clocks, cycles and
+   resets). Every map is 0xFF after ``rst_n`` and every user idle, so write
+   the maps again under rule 2.
+5. Assert ``rst_ring_n`` alone only while no map write is in the ring. A
+   ring reset alone can cut a map write that its node has already decided,
+   and the slice carries it out only if its ``clk`` side took the request
+   before the reset, so the block and the generator could hold different
+   maps, and nothing would show it. To reset the ring with a map write in
+   it, for example when a frame does not come back, hold ``rst_n`` low over
+   the whole time that ``rst_ring_n`` is low, asserting it no later and
+   releasing it no earlier, and write the maps again under rules 2 and 4.
+   The ring reset then clears the node's request while the ``clk`` side is
+   in reset, so the write is never carried out late.
 
 The margin behind rule 3 is derived as follows. ``map_allowed`` is 1 for
 cycle ``c`` only when no sampling point of the user can come before cycle

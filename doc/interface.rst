@@ -95,14 +95,34 @@ A reset of one domain alone leaves the other domain's state as it was:
 
 * ``rst_n`` clears the finger and user states, the estimates, the settings
   (back to their reset values), the status counters, the pipelines, the top's
-  phase register and the pending scale writes. SRAM contents are kept. A ring
-  transfer whose request is still high when the reset ends is carried out
-  afterwards as a new request.
-* ``rst_ring_n`` clears the ring nodes' byte pipelines and read buffers and the
-  ring side's request. The held address and data of a transfer are not reset,
-  so a transfer that the ``clk`` side has already seen completes with the
-  intended values. After the reset a node starts no transfer until its
-  synchronized acknowledge is low.
+  phase register, the pending scale writes and a scale write that waits for
+  the pending register. SRAM contents and the ring ports' read data are
+  kept.
+* ``rst_ring_n`` clears the ring nodes' byte pipelines, read buffers and
+  requests. The held direction, address and data of a transfer are not reset.
+  The ``clk`` side keeps a write that it has taken until it has carried it
+  out, and a read that the reset cuts is dropped.
+
+Each ring node sees the ``clk`` side's reset through a two-flop synchronizer
+on ``clk_ring`` and starts no transfer while it sees the reset. A node can
+still start a transfer on a frame that it decides at the first or second
+``clk_ring`` edge after ``rst_n`` falls. From the third edge on it answers
+busy to every write and to every read that misses its read buffer, up to and
+including the second ``clk_ring`` edge after ``clk`` edge ``k+2``, at which
+the ``clk`` logic takes its first values. A frame that it decides from the
+third ``clk_ring`` edge after edge ``k+2`` on is taken as usual. Either bound
+moves one edge later when the synchronizer's first flop misses the change at
+the edge that follows it.
+
+A transfer that a node started before the reset and that the ``clk`` side
+had not taken, including one started at those first two edges, waits for
+the end of the reset and is carried out as a new request, in cycle ``k+4`` at
+the earliest. So is a transfer whose acknowledge the reset clears before the
+ring side's first synchronizer flop has taken it. A write carried out just
+before the reset is then written once more and holds its value over the
+reset, and a read returns the value after the reset (64 for a gain factor).
+Once the ring side has taken the acknowledge, the transfer is over, and a
+read returns the value that was read before the reset.
 
 Symbol streams
 --------------
@@ -776,17 +796,22 @@ list the word of cycle ``a``. The generator clears its state while
 takes words from cycle ``k + 2`` on, as the block does. It places nothing
 before the first ``rst_n``.
 
-A map write that the ``clk`` side has not carried out when ``rst_n`` is
-asserted is carried out after the release as a new request, in cycle
-``k + 4`` at the earliest, and one carried out before is undone by the reset.
-Neither can be told from the notice, so no map write may be in the ring
-while ``rst_n`` is low, except with ``rst_ring_n`` as below. The generator
-discards notices in cycles before ``k + 2``.
+A map write that the slice carried out before ``rst_n`` is undone by the
+reset, and one that reaches the slice while it answers busy (Clocks, cycles
+and resets) is not carried out. A map write that the slice started but had
+not carried out when ``rst_n`` fell, which includes one decided at the first
+two ``clk_ring`` edges after the fall, is carried out after the release as a
+new request, in cycle ``k + 4`` at the earliest. The notice cannot tell
+these apart, and the generator discards notices in cycles before ``k + 2``,
+so no map write may be in the ring while ``rst_n`` is low, except with
+``rst_ring_n`` as below. A map write whose byte 0 enters the ring in a ring
+cycle that begins after ``rst_n`` has risen reaches its slice after the busy
+time and is taken as usual.
 
 ``rst_ring_n`` alone leaves every ``clk`` state and so the placement as it
 was. A map write in the ring can then be lost with its frame, or, if the
 node had taken it, be carried out or not, depending on whether the ``clk``
-side saw the request before the reset cleared it. The notice may then be
+side took the request before the reset cleared it. The notice may then be
 wrong, and the generator cannot see it. If the block and the generator hold
 different shadows at the user's next sampling point, the slice's placement
 is lost. The check against ``llr_valid`` shows this only once the picks'
@@ -900,29 +925,50 @@ are taken as a new frame, and the framing stays shifted until the next gap.
 After ``rst_ring_n``, send nothing until every node has left reset, and then
 start with byte 0 of a frame.
 
-Transfers. Each node has one transfer to its ``clk`` side at a time. It is idle
-when its request and its synchronized acknowledge are both low.
+Transfers. Each node has one transfer to its ``clk`` side at a time and one
+read buffer. It is idle when its request and its synchronized acknowledge are
+both low and it does not see the ``clk`` side in reset (Clocks, cycles and
+resets).
 
 * A write that the node takes starts a transfer if the node is idle and
   leaves with done = 1. Otherwise it leaves with busy = 1 and you send it again.
 * A read that the node takes returns the read buffer with done = 1 if the
-  buffer holds data for the frame's address, and empties the buffer. Otherwise, if the node is idle,
-  it starts a read transfer of that address; either way the frame leaves with
-  busy = 1 and you send it again later.
+  buffer holds data for the frame's address, and empties the buffer.
+  Otherwise the frame leaves with busy = 1 and you send it again later. If
+  the node is idle and the buffer is empty, the read starts a transfer of its
+  address.
+
+The buffer is filled when the read transfer completes and waits for its read.
+A read of its address that the node decides at any of the 64 ``clk_ring``
+edges after the fill collects the data, and at the 64th edge the buffer is
+emptied if no read has. Until then every read of another address leaves busy
+and starts no transfer, so the node serves reads one at a time and no read
+loses its data to another. Send every read that comes back busy again so that
+its byte 0 is at ``ring_in`` at most 26 ring cycles after it came back at
+``ring_out``. With no write to the node in flight, a read that finds the node
+idle and its buffer empty is then done on its next pass, and each of ``n``
+reads in flight to one node is done within ``2n`` passes. A read that you stop
+sending keeps the other reads waiting for up to 64 ring cycles.
 
 A transfer raises the request from a register, with address, data and
 direction in registers that have no reset and stay stable until the
-acknowledge. The ``clk`` side synchronizes the request through two flops.
-In the first cycle in which the synchronized request is high and its
-acknowledge low, it carries out the transfer and raises the acknowledge. For a
-read, the data is held with the acknowledge. The ring side synchronizes the
-acknowledge through two flops, drops the request when it sees it high (and
-fills the read buffer for a read), and is idle once the synchronized
-acknowledge is low again. The ``clk`` side drops the acknowledge in the first
-cycle in which the synchronized request is low.
+acknowledge has fallen again. The ``clk`` side synchronizes the request
+through two flops. In the first cycle in which the synchronized request is
+high and its acknowledge low, it takes the transfer and presents it to its
+registers. It raises the acknowledge at the end of that cycle for a write,
+and at the end of the cycle in which a read completes for a read, whose data
+it holds beside the acknowledge. A write that does not complete in that
+cycle stays open on the ``clk`` side and is presented again in every cycle
+until it completes. The ring side
+synchronizes the acknowledge through two flops, drops the request when it
+sees it high (and fills the read buffer for a read), and is idle once the
+synchronized acknowledge is low again. The ``clk`` side drops the
+acknowledge in the first cycle in which the synchronized request is low and
+no write is open. It also shows that its logic is out of reset in a
+register, which the ring side synchronizes through two flops.
 
 A ring write takes effect in the shadow copy at the end of the ``clk`` cycle in
-which the ``clk`` side carries it out. A top scale write waits there until the
+which the ``clk`` side carries it out. A top scale write stays open until the
 pending register is free.
 
 Slice registers
@@ -962,7 +1008,10 @@ and unused addresses read 0.
 
 A scale write is taken (done) when the top node starts its transfer. While
 the unit's pending register is full, that transfer stays open, so the frames
-that follow it to the top come back busy.
+that follow it to the top come back busy. An open scale write is carried out
+when the pending register frees, even after ``rst_ring_n`` alone. ``rst_n``
+drops it together with the pending scale, unless its acknowledge is so
+recent that the ring side has not yet taken it (Clocks, cycles and resets).
 
 Where requests meet
 -------------------
@@ -987,6 +1036,9 @@ Noise write and ring read of port A  The ring read wins; the noise update is
 Merged scale write and ring read     The merged write wins; the ring read waits
 Scale write while one is pending     The ring transfer waits, and the ring sees
                                      the top busy
+Reads of different addresses in      The node serves them one at a time. A read
+flight to one node                   that misses leaves busy while the buffer
+                                     holds another read's data (Transfers)
 Ring write and the user's slot       The active copy takes the shadow as it
 boundary in one cycle                was in that cycle, so the write applies
                                      from the next boundary

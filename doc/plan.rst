@@ -259,9 +259,12 @@ tuning. The flow tunes on nominal arrivals, without the variation derates.
 
 Ring settings cross to ``clk`` by a request and acknowledge pair, each through
 a two-flop synchronizer (``rake_sync``) in the receiving domain, with the
-address and data held stable until the acknowledge. Each level releases its
-resets through separate synchronizers (``rake_reset_sync``). A reset of one
-domain leaves the other domain's state as it was. The cycle rules of both
+address and data held stable until the acknowledge has fallen. A third
+synchronized bit shows the ring side that the ``clk`` side is out of reset,
+so that a node takes no transfer while the logic behind it is in reset.
+Each level releases its resets through separate synchronizers
+(``rake_reset_sync``). A reset of one domain leaves the other domain's
+state as it was. The cycle rules of both
 resets are given in the Interface specification (section Clocks, cycles and
 resets).
 
