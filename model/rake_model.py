@@ -153,17 +153,15 @@ class RingNode:
         self.request = 0
         self.ack_meta = 0
         self.ack_sync = 0
-        self.ready_meta = 0
-        self.ready_sync = 0
         self.buffer = None
         self.buffer_age = 0
         self.collected = False
         self.loaded = None
 
-    def clock(self, in_valid, in_data, port):
+    def clock(self, in_valid, in_data, port, ready):
         request = self.request
         ack_sync = self.ack_sync
-        idle = not request and not ack_sync and self.ready_sync
+        idle = not request and not ack_sync and ready
         self.loaded = None
         self.collected = False
 
@@ -205,8 +203,6 @@ class RingNode:
         self.in_data = in_data if in_valid else 0
         self.ack_sync = self.ack_meta
         self.ack_meta = port.ack
-        self.ready_sync = self.ready_meta
-        self.ready_meta = port.ready
 
     def decide(self, last_byte, idle):
         header, address, data_high = self.frame
@@ -257,7 +253,6 @@ class RingPort:
         self.request_sync = 0
         self.ack = 0
         self.write_open = 0
-        self.ready = 0
 
     def active(self):
         """Whether the register bus carries a transfer in this cycle."""
@@ -279,7 +274,6 @@ class RingPort:
             self.ack = 0
         self.request_sync = self.request_meta
         self.request_meta = node.request
-        self.ready = 1
 
 
 class Slice:
@@ -926,6 +920,9 @@ class RakeModel:
         self.ring_meta = 0
         self.ring_held = 0
         self.ring_in_reset = False
+        # Every level's ready synchronizer on clk_ring, reset by rst_n
+        self.ready_meta = 0
+        self.ready_held = 0
 
     def record_llr(self, cycle, source, stream, data, label):
         if cycle < self.result.clk_cycles:
@@ -943,6 +940,8 @@ class RakeModel:
                 self.clk_in_reset = True
             self.clk_meta = 0
             self.clk_held = 0
+            self.ready_meta = 0
+            self.ready_held = 0
         else:
             self.clk_in_reset = False
 
@@ -985,6 +984,12 @@ class RakeModel:
             self.ring_in_reset = False
 
     def ring_edge(self, edge):
+        # Step the ready synchronizer, which rst_ring_n does not reset
+        ready = self.ready_held
+        if not self.clk_in_reset:
+            self.ready_held = self.ready_meta
+            self.ready_meta = 1
+
         line = self.ring[edge]
         if not line >> 9 & 1:
             return
@@ -995,8 +1000,8 @@ class RakeModel:
 
         nodes = self.nodes
         for index in range(len(nodes) - 1, 0, -1):
-            nodes[index].clock(nodes[index - 1].out_valid, nodes[index - 1].out_data, self.ports[index])
-        nodes[0].clock(line >> 8 & 1, line & 0xFF, self.ports[0])
+            nodes[index].clock(nodes[index - 1].out_valid, nodes[index - 1].out_data, self.ports[index], ready)
+        nodes[0].clock(line >> 8 & 1, line & 0xFF, self.ports[0], ready)
 
         last = nodes[-1]
         result = self.result

@@ -28,7 +28,6 @@ module rake_ring_node (
   logic [7:0]  frame_data_high;
 
   logic        ack_sync;
-  logic        ready_sync;
   logic        read_valid;
   logic [5:0]  read_age;
   logic [7:0]  read_address;
@@ -91,7 +90,7 @@ module rake_ring_node (
   assign done_bit = frame_header[2];
   assign busy_bit = frame_header[1];
   assign taken = (hop == 3'd0) && (command == RING_WRITE || command == RING_READ) && !done_bit && !busy_bit;
-  assign idle = !xfer_req && !ack_sync && ready_sync;
+  assign idle = !xfer_req && !ack_sync && xfer_ready;
   assign read_hit = read_valid && (read_address == frame_address);
   assign read_expired = (read_age == 6'(READ_HOLD - 1));
 
@@ -142,19 +141,12 @@ module rake_ring_node (
     end
   end
 
-  // Synchronize the acknowledge and the clk side's ready bit
+  // Synchronize the acknowledge
   rake_sync u_ack_sync (
     .clk(clk_ring),
     .rst_n(rst_ring_n),
     .d(xfer_ack),
     .q(ack_sync)
-  );
-
-  rake_sync u_ready_sync (
-    .clk(clk_ring),
-    .rst_n(rst_ring_n),
-    .d(xfer_ready),
-    .q(ready_sync)
   );
 
   // Raise the request, drop it on the acknowledge

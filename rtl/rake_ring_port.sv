@@ -9,7 +9,6 @@ module rake_ring_port (
   input  logic [15:0] xfer_wdata,
   output logic        xfer_ack,
   output logic [15:0] xfer_rdata,
-  output logic        xfer_ready,
   output logic        bus_valid,
   output logic        bus_write,
   output logic [7:0]  bus_addr,
@@ -29,15 +28,6 @@ module rake_ring_port (
     .d(xfer_req),
     .q(req_sync)
   );
-
-  // Tell the ring side that the clk logic is out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      xfer_ready <= 1'b0;
-    end else begin
-      xfer_ready <= 1'b1;
-    end
-  end
 
   // Present a new request, or a write still open, to the register bus. The
   // ring side keeps the fields stable until the acknowledge has fallen.

@@ -107,6 +107,16 @@ module rake_slice (
     .rst_n_sync(rst_ring_sync_n)
   );
 
+  // Hold the ring node busy from the moment rst_n falls until two clk_ring
+  // edges after it rises. The clk logic has left reset by then, because it
+  // needs two clk edges and a clk_ring period is longer than three.
+  rake_reset_sync u_clk_ready_sync (
+    .clk(clk_ring),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(xfer_ready)
+  );
+
   // Register the slot phase from the top
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -142,7 +152,6 @@ module rake_slice (
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
     .xfer_rdata(xfer_rdata),
-    .xfer_ready(xfer_ready),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

@@ -69,6 +69,16 @@ module rake_top (
     .rst_n_sync(rst_ring_sync_n)
   );
 
+  // Hold the ring node busy from the moment rst_n falls until two clk_ring
+  // edges after it rises. The clk logic has left reset by then, because it
+  // needs two clk edges and a clk_ring period is longer than three.
+  rake_reset_sync u_clk_ready_sync (
+    .clk(clk_ring),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(xfer_ready)
+  );
+
   // Toggle the slot phase, so that the two slices of a unit alternate
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -192,7 +202,6 @@ module rake_top (
     .xfer_wdata(xfer_wdata),
     .xfer_ack(xfer_ack),
     .xfer_rdata(xfer_rdata),
-    .xfer_ready(xfer_ready),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),

@@ -89,8 +89,8 @@ reason = "lockup latch between the last clk flop and the first clk_ring flop of 
 # Configuration ring)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.u_ready_sync.d_reg", "u_ring_node.xfer_req_reg"]
-reason = "the transfer request, its acknowledge and the clk side's ready bit each cross through a two-flop synchronizer of rake_sync"
+from = ["u_ring_node.u_ack_sync.d_reg", "u_ring_node.xfer_req_reg"]
+reason = "the transfer request and its acknowledge each cross through a two-flop synchronizer of rake_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -103,6 +103,12 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.held_reg", "u_reset_sync.meta_reg"]
 reason = "rst_n is released through the top's clk-domain reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_ready_sync.held_reg", "u_clk_ready_sync.meta_reg"]
+reason = "rst_n also resets the top's ready synchronizer on clk_ring, which holds the ring node busy until two clk_ring edges after the release"
 
 [[crossing]]
 scheme = "other"
