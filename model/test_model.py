@@ -169,14 +169,16 @@ def test_reads_in_flight():
 
 def test_busy_while_clk_in_reset():
     print("test: writes decided around an rst_n of 300 cycles")
-    clk = [stim(0), stim(0)] + [stim()] * 398 + [stim(0)] * 300 + [stim()] * 1300
+    # rst_n falls at line 401, between ring edges 69 and 70, and rises at
+    # line 701, before ring edges 122, 123 and 124
+    clk = [stim(0), stim(0)] + [stim()] * 399 + [stim(0)] * 300 + [stim()] * 1300
     writes = [
-        (66, [0x40, 0x03, 0x00, 0x11]),   # slice 0 decides at the second edge after the fall
-        (71, [0x40, 0x04, 0x00, 0x22]),   # and at the seventh
-        (114, [0x48, 0x05, 0x00, 0x33]),  # slice 1 at the second edge after clk edge k + 2
-        (105, [0x58, 0x06, 0x00, 0x44]),  # slice 2 at the third
+        (65, [0x40, 0x03, 0x00, 0x11]),   # slice 0 decides at the last edge before the fall
+        (61, [0x48, 0x04, 0x00, 0x22]),   # slice 1 at the first edge after it
+        (104, [0x58, 0x05, 0x00, 0x33]),  # slice 2 at the second edge after the rise
+        (100, [0x60, 0x06, 0x00, 0x44]),  # slice 3 at the third
     ]
-    reads = [(180, 0x80, 0x03), (186, 0x88, 0x05), (260, 0x80, 0x04), (266, 0x98, 0x06)]
+    reads = [(180, 0x80, 0x03), (186, 0x88, 0x04), (260, 0x98, 0x05), (266, 0xA0, 0x06)]
     frames = writes + [(start, [byte0, address, 0x00, 0x00]) for start, byte0, address in reads]
     frames += [(start + 40, [byte0, address, 0x00, 0x00]) for start, byte0, address in reads]
     result = rake_model.simulate(clk, ring_lines(400, frames))
@@ -186,6 +188,82 @@ def test_busy_while_clk_in_reset():
     print("  write outcomes", seen, "values read back", ["%02x" % value for value in values])
     assert seen == ["done", "busy", "busy", "done"]
     assert values == [0x11, 0x40, 0x40, 0x44]
+
+
+# Nodes in ring order with their hop counts
+NODE_HOPS = (("slice0", 0), ("slice1", 1), ("top", 2), ("slice2", 3), ("slice3", 4))
+
+
+def ring_edge_ps(edge):
+    return rake_model.RING_EDGE_PS + rake_model.RING_PERIOD_PS * edge
+
+
+def first_edge_after(moment_ps):
+    return -(-(moment_ps - rake_model.RING_EDGE_PS) // rake_model.RING_PERIOD_PS)
+
+
+def decided_at(edge, hops):
+    """Ring line at which a frame starts so that the node `hops` down the
+    ring decides it at ring edge `edge`."""
+    return edge - 4 - 5 * hops
+
+
+def refused_writes_case(offsets=range(1, 11)):
+    """rst_n pulses of 200 clk cycles, one for each offset. In each, every
+    node decides a write `offset` ring edges after the fall, and a second
+    write at the third edge after the rise. Each slice then reads back the
+    gain factor of the first write."""
+    pulses = []
+    frames = []
+    lines = [stim(0), stim(0)]
+    for index, offset in enumerate(offsets):
+        first_edge = 60 + 140 * index
+        fall = -(-(ring_edge_ps(first_edge - 1) + 1) // rake_model.CLK_PERIOD_PS)
+        rise = fall + 200
+        lines += [stim()] * (fall - len(lines)) + [stim(0)] * (rise - fall)
+        assert first_edge_after(rake_model.CLK_PERIOD_PS * fall) == first_edge
+        third_edge = first_edge_after(rake_model.CLK_PERIOD_PS * rise) + 2
+
+        refused = []
+        taken = []
+        for node, hops in NODE_HOPS:
+            if node == "top":
+                early = [0x40 | hops << 3, offset, 0x11, offset]
+                late = [0x40 | hops << 3, 0x20 + offset, 0x22, offset]
+            else:
+                early = [0x40 | hops << 3, offset % 8, 0x00, 0x20 + offset]
+                late = [0x40 | hops << 3, (offset + 4) % 8, 0x00, 0x60 + offset]
+            refused.append(decided_at(first_edge + offset - 1, hops))
+            taken.append(decided_at(third_edge, hops))
+            frames += [(refused[-1], early), (taken[-1], late)]
+
+        reads = []
+        for position, (node, hops) in enumerate(NODE_HOPS[:2] + NODE_HOPS[3:]):
+            read = [0x80 | hops << 3, offset % 8, 0x00, 0x00]
+            reads.append(third_edge + 10 + 6 * position)
+            frames += [(reads[-1], read), (reads[-1] + 35, read)]
+        pulses.append((offset, refused, taken, reads))
+    ring_count = 60 + 140 * len(pulses) + 40
+    starts = sorted(start for start, frame in frames)
+    assert all(later - earlier >= 4 for earlier, later in zip(starts, starts[1:]))
+    lines += [stim()] * (ring_count * rake_model.RING_PERIOD_PS // rake_model.CLK_PERIOD_PS + 200 - len(lines))
+    return lines, ring_lines(ring_count, frames), pulses
+
+
+def test_writes_refused_after_clk_reset_falls():
+    print("test: writes to every node decided 1 to 10 ring edges after rst_n falls")
+    clk, ring, pulses = refused_writes_case()
+    result = rake_model.simulate(clk, ring)
+    returned = returned_frames(result)
+    for offset, refused, taken, reads in pulses:
+        early = [outcome(returned, start) for start in refused]
+        late = [outcome(returned, start) for start in taken]
+        values = [returned[start + 60][3] for start in reads]
+        print("  offset %d: early writes %s, writes after the release %s, gains read back %s"
+              % (offset, " ".join(early), " ".join(late), " ".join("%02x" % value for value in values)))
+        assert early == ["busy"] * 5
+        assert late == ["done"] * 5
+        assert values == [0x40] * 4
 
 
 def test_open_scale_write_and_ring_reset():
@@ -235,6 +313,7 @@ TESTS = [
     test_ring_frames,
     test_reads_in_flight,
     test_busy_while_clk_in_reset,
+    test_writes_refused_after_clk_reset_falls,
     test_open_scale_write_and_ring_reset,
     test_read_just_before_clk_reset,
 ]
