@@ -248,10 +248,11 @@ Reset            Effect
 ================ ===========================================================
 ``rst_n``        clears finger and user states, estimates, status counters,
                  pipelines, the phase register, pending scale writes and
-                 the scale writes that wait for them. Gain factors return to 64 and finger maps to 0xFF. The
-                 contents of the deskew and state SRAMs, and so the scales,
-                 are kept. The ring nodes answer busy while the ``clk``
-                 logic is in reset.
+                 the scale writes that wait for them. Gain factors return
+                 to 64 and finger maps to 0xFF. The contents of the deskew
+                 and state SRAMs, and so the scales, are kept. The ring
+                 nodes answer busy from the first ``clk_ring`` edge after
+                 the fall up to and including the second after the rise.
 ``rst_ring_n``   clears the ring nodes' byte pipelines, read buffers and
                  requests. Settings and counters on the ``clk`` side are
                  kept, and a write that the ``clk`` side has taken is
@@ -653,10 +654,10 @@ never happens:
    when ``rst_n`` falls is carried out after the release, and the generator
    has discarded its notice by then. Let byte 0 of a map write enter the
    ring only in a ring cycle that begins after ``rst_n`` has risen. The
-   slice then decides it after the few ring cycles past the release in
-   which it still answers busy (Interface specification, Clocks, cycles and
-   resets). Every map is 0xFF after ``rst_n`` and every user idle, so write
-   the maps again under rule 2.
+   slice then decides it after the two ``clk_ring`` edges past the release
+   at which it still answers busy (Interface specification, Clocks, cycles
+   and resets). Every map is 0xFF after ``rst_n`` and every user idle, so
+   write the maps again under rule 2.
 5. Assert ``rst_ring_n`` alone only while no map write is in the ring. A
    ring reset alone can cut a map write that its node has already decided,
    and the slice carries it out only if its ``clk`` side took the request

@@ -103,26 +103,36 @@ A reset of one domain alone leaves the other domain's state as it was:
   The ``clk`` side keeps a write that it has taken until it has carried it
   out, and a read that the reset cuts is dropped.
 
-Each ring node sees the ``clk`` side's reset through a two-flop synchronizer
-on ``clk_ring`` and starts no transfer while it sees the reset. A node can
-still start a transfer on a frame that it decides at the first or second
-``clk_ring`` edge after ``rst_n`` falls. From the third edge on it answers
-busy to every write and to every read that misses its read buffer, up to and
-including the second ``clk_ring`` edge after ``clk`` edge ``k+2``, at which
-the ``clk`` logic takes its first values. A frame that it decides from the
-third ``clk_ring`` edge after edge ``k+2`` on is taken as usual. Either bound
-moves one edge later when the synchronizer's first flop misses the change at
-the edge that follows it.
+Each level also has a reset synchronizer on ``clk_ring`` that ``rst_n``
+asserts at once and that releases two ``clk_ring`` edges after ``rst_n``
+rises. Its output is the ready bit of the level's ring node. A node answers
+busy to every write, and to every read that misses its read buffer, that it
+decides from the first ``clk_ring`` edge after ``rst_n`` falls up to and
+including the second ``clk_ring`` edge after ``rst_n`` rises, and starts no
+transfer for them. From the third edge after the rise it takes frames as
+usual, or from the fourth when the synchronizer's first flop misses the rise
+at the first edge. The ``clk`` logic leaves reset within two ``clk`` edges
+of the rise (17.4 ns at 115.2 MHz, three edges when its synchronizer misses
+the first), and the second ``clk_ring`` edge comes at least one ``clk_ring``
+period (50 ns) after the rise, so a node never takes a transfer before the
+``clk`` logic can carry it out as long as the ``clk_ring`` period is longer
+than three ``clk`` periods.
+
+A ``clk_ring`` edge that comes with the fall of ``rst_n`` itself, before the
+reset has cleared the ready bit, still sees the node ready. The frame that
+the node decides there can leave done or busy, and its request need not
+agree with the status bit, because the fall is not synchronized to
+``clk_ring``. A frame decided at an earlier edge is taken as usual.
 
 A transfer that a node started before the reset and that the ``clk`` side
-had not taken, including one started at those first two edges, waits for
-the end of the reset and is carried out as a new request, in cycle ``k+4`` at
-the earliest. So is a transfer whose acknowledge the reset clears before the
-ring side's first synchronizer flop has taken it. A write carried out just
-before the reset is then written once more and holds its value over the
-reset, and a read returns the value after the reset (64 for a gain factor).
-Once the ring side has taken the acknowledge, the transfer is over, and a
-read returns the value that was read before the reset.
+had not taken waits for the end of the reset and is carried out as a new
+request, in cycle ``k+4`` at the earliest. So is a transfer whose
+acknowledge the reset clears before the ring side's first synchronizer flop
+has taken it. A write carried out just before the reset is then written
+once more and holds its value over the reset, and a read returns the value
+after the reset (64 for a gain factor). Once the ring side has taken the
+acknowledge, the transfer is over, and a read returns the value that was
+read before the reset.
 
 Symbol streams
 --------------
@@ -798,9 +808,8 @@ before the first ``rst_n``.
 
 A map write that the slice carried out before ``rst_n`` is undone by the
 reset, and one that reaches the slice while it answers busy (Clocks, cycles
-and resets) is not carried out. A map write that the slice started but had
-not carried out when ``rst_n`` fell, which includes one decided at the first
-two ``clk_ring`` edges after the fall, is carried out after the release as a
+and resets) is not carried out. A map write that the slice took before
+``rst_n`` fell but had not carried out is carried out after the release as a
 new request, in cycle ``k + 4`` at the earliest. The notice cannot tell
 these apart, and the generator discards notices in cycles before ``k + 2``,
 so no map write may be in the ring while ``rst_n`` is low, except with
@@ -927,8 +936,7 @@ start with byte 0 of a frame.
 
 Transfers. Each node has one transfer to its ``clk`` side at a time and one
 read buffer. It is idle when its request and its synchronized acknowledge are
-both low and it does not see the ``clk`` side in reset (Clocks, cycles and
-resets).
+both low and its ready bit is high (Clocks, cycles and resets).
 
 * A write that the node takes starts a transfer if the node is idle and
   leaves with done = 1. Otherwise it leaves with busy = 1 and you send it again.
@@ -964,8 +972,7 @@ synchronizes the acknowledge through two flops, drops the request when it
 sees it high (and fills the read buffer for a read), and is idle once the
 synchronized acknowledge is low again. The ``clk`` side drops the
 acknowledge in the first cycle in which the synchronized request is low and
-no write is open. It also shows that its logic is out of reset in a
-register, which the ring side synchronizes through two flops.
+no write is open.
 
 A ring write takes effect in the shadow copy at the end of the ``clk`` cycle in
 which the ``clk`` side carries it out. A top scale write stays open until the

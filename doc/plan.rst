@@ -259,14 +259,19 @@ tuning. The flow tunes on nominal arrivals, without the variation derates.
 
 Ring settings cross to ``clk`` by a request and acknowledge pair, each through
 a two-flop synchronizer (``rake_sync``) in the receiving domain, with the
-address and data held stable until the acknowledge has fallen. A third
-synchronized bit shows the ring side that the ``clk`` side is out of reset,
-so that a node takes no transfer while the logic behind it is in reset.
-Each level releases its resets through separate synchronizers
-(``rake_reset_sync``). A reset of one domain leaves the other domain's
-state as it was. The cycle rules of both
-resets are given in the Interface specification (section Clocks, cycles and
-resets).
+address and data held stable until the acknowledge has fallen. Each level
+releases its resets through separate synchronizers (``rake_reset_sync``),
+and a third one on ``clk_ring``, which ``rst_n`` asserts at once, gives the
+ring node its ready bit, so that a node takes no transfer while the logic
+behind it is in reset. The ``clk`` logic leaves reset within two ``clk``
+edges of the rise of ``rst_n`` (17.4 ns, or three edges when its
+synchronizer misses the first) and the ready bit rises at the second
+``clk_ring`` edge, at least one 50 ns ``clk_ring`` period after the rise, so
+a node never takes a transfer before the ``clk`` logic can carry it out as
+long as the ``clk_ring`` period is longer than three ``clk`` periods. A
+reset of one domain leaves the other domain's state as it was. The cycle
+rules of both resets are given in the Interface specification (section
+Clocks, cycles and resets).
 
 Modes and scan
 --------------
