@@ -282,6 +282,15 @@ to a shadow copy. The active copy takes the shadow at the edge that ends the
 cycle in which the user's reader moves to a new slot, and in every cycle in
 which the user is idle. The scheduler reads the active copies at the pick.
 
+On a clean channel the estimate settles at ``256 c / G`` (Decision-directed
+update), where ``c`` is the finger's channel in sample units per unit of the
+16QAM levels. Choose ``G`` for the sample level so that this value fits in 12
+bits, that is ``G > |c| / 8`` on each axis. With ``G`` = 0 the reference ``R``
+is 0, so the slicer decides every axis as an outer level by its sign alone,
+and the update has no restoring term. Each contributing finger's estimate
+then grows by ``p >>> 10`` at every symbol until it saturates, and the LLRs
+are of no use. Set ``G`` = 0 only for a user whose LLRs you discard.
+
 Scheduler
 ~~~~~~~~~
 
@@ -363,7 +372,15 @@ the slot used:
 
 * ``p = s * conj(d)``: ``pI = sI*dI + sQ*dQ``, ``pQ = sQ*dI - sI*dQ``
 * ``eI = 256*pI - G*hI*D``, ``eQ = 256*pQ - G*hQ*D``
-* ``h <- (sat12(hI + (eI >>> 10)), sat12(hQ + (eQ >>> 10)))``
+* ``k`` = 0 for ``G`` below 64, 1 for ``G`` from 64 to 127 and 2 for ``G`` from
+  128 to 255
+* ``h <- (sat12(hI + (eI >>> (10 + k))), sat12(hQ + (eQ >>> (10 + k))))``
+
+A clean sample is ``s = c*d``, so ``e = G*D*(256*c/G - h)``, and each symbol
+multiplies the estimate's error by ``1 - G*D / 2**(10 + k)``. The shift by
+``k`` keeps that factor between -0.13 and 1 for every ``G`` and ``D``, so the
+estimate settles instead of diverging as it would for large ``G`` with a
+fixed shift.
 
 Fingers with ``C[f]`` = 0 keep their estimates. A finger that misses the
 first slot of a slot period therefore keeps its estimate from the previous

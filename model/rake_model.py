@@ -77,6 +77,14 @@ def slicer(value, reference):
     return -3, 1, 1
 
 
+def update_shift(gain):
+    if gain >= 128:
+        return 12
+    if gain >= 64:
+        return 11
+    return 10
+
+
 def axis_llrs(value, reference):
     magnitude = abs(value)
     if magnitude <= 2 * reference:
@@ -502,8 +510,9 @@ class Slice:
         level_i, sign_i, outer_i = slicer(sum_i, reference)
         level_q, sign_q, outer_q = slicer(sum_q, reference)
 
-        # Update the contributing fingers
+        # Update the contributing fingers with a step normalized by G
         power = level_i * level_i + level_q * level_q
+        shift = update_shift(gain)
         base = slot.user * FINGERS
         updates = []
         for finger, sample_i, sample_q, h_i, h_q in samples:
@@ -511,7 +520,7 @@ class Slice:
             product_q = sample_q * level_i - sample_i * level_q
             error_i = 256 * product_i - gain * h_i * power
             error_q = 256 * product_q - gain * h_q * power
-            updates.append((base + finger, sat(h_i + (error_i >> 10), 12), sat(h_q + (error_q >> 10), 12)))
+            updates.append((base + finger, sat(h_i + (error_i >> shift), 12), sat(h_q + (error_q >> shift), 12)))
         slot.updates = updates
 
         pair = 1 if slot.ridx % 3 == 2 else 0

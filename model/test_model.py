@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Reference model self-check
 
+import cmath
 import os
+import random
 import sys
 import traceback
 
@@ -89,19 +91,20 @@ def test_isolated_word_latency_and_arithmetic():
     assert first[0] - LAST_WORD_CYCLE in (17, 18)
     assert first[3] == 0x79E13C5B
 
-    # Code 1 uses the updated estimate: e = (-2560, 5120) gives h = (97, 5).
-    # Then z = (-36000, 56320), R = 18868, decision (-1, 3), z_i = -563, z_q = 880,
-    # r = 294, LLRs -563, 25, 1172, -292 saturate or round to -128, 6, 127, -72.
+    # Code 1 uses the updated estimate: G = 64 shifts e by 11, so
+    # e = (-2560, 5120) gives h = (98, 2). Then z = (-38080, 55680), R = 19216,
+    # decision (-1, 3), z_i = -595, z_q = 870, r = 300, LLRs -595, 5, 1140, -270
+    # saturate or round to -128, 1, 127, -66.
     assert second[1] == LAST_WORD_CYCLE
     assert second[2] == 0
     assert second[0] - LAST_WORD_CYCLE in (25, 26)
     assert second[0] - first[0] == 8
-    assert second[3] == 0xB87F0680
+    assert second[3] == 0xBE7F0180
 
-    # Noise of code 1: e = (-563 + 294, 880 - 882), (72361 + 4) >> 4 = 4522 and
-    # 0 + (4522 >> 4) = 282
+    # Noise of code 1: e = (-595 + 300, 870 - 900), (87025 + 900) >> 4 = 5495 and
+    # 0 + (5495 >> 4) = 343
     assert frames[185] == [0x82, 0x01, 0x00, 0x00]
-    assert frames[225] == [0x84, 0x01, 0x01, 0x1A]
+    assert frames[225] == [0x84, 0x01, 0x01, 0x57]
 
 
 def test_missing_scale_is_an_error():
@@ -137,10 +140,42 @@ def test_ring_frames():
     assert len(result.ring_out) == 16
 
 
+def test_update_settles_for_every_gain_range():
+    print("test: decision loop of eight fingers on clean 16QAM at the edges of each shift range")
+    rng = random.Random(5)
+    for gain in (1, 63, 64, 127, 128, 255):
+        unit = 8 if gain == 1 else 24
+        channels = [cmath.rect(0.8 * unit, rng.uniform(0.0, 6.283)) for _ in range(8)]
+        target = [256 * channel / gain for channel in channels]
+        estimates = [(round(value.real), round(value.imag)) for value in target]
+        wrong = 0
+        for step in range(400):
+            point = complex(rng.choice((-3, -1, 1, 3)), rng.choice((-3, -1, 1, 3)))
+            slot = rake_model.Slot()
+            slot.user, slot.ridx, slot.rcode, slot.rpar, slot.pick = 0, 0, 0, 0, step
+            slot.gain, slot.mask, slot.source = gain, 0xFF, step
+            slot.words = []
+            for channel in channels:
+                sample = point * channel
+                slot.words.append((round(sample.imag) & 0xFF) << 8 | (round(sample.real) & 0xFF))
+            slot.estimate_i = [value[0] for value in estimates]
+            slot.estimate_q = [value[1] for value in estimates]
+            rake_model.Slice(0).combine(slot)
+            if (slot.cmb.level_i, slot.cmb.level_q) != (point.real, point.imag):
+                wrong += 1
+            estimates = [(value_i, value_q) for _, value_i, value_q in slot.updates]
+        error = max(abs(complex(*value) - goal) for value, goal in zip(estimates, target))
+        print("  G %3d: shift %d, %d wrong decisions, largest estimate error %.1f of %.0f"
+              % (gain, rake_model.update_shift(gain), wrong, error, abs(target[0])))
+        assert wrong == 0
+        assert error < 0.1 * abs(target[0]) + 2
+
+
 TESTS = [
     test_isolated_word_latency_and_arithmetic,
     test_missing_scale_is_an_error,
     test_ring_frames,
+    test_update_settles_for_every_gain_range,
 ]
 
 

@@ -39,13 +39,26 @@ module rake_update (
   assign wait_channel_i = wait_estimate[1][11:0];
   assign wait_channel_q = wait_estimate[1][23:12];
 
+  // Normalize the step by the top bits of G. The error of h is scaled by
+  // 1 - G D / 2**(10 + k) at each symbol, which stays above -0.13 for D up
+  // to 18 with k = 0, 1 or 2 for G below 64, below 128 and from 128 on.
+  // Shift h by k here, so that the select stays off the first step.
+  logic [1:0]         wait_shift;
+  logic signed [13:0] wait_scaled_i;
+  logic signed [13:0] wait_scaled_q;
+
+  assign wait_shift = gain[7] ? 2'd2 : (gain[6] ? 2'd1 : 2'd0);
+  assign wait_scaled_i = 14'(wait_channel_i) <<< wait_shift;
+  assign wait_scaled_q = 14'(wait_channel_q) <<< wait_shift;
+
   // Register the finger for the first step
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
-  logic signed [11:0] channel_i;
-  logic signed [11:0] channel_q;
+  logic signed [13:0] channel_i;
+  logic signed [13:0] channel_q;
   logic signed [20:0] gain_channel_i;
   logic signed [20:0] gain_channel_q;
+  logic [1:0]         step_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,13 +68,15 @@ module rake_update (
       channel_q <= '0;
       gain_channel_i <= '0;
       gain_channel_q <= '0;
+      step_shift <= '0;
     end else begin
       sample_i <= wait_sample[1][7:0];
       sample_q <= wait_sample[1][15:8];
-      channel_i <= wait_channel_i;
-      channel_q <= wait_channel_q;
+      channel_i <= wait_scaled_i;
+      channel_q <= wait_scaled_q;
       gain_channel_i <= 21'(gain_used) * 21'(wait_channel_i);
       gain_channel_q <= 21'(gain_used) * 21'(wait_channel_q);
+      step_shift <= wait_shift;
     end
   end
 
@@ -77,12 +92,12 @@ module rake_update (
   assign level_i = sign_i ? (outer_i ? -3'sd3 : -3'sd1) : (outer_i ? 3'sd3 : 3'sd1);
   assign level_q = sign_q ? (outer_q ? -3'sd3 : -3'sd1) : (outer_q ? 3'sd3 : 3'sd1);
 
-  // Split the sum 1024 h + 256 p - G h D, where D = 2 + 8 per outer axis,
-  // over both steps. The first step forms 1024 h - G h D and p, and the
-  // second adds 256 p, because the whole sum does not fit behind the
-  // decision fanout in one cycle. The part without D is formed beside the
-  // decision fanout, so that only one subtraction follows it. Adding the
-  // estimate before the shift gives h + (e >>> 10) exactly.
+  // Split the sum 2**(10 + k) h + 256 p - G h D, where D = 2 + 8 per outer
+  // axis, over both steps. The first step forms 2**(10 + k) h - G h D and
+  // p, and the second adds 256 p, because the whole sum does not fit behind
+  // the decision fanout in one cycle. The part without D is formed beside
+  // the decision fanout, so that only one subtraction follows it. Adding
+  // the estimate before the shift gives h + (e >>> (10 + k)) exactly.
   logic signed [11:0] product_i;
   logic signed [11:0] product_q;
   logic signed [25:0] fixed_i;
@@ -119,6 +134,7 @@ module rake_update (
   logic signed [17:0] base_high_q;
   logic signed [11:0] symbol_i;
   logic signed [11:0] symbol_q;
+  logic [1:0]         total_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,11 +142,13 @@ module rake_update (
       base_high_q <= '0;
       symbol_i <= '0;
       symbol_q <= '0;
+      total_shift <= '0;
     end else begin
       base_high_i <= 18'(base_i >>> 8);
       base_high_q <= 18'(base_q >>> 8);
       symbol_i <= product_i;
       symbol_q <= product_q;
+      total_shift <= step_shift;
     end
   end
 
@@ -144,8 +162,23 @@ module rake_update (
 
   assign total_i = base_high_i + 18'(symbol_i);
   assign total_q = base_high_q + 18'(symbol_q);
-  assign next_i = 16'(total_i >>> 2);
-  assign next_q = 16'(total_q >>> 2);
+
+  always_comb begin
+    case (total_shift)
+      2'd2: begin
+        next_i = 16'(total_i >>> 4);
+        next_q = 16'(total_q >>> 4);
+      end
+      2'd1: begin
+        next_i = 16'(total_i >>> 3);
+        next_q = 16'(total_q >>> 3);
+      end
+      default: begin
+        next_i = 16'(total_i >>> 2);
+        next_q = 16'(total_q >>> 2);
+      end
+    endcase
+  end
 
   always_comb begin
     if (next_i > 16'sd2047) begin
