@@ -210,9 +210,25 @@ the right stream. For an accepted word of finger ``f`` of user ``u``:
   that arrives with ``cnt`` = 1920: dropped, ``sync`` becomes 0 and the
   sequence error counter counts once.
 * Other symbol words: written at index ``cnt``, then ``cnt`` counts up and
-  ``ph`` steps modulo 3. If user ``u`` is running and the word's position (its
-  index, plus 1920 if ``ahead`` is 1) is at least ``ridx + 32``, the word has
-  overwritten an unread word, and the overflow counter counts once.
+  ``ph`` steps modulo 3. If user ``u`` is running and the finger's ``old`` is
+  0, the overflow counter counts the word when it replaces a word that the
+  reader has yet to read, under the conditions below.
+
+With ``n`` the index at which the word is written, the overflow condition
+depends on the finger's flags:
+
+* ``ahead`` = 1: ``n + 1920 >= ridx + 32``.
+* Rejoined (``ahead`` = 0, ``par`` differing from ``rpar``): ``n >= 32``. The
+  finger writes the next slot and gives no word of the slot being read, so
+  only a word that replaces one of its words of the next slot is counted.
+* Otherwise: ``n >= ridx + 32``.
+
+Take ``n + 1`` in place of ``n`` for a finger 4 to 7 that is in ``C`` of a
+pick of its user with ``rcode`` 1 in the previous cycle. That pick has
+already stepped ``ridx``, but its read of the second half is at the SRAM in
+the cycle of this word's write (Slice timing), so the word replaces the one
+that the read takes. An old finger is never read, and its words are not
+counted.
 
 Every accepted word of a user clears that user's idle timer. This includes
 pilots and the symbol words that are then dropped (``sync`` 0 or a sequence
@@ -988,7 +1004,9 @@ Where requests meet
 Case                                Outcome
 =================================== ===========================================
 Write and read of one deskew         The read returns the written word. This
-address in one cycle                 happens only after an overflow.
+address in one cycle                 happens only after an overflow, and the
+                                     counter has counted the write if the
+                                     finger is in the slot's ``C``.
 Leading finger about to overwrite    The user is forced: it is read with the
 an unread word                       missing fingers at zero
 Pilot of a running user's finger     ``ahead`` = 1; the finger counts as having

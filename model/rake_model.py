@@ -293,6 +293,7 @@ class Slice:
         self.idle_deadline = [0] * USERS
         self.idle_check = NEVER
         self.last_pick = [-NEVER] * USERS
+        self.last_step = (-NEVER, 0, 0)
         self.streak_start = [None] * USERS
         self.streak_end = [None] * USERS
         self.ready = [False] * USERS
@@ -454,9 +455,23 @@ class Slice:
         address = user * 64 + (finger >> 2) * 32 + (count & 31)
         self.pin_writes.append((finger & 3, address, (word & 0xFFFFFFFF, edge - 1)))
         self.cnt[i] = count + 1
-        if self.run[user]:
-            position = count + (SLOT_WORDS if self.ahead[i] else 0)
-            if position >= self.ridx[user] + RING_WORDS:
+
+        # Flag a write past the reader's ring. A finger that rejoined
+        # writes the next slot, which the reader has not started, and an old
+        # finger is never read. The second half of a pick that stepped ridx
+        # in the last cycle reads the SRAM in the cycle of this write.
+        if self.run[user] and not self.old[i]:
+            step_edge, step_user, step_mask = self.last_step
+            position = count
+            if step_edge == edge - 1 and step_user == user and finger >= LANES and step_mask >> finger & 1:
+                position += 1
+            if self.ahead[i]:
+                limit = self.ridx[user] + RING_WORDS - SLOT_WORDS
+            elif self.par[i] != self.rpar[user]:
+                limit = RING_WORDS
+            else:
+                limit = self.ridx[user] + RING_WORDS
+            if position >= limit:
                 self.count(OVERFLOWS)
 
     # Datapath
@@ -613,6 +628,7 @@ class Slice:
             else:
                 self.rcode[user] = 0
                 self.stepped.add(user)
+                self.last_step = (edge, user, mask)
                 if user == moved_user:
                     self.ridx[user] = 0
                     self.rpar[user] = moved_rpar

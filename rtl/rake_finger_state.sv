@@ -19,6 +19,10 @@ module rake_finger_state
   input  logic [7:0]       user_start,
   input  logic [7:0]       user_start_par,
   input  logic [7:0]       user_move,
+  input  logic             slot_valid,
+  input  logic [2:0]       slot_user,
+  input  logic             slot_rcode,
+  input  logic [7:0]       slot_mask,
   output logic [63:0]      finger_sync,
   output logic [63:0]      finger_par,
   output logic [63:0][10:0] finger_cnt,
@@ -46,6 +50,9 @@ module rake_finger_state
   logic [7:0][11:0] near_limit;
   logic [7:0][10:0] far_limit;
   logic [7:0]       far_always;
+  logic [7:0][11:0] near_early;
+  logic [7:0][10:0] far_early;
+  logic [7:0]       far_early_always;
 
   function automatic logic [11:0] sat12(input logic [15:0] value);
     if (value[15] && (value[14:11] != 4'hF)) begin
@@ -62,11 +69,15 @@ module rake_finger_state
   endfunction
 
   // Form overflow limits from the read index. A word of a finger that is
-  // ahead sits 1920 places further on, so its limit is ridx - 1888.
+  // ahead sits 1920 places further on, so its limit is ridx - 1888. The
+  // early limits are one lower, for a word that meets a read in flight.
   for (genvar u = 0; u < 8; u++) begin : g_limit
     assign near_limit[u] = {1'b0, user_ridx[u]} + 12'(RING_WORDS);
     assign far_limit[u] = user_ridx[u] - 11'(SLOT_WORDS - RING_WORDS);
     assign far_always[u] = (user_ridx[u] < 11'(SLOT_WORDS - RING_WORDS));
+    assign near_early[u] = {1'b0, user_ridx[u]} + 12'(RING_WORDS - 1);
+    assign far_early[u] = user_ridx[u] - 11'(SLOT_WORDS - RING_WORDS + 1);
+    assign far_early_always[u] = (user_ridx[u] < 11'(SLOT_WORDS - RING_WORDS + 1));
   end
 
   // Look up the addressed finger of each stream
@@ -79,6 +90,12 @@ module rake_finger_state
     logic        cur_old;
     logic        full;
     logic        symbol;
+    logic        rejoined;
+    logic        in_flight;
+    logic [11:0] near;
+    logic [10:0] far;
+    logic        always_far;
+    logic [10:0] rejoin;
     logic        reach;
     logic [31:0] select;
 
@@ -118,10 +135,22 @@ module rake_finger_state
     // the one being read and the finger goes ahead.
     assign word_rollover[s] = cur_sync && !cur_old && full && (cur_par != word_pair[s]);
 
-    // Flag a write past the reader's ring
-    assign reach = cur_ahead ? (far_always[word_user[s]] || (cur_cnt >= far_limit[word_user[s]]))
-                             : ({1'b0, cur_cnt} >= near_limit[word_user[s]]);
-    assign overflow[s] = word_write[s] && user_run[word_user[s]] && reach;
+    // Flag a write past the reader's ring. An old finger is never read, and
+    // a finger that rejoined writes the next slot, which the reader has not
+    // started. The second half of a pick that stepped ridx in the last
+    // cycle reads the SRAM in the cycle of this word's write, so a finger 4
+    // to 7 that the slot register holds in C is held to the early limits.
+    assign rejoined = !cur_ahead && (cur_par != user_rpar[word_user[s]]);
+    assign in_flight = slot_valid && slot_rcode && (slot_user == word_user[s]) && word_finger[s][2]
+                       && slot_mask[{1'b1, word_finger[s][1:0]}];
+    assign near = in_flight ? near_early[word_user[s]] : near_limit[word_user[s]];
+    assign far = in_flight ? far_early[word_user[s]] : far_limit[word_user[s]];
+    assign always_far = in_flight ? far_early_always[word_user[s]] : far_always[word_user[s]];
+    assign rejoin = in_flight ? 11'(RING_WORDS - 1) : 11'(RING_WORDS);
+    assign reach = cur_ahead ? (always_far || (cur_cnt >= far))
+                 : rejoined ? (cur_cnt >= rejoin)
+                 : ({1'b0, cur_cnt} >= near);
+    assign overflow[s] = word_write[s] && user_run[word_user[s]] && !cur_old && reach;
 
     // Pass pilot estimates to the seed registers
     assign seed_write[s] = word_accept[s] && word_pilot[s];
