@@ -74,14 +74,20 @@ module rake_datapath
   // Hold the gain in S+8 and S+9 for the update. Slots are at least two
   // cycles apart, so the next slot loads it only at the end of S+9. The
   // slicer takes its gain from the pipe instead, to keep this fanout off
-  // its longer path.
+  // its longer path. The update's step shift is decoded into a register
+  // of its own, to keep its multiplexer selects off the gain multipliers.
+  // It flags k = 0 and k = 1 and leaves k = 2 implied, because a flag equal
+  // to G[7] would be merged with the gain register.
   logic [7:0] update_gain;
+  logic [1:0] update_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_gain <= '0;
+      update_shift <= '0;
     end else if (valid_pipe[7]) begin
       update_gain <= gain_pipe[7];
+      update_shift <= {!gain_pipe[7][7] && gain_pipe[7][6], !gain_pipe[7][7] && !gain_pipe[7][6]};
     end
   end
 
@@ -213,6 +219,7 @@ module rake_datapath
       .estimate(lane_estimate[lane]),
       .contribute(lane_contribute[lane]),
       .gain(update_gain),
+      .shift(update_shift),
       .decision(decision[lane]),
       .updated(updated_estimate[lane])
     );

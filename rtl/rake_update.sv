@@ -7,6 +7,7 @@ module rake_update (
   input  logic [23:0] estimate,
   input  logic        contribute,
   input  logic [7:0]  gain,
+  input  logic [1:0]  shift,
   input  logic [3:0]  decision,
   output logic [23:0] updated
 );
@@ -42,14 +43,23 @@ module rake_update (
   // Normalize the step by the top bits of G. The error of h is scaled by
   // 1 - G D / 2**(10 + k) at each symbol, which stays above -0.13 for D up
   // to 18 with k = 0, 1 or 2 for G below 64, below 128 and from 128 on.
-  // Shift h by k here, so that the select stays off the first step.
-  logic [1:0]         wait_shift;
+  // The shift input flags k = 0 (bit 0) and k = 1 (bit 1). Shift h by k
+  // here, so that the select stays off the first step.
   logic signed [13:0] wait_scaled_i;
   logic signed [13:0] wait_scaled_q;
 
-  assign wait_shift = gain[7] ? 2'd2 : (gain[6] ? 2'd1 : 2'd0);
-  assign wait_scaled_i = 14'(wait_channel_i) <<< wait_shift;
-  assign wait_scaled_q = 14'(wait_channel_q) <<< wait_shift;
+  always_comb begin
+    if (shift[0]) begin
+      wait_scaled_i = 14'(wait_channel_i);
+      wait_scaled_q = 14'(wait_channel_q);
+    end else if (shift[1]) begin
+      wait_scaled_i = 14'(wait_channel_i) <<< 1;
+      wait_scaled_q = 14'(wait_channel_q) <<< 1;
+    end else begin
+      wait_scaled_i = 14'(wait_channel_i) <<< 2;
+      wait_scaled_q = 14'(wait_channel_q) <<< 2;
+    end
+  end
 
   // Register the finger for the first step
   logic signed [7:0]  sample_i;
@@ -76,7 +86,7 @@ module rake_update (
       channel_q <= wait_scaled_q;
       gain_channel_i <= 21'(gain_used) * 21'(wait_channel_i);
       gain_channel_q <= 21'(gain_used) * 21'(wait_channel_q);
-      step_shift <= wait_shift;
+      step_shift <= shift;
     end
   end
 
@@ -152,11 +162,15 @@ module rake_update (
     end
   end
 
-  // Add 256 p, shift and saturate
+  // Add 256 p, shift and saturate. The bits above the kept field are
+  // checked for each shift beside the field select, so that the select
+  // does not come before the saturation check.
   logic signed [17:0] total_i;
   logic signed [17:0] total_q;
-  logic signed [15:0] next_i;
-  logic signed [15:0] next_q;
+  logic [11:0]        kept_i;
+  logic [11:0]        kept_q;
+  logic               spill_i;
+  logic               spill_q;
   logic [11:0]        updated_i;
   logic [11:0]        updated_q;
 
@@ -164,39 +178,26 @@ module rake_update (
   assign total_q = base_high_q + 18'(symbol_q);
 
   always_comb begin
-    case (total_shift)
-      2'd2: begin
-        next_i = 16'(total_i >>> 4);
-        next_q = 16'(total_q >>> 4);
-      end
-      2'd1: begin
-        next_i = 16'(total_i >>> 3);
-        next_q = 16'(total_q >>> 3);
-      end
-      default: begin
-        next_i = 16'(total_i >>> 2);
-        next_q = 16'(total_q >>> 2);
-      end
-    endcase
-  end
-
-  always_comb begin
-    if (next_i > 16'sd2047) begin
-      updated_i = 12'h7ff;
-    end else if (next_i < -16'sd2048) begin
-      updated_i = 12'h800;
+    if (total_shift[0]) begin
+      kept_i = total_i[13:2];
+      kept_q = total_q[13:2];
+      spill_i = (total_i[17:13] != {5{total_i[17]}});
+      spill_q = (total_q[17:13] != {5{total_q[17]}});
+    end else if (total_shift[1]) begin
+      kept_i = total_i[14:3];
+      kept_q = total_q[14:3];
+      spill_i = (total_i[17:14] != {4{total_i[17]}});
+      spill_q = (total_q[17:14] != {4{total_q[17]}});
     end else begin
-      updated_i = next_i[11:0];
-    end
-
-    if (next_q > 16'sd2047) begin
-      updated_q = 12'h7ff;
-    end else if (next_q < -16'sd2048) begin
-      updated_q = 12'h800;
-    end else begin
-      updated_q = next_q[11:0];
+      kept_i = total_i[15:4];
+      kept_q = total_q[15:4];
+      spill_i = (total_i[17:15] != {3{total_i[17]}});
+      spill_q = (total_q[17:15] != {3{total_q[17]}});
     end
   end
+
+  assign updated_i = spill_i ? (total_i[17] ? 12'h800 : 12'h7ff) : kept_i;
+  assign updated_q = spill_q ? (total_q[17] ? 12'h800 : 12'h7ff) : kept_q;
 
   assign updated = {updated_q, updated_i};
 
