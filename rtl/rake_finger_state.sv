@@ -50,9 +50,10 @@ module rake_finger_state
   logic [7:0][11:0] near_limit;
   logic [7:0][10:0] far_limit;
   logic [7:0]       far_always;
-  logic [7:0][11:0] near_early;
-  logic [7:0][10:0] far_early;
-  logic [7:0]       far_early_always;
+  logic [10:0]      slot_ridx;
+  logic [11:0]      near_early;
+  logic [10:0]      far_early;
+  logic             far_early_always;
 
   function automatic logic [11:0] sat12(input logic [15:0] value);
     if (value[15] && (value[14:11] != 4'hF)) begin
@@ -69,16 +70,19 @@ module rake_finger_state
   endfunction
 
   // Form overflow limits from the read index. A word of a finger that is
-  // ahead sits 1920 places further on, so its limit is ridx - 1888. The
-  // early limits are one lower, for a word that meets a read in flight.
+  // ahead sits 1920 places further on, so its limit is ridx - 1888.
   for (genvar u = 0; u < 8; u++) begin : g_limit
     assign near_limit[u] = {1'b0, user_ridx[u]} + 12'(RING_WORDS);
     assign far_limit[u] = user_ridx[u] - 11'(SLOT_WORDS - RING_WORDS);
     assign far_always[u] = (user_ridx[u] < 11'(SLOT_WORDS - RING_WORDS));
-    assign near_early[u] = {1'b0, user_ridx[u]} + 12'(RING_WORDS - 1);
-    assign far_early[u] = user_ridx[u] - 11'(SLOT_WORDS - RING_WORDS + 1);
-    assign far_early_always[u] = (user_ridx[u] < 11'(SLOT_WORDS - RING_WORDS + 1));
   end
+
+  // Form limits one lower for the user in the slot register, whose
+  // second half may still be read from the SRAM
+  assign slot_ridx = user_ridx[slot_user];
+  assign near_early = {1'b0, slot_ridx} + 12'(RING_WORDS - 1);
+  assign far_early = slot_ridx - 11'(SLOT_WORDS - RING_WORDS + 1);
+  assign far_early_always = (slot_ridx < 11'(SLOT_WORDS - RING_WORDS + 1));
 
   // Look up the addressed finger of each stream
   for (genvar s = 0; s < 2; s++) begin : g_stream
@@ -143,9 +147,9 @@ module rake_finger_state
     assign rejoined = !cur_ahead && (cur_par != user_rpar[word_user[s]]);
     assign in_flight = slot_valid && slot_rcode && (slot_user == word_user[s]) && word_finger[s][2]
                        && slot_mask[{1'b1, word_finger[s][1:0]}];
-    assign near = in_flight ? near_early[word_user[s]] : near_limit[word_user[s]];
-    assign far = in_flight ? far_early[word_user[s]] : far_limit[word_user[s]];
-    assign always_far = in_flight ? far_early_always[word_user[s]] : far_always[word_user[s]];
+    assign near = in_flight ? near_early : near_limit[word_user[s]];
+    assign far = in_flight ? far_early : far_limit[word_user[s]];
+    assign always_far = in_flight ? far_early_always : far_always[word_user[s]];
     assign rejoin = in_flight ? 11'(RING_WORDS - 1) : 11'(RING_WORDS);
     assign reach = cur_ahead ? (always_far || (cur_cnt >= far))
                  : rejoined ? (cur_cnt >= rejoin)
