@@ -1005,8 +1005,9 @@ Case                                Outcome
 =================================== ===========================================
 Write and read of one deskew         The read returns the written word. This
 address in one cycle                 happens only after an overflow, and the
-                                     counter has counted the write if the
-                                     finger is in the slot's ``C``.
+                                     overflow counter has counted the write
+                                     whenever the finger is in the slot's
+                                     ``C``.
 Leading finger about to overwrite    The user is forced: it is read with the
 an unread word                       missing fingers at zero
 Pilot of a running user's finger     ``ahead`` = 1; the finger counts as having
