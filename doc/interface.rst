@@ -240,9 +240,25 @@ the right stream. For an accepted word of finger ``f`` of user ``u``:
   that arrives with ``cnt`` = 1920: dropped, ``sync`` becomes 0 and the
   sequence error counter counts once.
 * Other symbol words: written at index ``cnt``, then ``cnt`` counts up and
-  ``ph`` steps modulo 3. If user ``u`` is running and the word's position (its
-  index, plus 1920 if ``ahead`` is 1) is at least ``ridx + 32``, the word has
-  overwritten an unread word, and the overflow counter counts once.
+  ``ph`` steps modulo 3. If user ``u`` is running and the finger's ``old`` is
+  0, the overflow counter counts the word when it replaces a word that the
+  reader has yet to read, under the conditions below.
+
+With ``n`` the index at which the word is written, the overflow condition
+depends on the finger's flags:
+
+* ``ahead`` = 1: ``n + 1920 >= ridx + 32``.
+* Rejoined (``ahead`` = 0, ``par`` differing from ``rpar``): ``n >= 32``. The
+  finger writes the next slot and gives no word of the slot being read, so
+  only a word that replaces one of its words of the next slot is counted.
+* Otherwise: ``n >= ridx + 32``.
+
+Take ``n + 1`` in place of ``n`` for a finger 4 to 7 that is in ``C`` of a
+pick of its user with ``rcode`` 1 in the previous cycle. That pick has
+already stepped ``ridx``, but its read of the second half is at the SRAM in
+the cycle of this word's write (Slice timing), so the word replaces the one
+that the read takes. An old finger is never read, and its words are not
+counted.
 
 Every accepted word of a user clears that user's idle timer. This includes
 pilots and the symbol words that are then dropped (``sync`` 0 or a sequence
@@ -311,6 +327,15 @@ map ``M`` (8 bits, bit ``f`` maps finger ``f``, reset 0xFF). A ring write goes
 to a shadow copy. The active copy takes the shadow at the edge that ends the
 cycle in which the user's reader moves to a new slot, and in every cycle in
 which the user is idle. The scheduler reads the active copies at the pick.
+
+On a clean channel the estimate settles at ``256 c / G`` (Decision-directed
+update), where ``c`` is the finger's channel in sample units per unit of the
+16QAM levels. Choose ``G`` for the sample level so that this value fits in 12
+bits, that is ``G > |c| / 8`` on each axis. With ``G`` = 0 the reference ``R``
+is 0, so the slicer decides every axis as an outer level by its sign alone,
+and the update has no restoring term. Each contributing finger's estimate
+then grows by ``p >>> 10`` at every symbol until it saturates, and the LLRs
+are of no use. Set ``G`` = 0 only for a user whose LLRs you discard.
 
 Scheduler
 ~~~~~~~~~
@@ -393,7 +418,15 @@ the slot used:
 
 * ``p = s * conj(d)``: ``pI = sI*dI + sQ*dQ``, ``pQ = sQ*dI - sI*dQ``
 * ``eI = 256*pI - G*hI*D``, ``eQ = 256*pQ - G*hQ*D``
-* ``h <- (sat12(hI + (eI >>> 10)), sat12(hQ + (eQ >>> 10)))``
+* ``k`` = 0 for ``G`` below 64, 1 for ``G`` from 64 to 127 and 2 for ``G`` from
+  128 to 255
+* ``h <- (sat12(hI + (eI >>> (10 + k))), sat12(hQ + (eQ >>> (10 + k))))``
+
+A clean sample is ``s = c*d``, so ``e = G*D*(256*c/G - h)``, and each symbol
+multiplies the estimate's error by ``1 - G*D / 2**(10 + k)``. The shift by
+``k`` keeps that factor between -0.13 and 1 for every ``G`` and ``D``, so the
+estimate settles instead of diverging as it would for large ``G`` with a
+fixed shift.
 
 Fingers with ``C[f]`` = 0 keep their estimates. A finger that misses the
 first slot of a slot period therefore keeps its estimate from the previous
@@ -1032,7 +1065,10 @@ Where requests meet
 Case                                Outcome
 =================================== ===========================================
 Write and read of one deskew         The read returns the written word. This
-address in one cycle                 happens only after an overflow.
+address in one cycle                 happens only after an overflow, and the
+                                     overflow counter has counted the write
+                                     whenever the finger is in the slot's
+                                     ``C``.
 Leading finger about to overwrite    The user is forced: it is read with the
 an unread word                       missing fingers at zero
 Pilot of a running user's finger     ``ahead`` = 1; the finger counts as having

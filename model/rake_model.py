@@ -78,6 +78,14 @@ def slicer(value, reference):
     return -3, 1, 1
 
 
+def update_shift(gain):
+    if gain >= 128:
+        return 12
+    if gain >= 64:
+        return 11
+    return 10
+
+
 def axis_llrs(value, reference):
     magnitude = abs(value)
     if magnitude <= 2 * reference:
@@ -307,6 +315,7 @@ class Slice:
         self.idle_deadline = [0] * USERS
         self.idle_check = NEVER
         self.last_pick = [-NEVER] * USERS
+        self.last_step = (-NEVER, 0, 0)
         self.streak_start = [None] * USERS
         self.streak_end = [None] * USERS
         self.ready = [False] * USERS
@@ -468,9 +477,23 @@ class Slice:
         address = user * 64 + (finger >> 2) * 32 + (count & 31)
         self.pin_writes.append((finger & 3, address, (word & 0xFFFFFFFF, edge - 1)))
         self.cnt[i] = count + 1
-        if self.run[user]:
-            position = count + (SLOT_WORDS if self.ahead[i] else 0)
-            if position >= self.ridx[user] + RING_WORDS:
+
+        # Flag a write past the reader's ring. A finger that rejoined
+        # writes the next slot, which the reader has not started, and an old
+        # finger is never read. The second half of a pick that stepped ridx
+        # in the last cycle reads the SRAM in the cycle of this write.
+        if self.run[user] and not self.old[i]:
+            step_edge, step_user, step_mask = self.last_step
+            position = count
+            if step_edge == edge - 1 and step_user == user and finger >= LANES and step_mask >> finger & 1:
+                position += 1
+            if self.ahead[i]:
+                limit = self.ridx[user] + RING_WORDS - SLOT_WORDS
+            elif self.par[i] != self.rpar[user]:
+                limit = RING_WORDS
+            else:
+                limit = self.ridx[user] + RING_WORDS
+            if position >= limit:
                 self.count(OVERFLOWS)
 
     # Datapath
@@ -524,8 +547,9 @@ class Slice:
         level_i, sign_i, outer_i = slicer(sum_i, reference)
         level_q, sign_q, outer_q = slicer(sum_q, reference)
 
-        # Update the contributing fingers
+        # Update the contributing fingers with a step normalized by G
         power = level_i * level_i + level_q * level_q
+        shift = update_shift(gain)
         base = slot.user * FINGERS
         updates = []
         for finger, sample_i, sample_q, h_i, h_q in samples:
@@ -533,7 +557,7 @@ class Slice:
             product_q = sample_q * level_i - sample_i * level_q
             error_i = 256 * product_i - gain * h_i * power
             error_q = 256 * product_q - gain * h_q * power
-            updates.append((base + finger, sat(h_i + (error_i >> 10), 12), sat(h_q + (error_q >> 10), 12)))
+            updates.append((base + finger, sat(h_i + (error_i >> shift), 12), sat(h_q + (error_q >> shift), 12)))
         slot.updates = updates
 
         pair = 1 if slot.ridx % 3 == 2 else 0
@@ -626,6 +650,7 @@ class Slice:
             else:
                 self.rcode[user] = 0
                 self.stepped.add(user)
+                self.last_step = (edge, user, mask)
                 if user == moved_user:
                     self.ridx[user] = 0
                     self.rpar[user] = moved_rpar
