@@ -237,11 +237,11 @@ ring_reset      9,778     ``rst_ring_n`` falling in each ring cycle from one bef
                           computes from its pilot and samples with scale
                           0x0600.
 clk_reset       10,687    ``rst_n`` alone in the middle of the traffic of all 32
-                          users, with a scale write pending and a gain transfer
-                          requested during the reset, and a second gain transfer
-                          whose request rises late in the reset, so that the
-                          ``clk`` side carries the two out after an even and an
-                          odd number of ``clk_ring`` edges. Every finger that was
+                          users, with a scale write pending, a gain write that
+                          the slice takes just before the reset and carries out
+                          after it, and a second gain write sent during the
+                          reset, which comes back busy and is taken when it is
+                          sent again. Every finger that was
                           in sync sends symbol words after the reset and before
                           its next pilot, and the first accepted line carries such
                           a word and a pilot. Before and after the reset the users

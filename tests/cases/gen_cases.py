@@ -2220,21 +2220,18 @@ def case_clk_reset():
                 skip=lambda finger, n, cycle: cycle >= accepted and finger is leaders[finger.slice, USERS - 1]
                 or (cycle == accepted and finger.stream & 1))
 
-    # A scale write that waits in the pending register when the reset
-    # comes, and a gain write whose request is raised while rst_n is low.
-    # A second gain write raises its request later in the reset, so that
-    # the clk side carries it out after an odd number of clk_ring edges
-    # where the first one waits for an even number. The node must hold the
-    # direction of both unchanged over those edges.
+    # Send a scale write that waits in the pending register when the reset
+    # comes, and a gain write that the slice takes just before the reset
+    # and carries out after it
     case.write("top", scale_address(0, 0, 1), 0x0777, ring_at(reset) - 20, label="scale write pending at the reset")
     gain_start = next(start for start in range(ring_at(reset) - 12, ring_at(reset) + 2)
                       if reset + 1 <= transfer_cycle("slice1", start) <= reset + 4)
     case.write("slice1", GAIN_BASE + 3, 0x66, gain_start, pinned=True, label="gain write during the reset")
     case.lay_out()
 
-    # A request held over the reset is carried out at the fourth edge after
-    # the release: two of the reset synchronizer and two of the request
-    # synchronizer
+    # Send a second gain write during the reset. The node answers busy
+    # while the clk logic is in reset, so the write is taken only when it
+    # is sent again after the release.
     carried_ps = CLK_PS * (reset + 6 + 4) + CLK_PS // 2
     late_node, late_start = next((node, start) for node in ("slice0", "slice2", "slice3")
                                  for start in range(ring_at(reset) - 30, ring_at(reset) + 2)
