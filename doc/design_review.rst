@@ -7,7 +7,10 @@ are listed. Findings 1 to 12 come from the review of the architecture, and
 findings 13 to 16 from a second review of the plan after those fixes.
 Findings 17 to 23 come from a review of the LLR placement contract, the
 placement generator and the host rules for finger map writes, and finding
-24 from writing the placement generator from the documents alone. The fixes are
+24 from writing the placement generator from the documents alone. Findings
+25 to 30 come from probes of the finished RTL against the requirements and
+the Interface specification, each with a stimulus that showed the fault on
+the bench. The fixes are
 in the Design plan, the Interface specification and the Integration notes.
 IR runs marked "to be run" do not exist yet.
 
@@ -286,3 +289,62 @@ IR runs marked "to be run" do not exist yet.
        ``llr_valid`` check is stated as blind to swapped users in both
        documents.
      - ``make placement`` (``workload``)
+   * - 25
+     - With the gain factor at 255, the decision-directed update of eight
+       fingers on a clean channel diverges: 3,399 of the 3,840 decisions of
+       a slot are wrong. Each symbol multiplies the estimate's error by
+       ``1 - G*D/1024``, which falls below -1 for outer points from ``G`` of
+       114 on.
+     - High
+     - The update's shift grows with the top bits of ``G`` (10, 11 or 12), so
+       the factor stays between -0.13 and 1 for every ``G`` and ``D``. The
+       loop keeps its 8 cycles. Settings says what ``G`` = 0 does.
+     - ``ring_reset`` (``G`` of 1, 64, 100, 130 and 255), model self-check
+   * - 26
+     - Two reads in flight to one ring node never complete when the second
+       is sent 6 to 20 ring cycles after the first (none done after 61
+       passes): each
+       read's transfer replaces the other's data in the one read buffer
+       before it is collected.
+     - High
+     - A read starts a transfer only into an empty buffer, which keeps its
+       data for 64 ``clk_ring`` edges. Transfers states the bound of ``2n``
+       passes for ``n`` reads in flight.
+     - ``ring`` (four pairs at spacings 6, 7, 8 and 11), model self-check
+   * - 27
+     - With ``rst_n`` low and ``rst_ring_n`` high, a node takes writes and
+       answers done, and the ``clk`` side carries them out after the
+       release, against the requirement that no port accepts a transfer
+       while the logic behind it is in reset.
+     - Medium
+     - A reset synchronizer on ``clk_ring`` that ``rst_n`` asserts at once
+       gives each node a ready bit. The node answers busy from the first
+       ``clk_ring`` edge after the fall to the second after the rise.
+     - ``clk_reset``, model self-check
+   * - 28
+     - A gain read carried out just before ``rst_n`` completes with 0, a
+       value the register never held, because the port's read data is
+       cleared by ``rst_n`` while the ring side still fills its buffer from
+       it.
+     - Medium
+     - The read data register has no reset. Clocks, cycles and resets states
+       which value a read cut by ``rst_n`` returns.
+     - ``clk_reset`` (a read of 167), model self-check
+   * - 29
+     - ``rst_ring_n`` alone drops a top scale write that came back done
+       while it waited for the pending register, because the ``clk`` side
+       presented it only while the synchronized request was high.
+     - Medium
+     - The ``clk`` side acknowledges a write when it takes it and keeps it
+       open until it completes, so the request may fall.
+     - ``ring_reset``, model self-check
+   * - 30
+     - The overflow counter misses overwrites that a read then takes: a
+       code-1 read still in flight at the stepped read index (20 reads, count
+       0), and a rejoined finger writing next-slot words at their bare index
+       (26 reads, count 0).
+     - Low
+     - Finger state counts a word at ``n + 1`` for a finger in the slot's
+       ``C`` behind a code-1 pick, counts a rejoined finger from index 32,
+       and no longer counts an old finger's words.
+     - ``overwrite`` (case a), ``idle`` (case b)
