@@ -1,0 +1,112 @@
+Mends of six RTL faults
+=======================
+
+Probes of the RTL at ``5692d65`` showed six faults, listed with their fixes
+as findings 25 to 30 of the Design review. The mends change
+``rtl/rake_update.sv``, ``rtl/rake_datapath.sv``,
+``rtl/rake_finger_state.sv``, ``rtl/rake_ring_node.sv``,
+``rtl/rake_ring_port.sv`` and the two levels' tops, the reference model to
+match them cycle for cycle, and the Interface specification, the
+Integration notes and the plan where a rule changed.
+
+Tests
+-----
+
+Each fault has a check in one of the bench's twelve runs, written from the
+fault's description and the documents. The check states the outcome
+independently of the model's cycles, so the generator refuses to write a
+case whose expected outputs break it. With the model of ``5692d65`` every
+new check failed:
+
+====== ============== =====================================================
+Fault  Run            Outcome with the model of ``5692d65``
+====== ============== =====================================================
+25     ``ring_reset`` ``G`` of 255 gives 444 of 928 LLRs with the wrong
+                      sign; ``G`` of 1, 64, 100 and 130 give none
+26     ``ring``       no read of the four pairs is done in 8 passes
+27     ``clk_reset``  writes decided 4 to 9 edges after ``rst_n`` falls
+                      come back done, and the gains read 0x44 to 0x48
+28     ``clk_reset``  the read of 167 cut by ``rst_n`` returns 0
+29     ``ring_reset`` the held scale is lost: the word is 0x507a7f3c, with
+                      the old scale, against 0x1e2d3516
+30     ``overwrite``, case a: 20 reads take the overwriting word and the
+       ``idle``       counter stays at 8; case b: 26 reads of overwritten
+                      words and no count
+====== ============== =====================================================
+
+The model self-check (``model/test_model.py``) gained one test for each ring
+fault and one for the update at the edges of each shift range, 9 of 9 pass.
+
+The bench built from the RTL of ``5692d65``, run against the expected
+outputs of ``fb69b00`` (``signoff run --only bench``), fails five runs::
+
+  fail run/test=ring: BENCH FAIL LLR cycle 4733 stream 0: expected 3d51b280, observed 4a51b580
+  fail run/test=ring_reset: BENCH FAIL LLR cycle 2850 stream 1: expected 807f807f, observed 807fb47f
+  fail run/test=clk_reset: BENCH FAIL ring cycle 963: expected 42, observed 44
+  fail run/test=overwrite,verilator+rand+reset+2,verilator+seed+9: BENCH FAIL ring cycle 2867: expected 1c, observed 08
+  fail run/test=idle: BENCH FAIL ring cycle 14156: expected 25, observed 33
+
+Each run shows only its first differences, so this does not show every
+fault on its own. Each mend was also checked alone on its own reproduction
+(outside the repository), before and after:
+
+====== ==================================================== ===============
+Fault  Reproduction                                         Before / after
+====== ==================================================== ===============
+25     eight fingers, clean 16QAM, one slot, ``G`` of 170,  3,714, 3,216,
+       200 and 255: wrong decisions                         3,399 / 0, 0, 0
+26     two reads to slice 1 spaced 4 to 20 ring cycles      fail at 6 to 20
+                                                            / pass
+27     writes to all five nodes decided 1 to 10 edges after 68 ring byte
+       ``rst_n`` falls                                      errors / 0
+28     ``rst_n`` falling 39 to 100 ns after the acknowledge 6 of 9 read 0
+                                                            / 0 of 9
+29     ``rst_ring_n`` low 1 to 4 cycles                     scale lost /
+                                                            applied
+30     case a, case b, and an ahead finger meeting reads    counts 0, 0, 32
+       1888 to 1919                                         / 20, 13, 64
+====== ==================================================== ===============
+
+Function checks at ``fb69b00``
+------------------------------
+
+``signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants``
+passed every check. The twelve runs took 42 s in all, over the 40 s that the
+command asks for, on a machine busy with other runs (35.8 s measured on the
+RTL of ``5692d65`` in a quieter period):
+
+=============================== ====================
+Figure                          Value
+=============================== ====================
+Throughput a slice              57.604 Msym/s
+LLR latency                     26 cycles
+Lines covered                   99.75%
+Branches covered                99.40%
+Mutants, top's draw             29 of 30
+Mutants, control logic          19 of 20
+=============================== ====================
+
+The survivors are ``user_started`` without reset in ``u_slice_2``'s
+scheduler and the stuck-at-0 term of the finger-state lookup, both named
+before in the mutant record. Three mutants fell in lines that the mends
+changed, and all were caught: the node's read start (4, by ``clk_reset``),
+the port's acknowledge (8, by ``latency``) and the rejoined-finger term of
+the overflow rule (23, by ``clk_reset``). The read buffer's age counter, the
+ready synchronizer, the open write and the update's shift drew none.
+
+Weak points
+-----------
+
+* The ready bit is cleared by ``rst_n`` without regard to ``clk_ring``. A
+  frame decided at an edge that comes with the fall can leave done or busy
+  (Clocks, cycles and resets), and no run places the two together.
+* The node's release after ``rst_n`` comes after the ``clk`` logic's only
+  while the ``clk_ring`` period is longer than three ``clk`` periods. The
+  Interface specification states this; no constraint checks it.
+* The bound of ``2n`` passes for ``n`` reads in flight was found over 1,500
+  random trials of the model with up to five reads, not proved.
+* The in-flight rule of the overflow count decides an outcome only in the
+  ``overwrite`` run's case a.
+* At ``G`` of 1 the estimate of a channel at 24 units a constellation unit
+  does not fit 12 bits (Settings gives the bound), and below 64 the loop
+  settles as slowly as before the mend, about 100 symbols at ``G`` of 1.

@@ -64,6 +64,23 @@ flow no longer repeats to the byte at a fixed thread count (Open items).
 CI passed 11 of 11 steps at `f4f8b57`, in a clean clone with an empty
 home; later commits change records, the README and `signoff/pending`.
 
+Main also mends six faults of the RTL that probes showed (Design review,
+findings 25 to 30): the decision-directed update diverged for gain factors
+from about 150 up, two reads in flight to one ring node could livelock, a
+node took transfers while the `clk` logic behind it was in reset, a read cut
+by `rst_n` could return 0, `rst_ring_n` alone could drop a top scale write
+that had come back done, and the overflow counter missed two kinds of
+overwrite. Each has a check in one of the bench's twelve runs, and the RTL
+before the mends fails five of them against the new expected outputs
+(`ring`, `ring_reset`, `clk_reset`, `overwrite` and `idle`; see [the record
+of the mends](runs/rtl_mends.rst)). At `fb69b00` the top's design, bench,
+coverage and mutant checks pass (57.604 Msym/s a slice, 26 cycles, 29 of
+30 and 19 of 20 mutants caught), and CI passed 11 of 11 steps at `04fe02e`.
+No layout of the mended RTL has signed off yet: the run `y-rtl`
+(`make signoff THREADS=8` in a fresh clone of `fb69b00`) is under way, so
+the table below still gives release 1.1's figures, which do not describe
+main's RTL.
+
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
 the items under Open items. On main's flow the clock window target is
