@@ -256,13 +256,20 @@ balance_clock_eco
 # The single-size buffers are kept out of this repair: their wires are
 # routed after the repair's estimate, and the SRAM address nets above came
 # out heavier
+# The delay cells are kept out of it and out of setup repair, since without
+# the single-size buffers repair_design took them as the smallest buffers:
+# 18 in the slice's first round of run y-rtl, one of them a fanout buffer
+# of 1.6 ns on a path that then missed by 0.99 ns.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $delay_cells
 repair_design -slew_margin 40 -cap_margin 40
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 strengthen_sram_drivers 0.3 8
 # Buffer removal is left out: on the slice's fourth round it crashed in
 # estimateSlewsAfterBufferRemoval (a segmentation fault in stitchTrees)
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 # Legalize with every cell free, so that a resized cell pushes its
 # neighbours aside rather than moving far; every net whose pins moved is
