@@ -76,10 +76,14 @@ before the mends fails five of them against the new expected outputs
 of the mends](runs/rtl_mends.rst)). At `fb69b00` the top's design, bench,
 coverage and mutant checks pass (57.604 Msym/s a slice, 26 cycles, 29 of
 30 and 19 of 20 mutants caught), and CI passed 11 of 11 steps at `04fe02e`.
-No layout of the mended RTL has signed off yet: the run `y-rtl`
-(`make signoff THREADS=8` in a fresh clone of `fb69b00`) is under way, so
-the table below still gives release 1.1's figures, which do not describe
-main's RTL.
+No layout of the mended RTL has signed off yet, so the table below still
+gives release 1.1's figures, which do not describe main's RTL. The run
+`y-rtl` (`make signoff THREADS=8` in a fresh clone of `fb69b00`, with an
+empty build folder) routed the slice with no violation, but its first
+repair round put the slice at -0.991 ns, because repair_design took delay
+cells as buffers. `84a4aa4` keeps them out of that repair, the same build
+went on from the repair rounds at that commit (first round +0.130 ns), and
+the run is still under way.
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
