@@ -110,3 +110,54 @@ Weak points
 * At ``G`` of 1 the estimate of a channel at 24 units a constellation unit
   does not fit 12 bits (Settings gives the bound), and below 64 the loop
   settles as slowly as before the mend, about 100 symbols at ``G`` of 1.
+
+Layout run ``y-rtl``
+--------------------
+
+``y-rtl`` is ``make signoff THREADS=8`` in a fresh clone of ``fb69b00``
+with an empty build folder. The slice placed at +0.168 ns (50.4%), and
+routed with no router violation at +0.154 ns and +0.050 ns hold after the
+global route's repair. The first repair round on extracted parasitics then
+gave -0.991 ns. The worst path ran from ``active_map[23]_reg`` to
+``finger_ahead[16]_reg`` through ``fanout25948``, a ``sg13g2_dlygate4sd3_1``
+of 1.617 ns driving eight loads. With the single-size buffers barred,
+repair_design had taken the delay cells as the smallest buffers, 18 in all
+(13 ``wire``, 3 ``fanout`` and 2 ``load_slew`` cells). ``84a4aa4`` bars
+them from that repair and from setup repair and frees them again for hold
+repair. The same build went on from the repair rounds at that commit, since
+no earlier stage reads ``flow/eco.tcl``:
+
+================= ============ ============
+Slice             Setup (ns)   Hold (ns)
+================= ============ ============
+Hot-spot stage    -0.243       +0.044
+Round 1           +0.130       -0.004
+Round 2           +0.155       +0.050
+================= ============ ============
+
+Sign-off of the slice (``signoff run signoff/rake_slice.toml``) passed 28
+checks and failed ``record``: two figures recorded from release 1.1 moved
+by more than 2% with the mended RTL::
+
+  fail excepted_endpoints: 653, recorded as 647 (within 0.02)
+  fail wire_length_um: 3.993e+06, recorded as 3.9053e+06 (within 7.81e+04)
+
+Its figures: +0.153 ns setup, +0.039 ns hold, 107.34 mW, drop 0.086% VDD
+and 0.079% VSS, clock slew 84.1 ps, internal clock skew 0.450 ns (0.505 ns
+in ``x-rel``), 52,940 cells synthesized, 100% of lines and 99.62% of
+branches covered, mutants 26 of 30 (at least 85%) and 20 of 20 in control
+logic. Three of the four survivors lie in lines that the mends changed, and
+no test kills them yet:
+
+* ``rtl/rake_ring_node.sv:166``, ``xfer_write`` inverted in the transfer
+  start
+* ``rtl/rake_update.sv:186``, the update's shift select for ``G`` from 128
+  on (the slice's bench sees only slice 0, whose users in ``ring_reset``
+  have ``G`` of 1 and 64)
+* ``rtl/rake_finger_state.sv:151``, bit 9 of the ahead finger's overflow
+  limit
+
+The fourth is ``second_half`` without reset, argued equivalent in
+Verification. The slice's own checks passed: utilization 53.8%, the spare
+groups, the four-state reset simulation and the scan shift of all four
+chains.

@@ -76,14 +76,22 @@ before the mends fails five of them against the new expected outputs
 of the mends](runs/rtl_mends.rst)). At `fb69b00` the top's design, bench,
 coverage and mutant checks pass (57.604 Msym/s a slice, 26 cycles, 29 of
 30 and 19 of 20 mutants caught), and CI passed 11 of 11 steps at `04fe02e`.
-No layout of the mended RTL has signed off yet, so the table below still
-gives release 1.1's figures, which do not describe main's RTL. The run
-`y-rtl` (`make signoff THREADS=8` in a fresh clone of `fb69b00`, with an
-empty build folder) routed the slice with no violation, but its first
-repair round put the slice at -0.991 ns, because repair_design took delay
-cells as buffers. `84a4aa4` keeps them out of that repair, the same build
-went on from the repair rounds at that commit (first round +0.130 ns), and
-the run is still under way.
+No layout of the mended RTL has signed off at both levels yet, so the table
+below still gives release 1.1's figures, which do not describe main's RTL.
+The run `y-rtl` (`make signoff THREADS=8` in a fresh clone of `fb69b00`,
+with an empty build folder) routed the slice with no violation, but its
+first repair round put the slice at -0.991 ns, because repair_design took
+delay cells as buffers. `84a4aa4` keeps them out of that repair, and the
+same build went on from the repair rounds at that commit. The slice's
+sign-off then passed 28 checks and failed one, `record`, because the mended
+RTL moved two of the figures recorded from release 1.1 by more than 2%
+(653 excepted endpoints against 647, and 3.993 m of wire against 3.905 m):
++0.153 ns setup, +0.039 ns hold, 107.3 mW, drop 0.086% VDD and 0.079% VSS,
+53.8% utilization, 52,940 cells synthesized, 26 of 30 and 20 of 20 mutants
+caught. The slice's own checks that ran (utilization, spares, four-state
+reset simulation, scan shift and chain domains) passed. The slice's figures
+are being recorded again from this run, and the top is still being built
+(see [the record of the mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
