@@ -161,3 +161,10 @@ The fourth is ``second_half`` without reset, argued equivalent in
 Verification. The slice's own checks passed: utilization 53.8%, the spare
 groups, the four-state reset simulation and the scan shift of all four
 chains.
+
+With the slice's figures recorded again from these databases
+(``76167c3``), ``scripts/signoff.sh slice`` ran again on them:
+``SIGNOFF PASS rake_slice: 29 passed``, and its own checks passed again.
+The top's repair rounds gave +0.299 and +0.300 ns setup and +0.034 and
++0.052 ns hold on the flow's extraction, and the final stage's antenna
+rounds ended with no net after three rounds.

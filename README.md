@@ -90,9 +90,11 @@ RTL moved two of the figures recorded from release 1.1 by more than 2%
 53.8% utilization, 52,940 cells synthesized, 26 of 30 and 20 of 20 mutants
 caught. The slice's own checks that ran (utilization, spares, four-state
 reset simulation, scan shift and chain domains) passed. The slice's figures
-are recorded again from this run in `runs/signoff.csv` (`76167c3`), the
-slice's sign-off is running again on the same databases, and the top is
-still being built (see [the record of the mends](runs/rtl_mends.rst)).
+are recorded again from this run in `runs/signoff.csv` (`76167c3`), and
+the slice's sign-off on the same databases then gave SIGNOFF PASS (29
+checks), with its own checks passing. The top was routed and repaired to
++0.300 ns setup and +0.052 ns hold (the flow's extraction); its sign-off
+is still to come (see [the record of the mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
