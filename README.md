@@ -75,7 +75,7 @@ before the mends fails five of them against the new expected outputs
 (`ring`, `ring_reset`, `clk_reset`, `overwrite` and `idle`; see [the record
 of the mends](runs/rtl_mends.rst)). At `fb69b00` the top's design, bench,
 coverage and mutant checks pass (57.604 Msym/s a slice, 26 cycles, 29 of
-30 and 19 of 20 mutants caught), and CI passed 11 of 11 steps at `04fe02e`.
+30 and 19 of 20 mutants caught), and CI passed 11 of 11 steps at `32dafc7`, in a clean clone with an empty home.
 No layout of the mended RTL has signed off at both levels yet, so the table
 below still gives release 1.1's figures, which do not describe main's RTL.
 The run `y-rtl` (`make signoff THREADS=8` in a fresh clone of `fb69b00`,
