@@ -93,8 +93,15 @@ reset simulation, scan shift and chain domains) passed. The slice's figures
 are recorded again from this run in `runs/signoff.csv` (`76167c3`), and
 the slice's sign-off on the same databases then gave SIGNOFF PASS (29
 checks), with its own checks passing. The top was routed and repaired to
-+0.300 ns setup and +0.052 ns hold (the flow's extraction); its sign-off
-is still to come (see [the record of the mends](runs/rtl_mends.rst)).
++0.300 ns setup and +0.052 ns hold (the flow's extraction); with its figures
+recorded again (`e5c0391`, 481.6 mW with its slices), its sign-off
+(`scripts/signoff.sh top` on `y-rtl`'s build at `e5c0391`) had passed every
+check that it had finished when this was written, among them timing at
+every corner, IR drop, power, routing, crossings, gate-level simulation and
+mutants (29 of 30 and 19 of 20), with DRC, LVS, the levels check, the
+record and the flat checks still running. Until a run signs off at both
+levels, the mended RTL is not signed off (see [the record of the
+mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
 hot-spot straps in its final database and timing closed after them. Open:
