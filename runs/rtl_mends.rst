@@ -168,3 +168,11 @@ With the slice's figures recorded again from these databases
 The top's repair rounds gave +0.299 and +0.300 ns setup and +0.034 and
 +0.052 ns hold on the flow's extraction, and the final stage's antenna
 rounds ended with no net after three rounds.
+
+With the top's figures recorded again from the same databases
+(``e5c0391``), ``scripts/signoff.sh top`` on ``y-rtl``'s build gave
+``SIGNOFF PASS rake_top: 30 passed`` in 3,421 s: +0.290 ns setup, +0.031
+ns hold, 481.6 mW with its slices, drop 0.610% VDD and 0.603% VSS, clock
+slew 82.3 ps, mutants 29 of 30 and 19 of 20. The top's excepted endpoints
+rose from 571 to 581, and the cause is not traced yet. The flat checks had
+not ended when this was written.

@@ -95,12 +95,13 @@ the slice's sign-off on the same databases then gave SIGNOFF PASS (29
 checks), with its own checks passing. The top was routed and repaired to
 +0.300 ns setup and +0.052 ns hold (the flow's extraction); with its figures
 recorded again (`e5c0391`, 481.6 mW with its slices), its sign-off
-(`scripts/signoff.sh top` on `y-rtl`'s build at `e5c0391`) had passed every
-check that it had finished when this was written, among them timing at
-every corner, IR drop, power, routing, crossings, gate-level simulation and
-mutants (29 of 30 and 19 of 20), with DRC, LVS, the levels check, the
-record and the flat checks still running. Until a run signs off at both
-levels, the mended RTL is not signed off (see [the record of the
+(`scripts/signoff.sh top` on `y-rtl`'s build at `e5c0391`) gave SIGNOFF
+PASS rake_top (30 checks): +0.290 ns setup, +0.031 ns hold, drop 0.610% VDD
+and 0.603% VSS, clock slew 82.3 ps, 23,989 cells synthesized, mutants 29 of
+30 and 19 of 20. The top's own checks that had ended when this was written
+(spares, scan shift and chain domains) passed; the flat timing, the flat
+clock window and the summed drop were still running, so the mended RTL is
+not yet closed against every target (see [the record of the
 mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
