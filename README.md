@@ -99,9 +99,10 @@ recorded again (`e5c0391`, 481.6 mW with its slices), its sign-off
 PASS rake_top (30 checks): +0.290 ns setup, +0.031 ns hold, drop 0.610% VDD
 and 0.603% VSS, clock slew 82.3 ps, 23,989 cells synthesized, mutants 29 of
 30 and 19 of 20. The top's own checks that had ended when this was written
-(spares, scan shift and chain domains) passed; the flat timing, the flat
-clock window and the summed drop were still running, so the mended RTL is
-not yet closed against every target (see [the record of the
+(spares, scan shift and chain domains) passed; flat func timing then failed at
+the slow corner with -0.014 ns of hold (setup +0.153 ns) and passed at the
+fast corner, and the clock window and the summed drop were still running,
+so the mended RTL is not closed against every target (see [the record of the
 mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
