@@ -102,7 +102,9 @@ and 0.603% VSS, clock slew 82.3 ps, 23,989 cells synthesized, mutants 29 of
 (spares, scan shift and chain domains) passed; flat func timing then failed at
 the slow corner with -0.014 ns of hold (setup +0.153 ns) and passed at the
 fast corner, and the clock window and the summed drop were still running,
-so the mended RTL is not closed against every target (see [the record of the
+so the mended RTL is not closed against every target. `signoff/pending` lists
+the flat hold miss, the three new mutant survivors, the top's ten new
+excepted endpoints and the bench time as rows with their figures (see [the record of the
 mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
