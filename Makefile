@@ -216,14 +216,15 @@ build/%/views.stamp: flow/views.tcl flow/abstract.tcl flow/extract.tcl $(FLOW) f
 build/rake_slice/views.stamp: build/rake_slice/$(SLICE_VIEW_STAGE).odb
 build/rake_top/views.stamp: build/rake_top/final.odb $(SLICE_VIEWS)
 
-view_session = LEVEL=$(1) THREADS=$(THREADS) VIEW=$(2) VIEW_STAGE=$(VIEW_STAGE_$(1)) \
-  /usr/bin/time -a -o build/$(1)/logs/wall_time.txt -f "views_$(2) %e s" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2).log | $(PROGRESS)
+view_session = LEVEL=$(1) THREADS=$(THREADS) VIEW=$(2) VIEW_PASS=$(3) VIEW_STAGE=$(VIEW_STAGE_$(1)) \
+  /usr/bin/time -a -o build/$(1)/logs/wall_time.txt -f "views_$(2)$(if $(3),_$(3)) %e s" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2)$(if $(3),_$(3)).log | $(PROGRESS)
 
 define level_view_rules
 build/$(1)/views/$(1).lef: build/$(1)/views.stamp
 	$$(call view_session,$(1),abstract)
 
 build/$(1)/views/$(1)_%.lib: build/$(1)/views.stamp
+	$$(call view_session,$(1),$$*,slews)
 	$$(call view_session,$(1),$$*)
 
 build/$(1)/views/$(1)_%.spef: build/$(1)/views/$(1)_%.lib
@@ -320,8 +321,13 @@ build/signoff/rake_slice/report.json: build/rake_slice/signoff.stamp | cases
 	/usr/bin/time -a -o build/rake_slice/logs/wall_time.txt -f "signoff %e s" \
 	  env THREADS=$(SIGNOFF_JOBS) scripts/signoff.sh slice
 
-build/rake_top/hotspot.stamp: build/signoff/rake_slice/report.json build/rake_slice/reports/hotspot.txt \
+build/rake_top/hotspot.stamp: build/rake_slice/reports/signoff_power.txt build/rake_slice/reports/hotspot.txt \
   signoff/rake_top.power.toml
+
+# The slice's sign-off power alone, so that a sign-off run again for its
+# bench or checks leaves the top's hot-spot stage and those after it alone
+build/rake_slice/reports/signoff_power.txt: build/signoff/rake_slice/report.json
+	python3 -c 'import json, sys; print("power_mw", json.load(open(sys.argv[1]))["figures"]["power_mw"])' $< > $@
 
 build/rake_slice/reports/hotspot.txt: build/rake_slice/hotspot.odb
 	@test -s $@ || { echo "hotspot: $@ was not written" >&2; exit 1; }

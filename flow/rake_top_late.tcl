@@ -624,15 +624,15 @@ proc balance_clock_eco {} {
 # activity for all their nets.
 # Returns the voltage source file of each net.
 proc hotspot_supply {stage_mw} {
-  set report build/signoff/rake_slice/report.json
+  set report build/rake_slice/reports/signoff_power.txt
   if {![file exists $report]} {
     error "hotspot: $report is missing; the slice's sign-off gives the slices' power"
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> slice_mw]} {
-    error "hotspot: $report has no power_mw"
+  if {![regexp {^power_mw ([0-9.eE+-]+)$} [string trim $text] -> slice_mw]} {
+    error "hotspot: $report gives no power_mw"
   }
   set handle [open build/rake_slice/reports/hotspot.txt]
   set text [read $handle]
