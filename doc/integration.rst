@@ -746,7 +746,8 @@ File                                      Contents
 ``LEVEL.lef``                             abstract, checked against the database it was
                                           written from
 ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    timing models at 1.08 V and 125 C, 1.2 V and
-``LEVEL_fast.lib``                        25 C, and 1.32 V and -40 C, without port drivers
+``LEVEL_fast.lib``                        25 C, and 1.32 V and -40 C, without port drivers,
+                                          with the clock ports' slews of a buf_8
 ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,  parasitics extracted as sign-off extracts them,
 ``LEVEL_fast.spef``                       with capacitance scaled by 1.12, 1 and 0.88
 ``LEVEL.v``                               netlist of the final database
@@ -756,8 +757,15 @@ File                                      Contents
 
 Each corner's timing view and SPEF are written in a session of their own,
 because with several corners loaded the fast view takes the slow delays. The
-slice's abstract and Liberty views are the ones that the top's own stages
-read.
+views carry no port drivers, since the timing model would count a driver's
+delay into every arc. Their clock ports are given the transition that the
+SDC's ``sg13g2_buf_8`` produces into them instead, measured in an earlier
+session of the same corner. The top drives each slice's clock pins from a
+chain of that buffer, so the view's insertion delay is the one the top sees.
+With ideal clock edges, the slice's slow view read the insertion 0.055 ns
+(``clk``) and 0.068 ns (``clk_ring``) short, and the top's hold into the
+slice looked 0.06 ns better than flat timing found it. The slice's abstract
+and Liberty views are the ones that the top's own stages read.
 
 Figures from the closing run
 ----------------------------
