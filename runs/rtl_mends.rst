@@ -174,5 +174,34 @@ With the top's figures recorded again from the same databases
 ``SIGNOFF PASS rake_top: 30 passed`` in 3,421 s: +0.290 ns setup, +0.031
 ns hold, 481.6 mW with its slices, drop 0.610% VDD and 0.603% VSS, clock
 slew 82.3 ps, mutants 29 of 30 and 19 of 20. The top's excepted endpoints
-rose from 571 to 581, and the cause is not traced yet. The flat checks had
-not ended when this was written.
+rose from 571 to 581 (traced below). The flat checks had not ended when
+this was written.
+
+Excepted endpoints at the top
+-----------------------------
+
+``scripts/exception_endpoints.tcl`` listed each exception's endpoints on the
+top's floorplan database, built from the RTL before the mends (``5692d65``)
+and after them (``y-rtl``), both with ``y-rtl``'s slice views. The counts
+rise by exactly the ten of the record, so the rise comes from the RTL and not
+from the layout:
+
+================================================ ============ ============
+Exception (mode)                                 ``5692d65``  ``y-rtl``
+================================================ ============ ============
+``clk_ring`` to ``clk`` bound and hold (func)    120 + 120    121 + 121
+``clk`` to ``clk_ring`` bound and hold (func)    17 + 17      17 + 17
+Reset bound and hold (func)                      14 + 14      17 + 17
+``clk_ring`` to ``clk`` bound and hold (shift)   116 + 116    117 + 117
+``clk`` to ``clk_ring`` hold (shift)             17           17
+Both modes                                       551          561
+================================================ ============ ============
+
+The new endpoints are ``u_ring_port.write_open_reg/D``, the open write of
+the top's ring port, which is set from the synchronized ``clk_ring``
+request, and the reset pins of ``u_clk_ready_sync``'s two flops together
+with the ``A1`` pin of its test-mode bypass multiplexer, which ``rst_n``
+reaches directly. The final database adds 20 endpoints to either count, the
+antenna diodes on the reset nets: ``y-rtl``'s final top lists 330 in
+``func`` and 251 in ``shift``, 581 in all. The listing of the old RTL's
+final top was not run, because its build is gone.

@@ -103,8 +103,10 @@ and 0.603% VSS, clock slew 82.3 ps, 23,989 cells synthesized, mutants 29 of
 the slow corner with -0.014 ns of hold (setup +0.153 ns) and passed at the
 fast corner, and the clock window and the summed drop were still running,
 so the mended RTL is not closed against every target. `signoff/pending` lists
-the flat hold miss, the three new mutant survivors, the top's ten new
-excepted endpoints and the bench time as rows with their figures (see [the record of the
+the flat hold miss, the three new mutant survivors and the bench time as
+rows with their figures. The top's ten new excepted endpoints come from the
+mended RTL (the top port's open write and the new ready synchronizer under
+the crossing and reset exceptions) (see [the record of the
 mends](runs/rtl_mends.rst)).
 
 Closed at release 1.1: every target in the table below at both levels, with the slice's
