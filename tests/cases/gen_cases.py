@@ -176,8 +176,10 @@ class Probe:
     saturated, scale, LLR values), and every deskew read of a contributing
     finger that meets the write of its own address as (slice, finger, user,
     ridx, rcode, word). Each change of a user's flags is kept as (slice,
-    user, first cycle, run, lead, ready), and each sequence error as
-    (slice, edge of its word, count before it)."""
+    user, first cycle, run, lead, ready), each sequence error as (slice,
+    edge of its word, count before it), each overflow as (slice, edge of
+    its word, user, finger, read index, ahead flag), and each slot's
+    estimate updates as (slice, user, gain, [(finger, h_i, h_q)])."""
 
     def __init__(self):
         self.slots = []
@@ -185,7 +187,10 @@ class Probe:
         self.collisions = []
         self.states = []
         self.sequence_errors = []
+        self.overflows = []
+        self.updates = []
         self.edge = None
+        self.word = None
 
     def __enter__(self):
         self.combine = rake_model.Slice.combine
@@ -210,6 +215,8 @@ class Probe:
         def combine(slice_, slot):
             probe.combine(slice_, slot)
             probe.slots.append((slice_.index, slot.user, slot.ridx, slot.rcode, slot.mask, slot.seed, slot.pick))
+            probe.updates.append((slice_.index, slot.user, slot.gain,
+                                  [(index % FINGERS, h_i, h_q) for index, h_i, h_q in slot.updates]))
 
         def clock(unit, edge, *others):
             band = unit.band
@@ -232,13 +239,19 @@ class Probe:
                                  slice_.ready[user]))
 
         # Sequence errors are counted only while a word is taken
-        def take_word(slice_, edge, *others):
+        def take_word(slice_, edge, stream, word, *others):
             probe.edge = edge
-            return probe.take_word(slice_, edge, *others)
+            probe.word = word
+            return probe.take_word(slice_, edge, stream, word, *others)
 
         def count(slice_, counter):
             if counter == rake_model.SEQUENCE_ERRORS:
                 probe.sequence_errors.append((slice_.index, probe.edge, slice_.counters[counter]))
+            if counter == rake_model.OVERFLOWS:
+                user = probe.word >> 32 & 7
+                finger = probe.word >> 35 & 7
+                probe.overflows.append((slice_.index, probe.edge, user, finger, slice_.ridx[user],
+                                        slice_.ahead[user * FINGERS + finger]))
             return probe.count(slice_, counter)
 
         rake_model.Slice.combine = combine
@@ -458,6 +471,8 @@ class Case:
         result.collisions = seen.collisions
         result.states = seen.states
         result.sequence_errors = seen.sequence_errors
+        result.overflows = seen.overflows
+        result.updates = seen.updates
         return result
 
     def judge_ring(self, result):
@@ -916,6 +931,10 @@ CLEAN_SPREAD = 600
 CLEAN_SCALE = 0x4000
 CLEAN_WORDS = 120
 CLEAN_SETTLE = 4
+HIGH_GAIN = 200
+HIGH_SCALE = 0x0040
+HIGH_ESTIMATE = 1800
+HIGH_WORDS = 24
 
 
 def clean_user(case, rng, slice_, user, gain, unit, start, words, points):
@@ -985,6 +1004,13 @@ def seed_llr(pilot, word, gain, scale):
     for index, value in enumerate(values):
         llr |= rake_model.scaled_llr(value, scale) << (8 * index)
     return llr
+
+
+def high_updates(result, key, lane=3):
+    """Updates of the given lane's fingers of user `key` with the step for
+    G from 128 on whose in-phase estimate is 1,024 or more in size."""
+    return [(finger, h_i) for slice_, user, gain, updates in result.updates if (slice_, user) == key and gain >= 128
+            for finger, h_i, h_q in updates if finger % rake_model.LANES == lane and not -1024 < h_i < 1024]
 
 
 # Full-rate traffic
@@ -2121,6 +2147,14 @@ def case_ring_reset():
     settings = [(node, MAP_BASE + user, 0x01) for user in (waiting, later)]
     settings += [(node, GAIN_BASE + user, 16) for user in (waiting, later)]
     settings += [("top", scale_address(2, user, code), 0x1000) for user in (waiting, later) for code in range(4)]
+
+    # Alongside, user 2 of slice 0 runs with G of 200, whose settled
+    # estimates are below 40. Its fingers 3 and 7, which share lane 3,
+    # take pilots with an in-phase estimate of 1,800, so that their first
+    # updates with the step for G from 128 on stay at 1,024 or above.
+    high = (0, 2)
+    settings += [("slice0", GAIN_BASE + high[1], HIGH_GAIN)]
+    settings += [("top", scale_address(*high, code), HIGH_SCALE) for code in range(4)]
     cursor = case.configure(max(op.attempts[-1] for op in case.ops) + 24, settings)
     case.settle_ring()
     first_finger = Finger(case, 2, waiting, 0, 16)
@@ -2151,6 +2185,16 @@ def case_ring_reset():
     if expected == unchanged:
         raise ValueError("ring_reset: scales 0x0600 and 0x1000 give the same LLR word")
 
+    # Draw the fingers of the high estimates last, so that every other
+    # word keeps its draws
+    high_fingers = [Finger(case, *high, finger, HIGH_GAIN) for finger in range(FINGERS)]
+    for finger in high_fingers:
+        estimate_q = int(round(finger.channel.imag))
+        estimate_i = HIGH_ESTIMATE if finger.finger & 3 == 3 else int(round(finger.channel.real))
+        case.place(finger.stream, begin + finger.finger // 4 * 2 + finger.finger % 2,
+                   rake_model.pilot_word(high[1], finger.finger, 0, estimate_i, estimate_q))
+    paced_words(case, {high: high_fingers}, {0: (high[1],)}, begin + 8, HIGH_WORDS, 16)
+
     case.settle_ring()
     case.trim(100)
     case.check("some cut gain writes complete and some are lost",
@@ -2176,6 +2220,15 @@ def case_ring_reset():
             and words[:1] == [expected]
     case.check("a scale write taken before rst_ring_n alone is carried out, so the first code-0 LLR word of the "
                "user is 0x%08x, scaled by 0x0600" % expected, scale_kept)
+
+    def high_seen(result):
+        updates = high_updates(result, high)
+        print("ring_reset: lane 3 of user 2 of slice 0 updates %d in-phase estimates to 1,024 or more in size, "
+              "from %d to %d" % (len(updates), min((h for f, h in updates), default=0),
+                                 max((h for f, h in updates), default=0)), flush=True)
+        return len(updates) >= 8 and all(-2048 < h_i < 2047 for finger, h_i in updates)
+    case.check("lane 3 of user 2 of slice 0 updates at least 8 in-phase estimates to 1,024 or more in size, none "
+               "saturated, with G of %d" % HIGH_GAIN, high_seen)
     return case
 
 
@@ -2335,6 +2388,32 @@ def case_clk_reset():
     case.notes.append("rst_n falls %.1f ns after the ring side first takes the acknowledge"
                       % ((CLK_PS * cut_fall - seen_ps) / 1000.0))
     case.settle_ring()
+
+    # A gain write to slice 0 whose request rises at the last clk_ring edge
+    # before rst_n falls. The reset is as long as it takes for the clk side
+    # to carry the write out an odd number of clk_ring edges after the
+    # request, so that the node must hold the direction unchanged over
+    # edges without a transfer start.
+    start = max(op.attempts[-1] for op in case.ops) + 40
+    held = case.write("slice0", GAIN_BASE + 2, 0x5A, start, pinned=True, resend=False,
+                      label="gain write held over rst_n")
+    case.lay_out()
+    decide = start + NODE_DELAY * HOPS["slice0"] + 4
+    request_ps = RING_EDGE_PS + RING_PS * decide
+    held_fall = request_ps // CLK_PS + 1
+
+    def edges_held(length):
+        carried_ps = CLK_PS * (held_fall + length + 4) + CLK_PS // 2
+        return (carried_ps - RING_EDGE_PS) // RING_PS - decide
+
+    held_length = next(length for length in range(4, 16) if edges_held(length) % 2)
+    case.reset_main(held_fall, held_length)
+    case.notes.append("rst_n falls %.1f ns after the request of the held write, stays low for %d cycles, and the "
+                      "write is carried out %d clk_ring edges after its request"
+                      % ((CLK_PS * held_fall - request_ps) / 1000.0, held_length, edges_held(held_length)))
+    held_back = case.read("slice0", GAIN_BASE + 2, ring_at(held_fall + held_length) + 20,
+                          label="gain read after the held write")
+    case.settle_ring()
     case.trim(100)
     case.check("settings return to their reset values, except the writes held over the reset",
                lambda result: [reply_value(op) for op in checked[:2]] == [64, 0xFF]
@@ -2362,6 +2441,8 @@ def case_clk_reset():
               % (", ".join(state for state, frame in cut.outcomes), reply_value(cut)), flush=True)
         return reply_value(cut) in (167, 64)
     case.check("a gain read carried out just before rst_n completes with 167 or the reset value 64", cut_read)
+    case.check("a gain write whose request rises just before rst_n falls is done and carried out after the release",
+               lambda result: [state for state, frame in held.outcomes] == ["done"] and reply_value(held_back) == 0x5A)
     return case
 
 
@@ -2392,14 +2473,17 @@ def case_idle():
     # every 36 cycles each. User 6 of slice 1 stays idle for the scale write
     # below. The others stop well before user 1 goes idle, so that port A is
     # free for the pending scale by then. Finger 3 of user 7 of slice 1
-    # sends its last 31 words of slot 0, its pilot and 40 words of slot 1
-    # as fast as the stream allows. It goes ahead with the pilot and then
-    # overwrites words that the user has not yet read.
+    # and finger 1 of user 6 of slice 0 send their last 31 words of slot 0,
+    # their pilots and 40 words of slot 1 as fast as the stream allows.
+    # Each goes ahead with the pilot and then overwrites words that the
+    # user has not yet read. The reader is then in the last 32 words of
+    # slot 0, where the limit of a finger that is ahead is ridx - 1888.
     movers = {(slice_, user, 0xFF) for slice_ in range(SLICES) for user in range(USERS)}
     movers -= {(0, 1, 0xFF), (1, 2, 0xFF), (1, 6, 0xFF), (2, 0, 0xFF), (3, 5, 0xFF)}
     moving, mover_writes = case.add_users(sorted(movers))
     settled = case.configure(ring_at(start), mover_writes)
-    bursts = {(1, 7, 3): range(SLOT_WORDS - 30, SLOT_WORDS + 42)}
+    burst = range(SLOT_WORDS - 30, SLOT_WORDS + 42)
+    bursts = {(1, 7, 3): burst, (0, 6, 1): burst}
     run_through_slot(case, moving, clk_at(settled + RING_DELAY) + 16, 36, 60, bursts)
 
     # User 5 of slice 3 reads fingers 0 and 1, one index every 24 cycles,
@@ -2488,6 +2572,17 @@ def case_idle():
                == [(n, rcode) for n in range(100, 140) for rcode in (0, 1)])
     case.check("the finger that goes ahead in slice 1 overflows, and the read-back shows it",
                lambda result: 0 < result.counters[1][3] == reply_value(counted[3 * SLICES + 1]))
+
+    def ahead_near_end(result):
+        late = [ridx for slice_, edge, user, finger, ridx, ahead in result.overflows
+                if (slice_, user, finger) == (0, 6, 1) and ahead and ridx >= SLOT_WORDS - rake_model.RING_WORDS]
+        print("idle: finger 1 of user 6 of slice 0 overflows %d times while ahead with ridx from %d to %d, "
+              "and the counter reads %d"
+              % (len(late), min(late, default=0), max(late, default=0), reply_value(counted[3 * SLICES])), flush=True)
+        return len(late) >= 8 and result.counters[0][3] == reply_value(counted[3 * SLICES]) \
+            and result.counters[0][3] >= len(late)
+    case.check("the finger that goes ahead on stream 0 of slice 0 overflows at least 8 times while its user reads "
+               "the last %d words of slot 0, and the read-back counts them" % rake_model.RING_WORDS, ahead_near_end)
 
     def rejoin_counted(result):
         slots = [slot for slot in result.slots if slot[:2] == (3, 5)]
