@@ -1008,9 +1008,9 @@ def seed_llr(pilot, word, gain, scale):
 
 def high_updates(result, key, lane=3):
     """Updates of the given lane's fingers of user `key` with the step for
-    G from 128 on whose in-phase estimate is 1,024 or more in size."""
+    G from 128 on whose in-phase estimate lies outside -1,024 to 1,023."""
     return [(finger, h_i) for slice_, user, gain, updates in result.updates if (slice_, user) == key and gain >= 128
-            for finger, h_i, h_q in updates if finger % rake_model.LANES == lane and not -1024 < h_i < 1024]
+            for finger, h_i, h_q in updates if finger % rake_model.LANES == lane and not -1024 <= h_i < 1024]
 
 
 # Full-rate traffic
@@ -2151,7 +2151,7 @@ def case_ring_reset():
     # Alongside, user 2 of slice 0 runs with G of 200, whose settled
     # estimates are below 40. Its fingers 3 and 7, which share lane 3,
     # take pilots with an in-phase estimate of 1,800, so that their first
-    # updates with the step for G from 128 on stay at 1,024 or above.
+    # updates with the step for G from 128 on stay above 1,023.
     high = (0, 2)
     settings += [("slice0", GAIN_BASE + high[1], HIGH_GAIN)]
     settings += [("top", scale_address(*high, code), HIGH_SCALE) for code in range(4)]
@@ -2223,12 +2223,12 @@ def case_ring_reset():
 
     def high_seen(result):
         updates = high_updates(result, high)
-        print("ring_reset: lane 3 of user 2 of slice 0 updates %d in-phase estimates to 1,024 or more in size, "
-              "from %d to %d" % (len(updates), min((h for f, h in updates), default=0),
-                                 max((h for f, h in updates), default=0)), flush=True)
+        print("ring_reset: lane 3 of user 2 of slice 0 updates %d in-phase estimates to values outside -1,024 to "
+              "1,023, from %d to %d" % (len(updates), min((h for f, h in updates), default=0),
+                                        max((h for f, h in updates), default=0)), flush=True)
         return len(updates) >= 8 and all(-2048 < h_i < 2047 for finger, h_i in updates)
-    case.check("lane 3 of user 2 of slice 0 updates at least 8 in-phase estimates to 1,024 or more in size, none "
-               "saturated, with G of %d" % HIGH_GAIN, high_seen)
+    case.check("lane 3 of user 2 of slice 0 updates at least 8 in-phase estimates to values outside -1,024 to "
+               "1,023, none saturated, with G of %d" % HIGH_GAIN, high_seen)
     return case
 
 
