@@ -212,7 +212,7 @@ ring            28,795    Every register of every node written and read back,
                           done by its fourth frame, because it waits at most
                           for the other read's transfer and collection, and
                           the gain or map read must return the value written.
-ring_reset      9,778     ``rst_ring_n`` falling in each ring cycle from one before
+ring_reset      9,928     ``rst_ring_n`` falling in each ring cycle from one before
                           to nine after the cycle in which a node opens a
                           gain-write transfer, one transfer for each offset, and
                           in three read transfers. A ring reset in the middle of
@@ -235,8 +235,14 @@ ring_reset      9,778     ``rst_ring_n`` falling in each ring cycle from one bef
                           write must reach its idle user, whose first code-0
                           LLR word must then equal the word that the generator
                           computes from its pilot and samples with scale
-                          0x0600.
-clk_reset       10,687    ``rst_n`` alone in the middle of the traffic of all 32
+                          0x0600. Beside it, user 2 of slice 0 reads 24 words
+                          with ``G`` of 200. Its fingers 3 and 7, which share
+                          lane 3, take pilots with an in-phase estimate of
+                          1,800, far above the settled one, so that lane 3
+                          must update at least 8 in-phase estimates to values
+                          outside -1,024 to 1,023 with the step for ``G`` from
+                          128 on.
+clk_reset       11,136    ``rst_n`` alone in the middle of the traffic of all 32
                           users, with a scale write pending, a gain write that
                           the slice takes just before the reset and carries out
                           after it, and a second gain write sent during the
@@ -261,6 +267,10 @@ clk_reset       10,687    ``rst_n`` alone in the middle of the traffic of all 32
                           ``clk`` side carries out just before ``rst_n`` falls
                           for 4 cycles, after the ring side's second flop has
                           taken the acknowledge, must complete with 167 or 64.
+                          At the end a gain write to slice 0 whose request
+                          rises 1.2 ns before ``rst_n`` falls for 4 cycles is
+                          carried out one ``clk_ring`` edge after the request,
+                          and must read back.
 idle            82,357    Settings and scales written to idle users, a user that
                           stops and goes idle after 76,800 cycles, a scale held
                           pending until then with the top busy behind it, the
@@ -270,10 +280,13 @@ idle            82,357    Settings and scales written to idle users, a user that
                           77,734 cycles, longer than a slot period, stays running
                           and then reads 40 more words. While the stopped user
                           waits, 27 other users, six or seven in each slice, run
-                          through a whole slot into the next one. One of their
-                          fingers sends the end of slot 0, its pilot and 40 words
-                          of slot 1 as fast as its stream allows, so that it goes
-                          ahead and overwrites unread words. User 5 of slice 3
+                          through a whole slot into the next one. Two of their
+                          fingers, on stream 1 of slice 1 and stream 0 of slice
+                          0, send the end of slot 0, the pilot and 40 words of
+                          slot 1 as fast as their streams allow, so that they go
+                          ahead and overwrite unread words. The one in slice 0
+                          must overflow at least 8 times while its user reads
+                          the last 32 words of slot 0. User 5 of slice 3
                           reads fingers 0 and 1, one index every 24 cycles.
                           Finger 1 breaks its pair order at word 1,890, takes
                           the pilot of slot 1 and sends 45 words of it as fast
@@ -381,14 +394,16 @@ Mutation check
 
 The sign-off mutation check runs the bench runs on mutants of the RTL, in
 slice 0 alone in the slice's draw and in every instance in the top's.
-Several parts of the stimulus exist only because a mutant once survived:
-the ring writes held over the ``rst_n`` reset for an even and an odd number of
-``clk_ring`` edges, the paired wrong-stream words of ``pilot_loss`` and the
-pairs and the lone word that fill the counter of its slice 0, the
-meeting reads and writes of ``overwrite``, the burst, the keeper on stream 1
-and the final counter reads of ``idle``, in slice 0 of ``four_users`` the
-lagging finger 2 of user 7 and the led user 5 among eight users, and in
-slice 1 of ``dense`` the rejoining finger 5 of user 5. The users
+Several parts of the stimulus exist only because a mutant once survived: the
+ring writes held over the ``rst_n`` reset for an even and an odd number of
+``clk_ring`` edges (the odd one in slice 0 at the end of ``clk_reset``), the
+paired wrong-stream words of ``pilot_loss`` and the pairs and the lone word
+that fill the counter of its slice 0, the meeting reads and writes of
+``overwrite``, the burst, the keeper on stream 1 and the final counter reads
+of ``idle``, in slice 0 of ``idle`` the burst of finger 1 of user 6, in slice
+0 of ``ring_reset`` the high pilot estimates of user 2, in slice 0 of
+``four_users`` the lagging finger 2 of user 7 and the led user 5 among eight
+users, and in slice 1 of ``dense`` the rejoining finger 5 of user 5. The users
 and fingers chosen there matter too, because a mutant often sits in the logic
 of one user or finger. Keep them when you change a test.
 
@@ -460,6 +475,23 @@ modules and 19 of the 20 in control logic, the first of these survivors in
 ``dense``. With the filled counter of ``pilot_loss`` it caught the third as
 well, 20 of the 20 in control logic. The bench time did not change
 measurably, because the run kept its length.
+
+On the mended RTL the slice's draw left three more survivors, in lines that
+the mends changed: ``xfer_write`` of the ring node inverted at every
+``clk_ring`` edge without a transfer start, the saturation check of lane 3's
+in-phase update for ``G`` from 128 on, and bit 9 of the overflow limit of a
+finger that is ahead on stream 0. The held write of ``clk_reset``, the high
+estimates of ``ring_reset`` and the burst in slice 0 of ``idle`` catch them,
+and the slice's draw now catches 29 of 30 and 20 of 20. The top's draw keeps
+two survivors, ``user_started`` as above and the last step of the
+finger-state lookup, held at 0 in its OR with the bits before it. The lookup
+ORs the states of the fingers whose select bit is set. The select is a
+register that is cleared by reset and loaded at every edge from a decoder of
+the word's user and finger, which sets at most one of its 32 bits. When the
+last bit is set no earlier bit is, so the term that the mutant holds at 0 is
+0 already, and no input can show it. The figures and the full argument are
+in the run record Mutants of the first passing testbench, section Survivors
+of the mended RTL.
 
 Four-state reset simulation
 ---------------------------

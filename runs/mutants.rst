@@ -384,3 +384,211 @@ signoff/rake_slice.toml --only mutants``, 289 s):
 
 There too, only the run named for some caught mutants (25 of them) moved
 from ``latency`` to ``few_users``. Mutant 27 still has no formal proof.
+
+Survivors of the mended RTL
+---------------------------
+
+The RTL mends (run record Mends of six RTL faults) changed the ring node,
+the estimate update and the overflow rule. On the mended RTL with the
+stimulus of ``fb69b00`` (run ``y-rtl``), the slice's draw passed its bar by
+one mutant, and the top's draw left the two survivors that it had before:
+
+::
+
+  pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+  note: survivor 13 (all): rtl/rake_ring_node.sv:166: u_ring_node.xfer_write inverted in
+        'if (start_write || start_read) begin', in the logic of u_ring_node.xfer_write
+  note: survivor 19 (all): rtl/rake_update.sv:186: u_datapath.g_update[3].u_update.total_shift[1]
+        inverted as the condition of 'end else if (total_shift[1]) begin', in the logic of
+        u_datapath.g_update[3].u_update.spill_i
+  note: survivor 25 (all): rtl/rake_finger_state.sv:151: bit 9 of 'far_limit[word_user[s]]' inverted,
+        in the logic of u_finger_state.g_stream[0].far (Yosys's $bmux, pin Y, bit 9 of 11)
+
+The other survivors are ``second_half`` without its reset (3, slice's
+draw) and ``user_started`` without its reset in slice 2 (28, top's draw),
+both argued above, and the stuck-at-0 term of the finger-state lookup (98,
+top's draw), whose argument is given in full below.
+
+Cause
+~~~~~
+
+Mutant 13 inverts ``xfer_write`` at every ``clk_ring`` edge that starts no
+transfer. The ``clk`` side takes the direction 2 or 3 ``clk`` cycles after
+the request, before the next ``clk_ring`` edge, and the ring side fills its
+read buffer at the third edge after the start, after two inversions. A
+transfer shows the mutant only when the ``clk`` side carries it out an odd
+number of edges after the request, and that needs a request held over a
+``rst_n`` reset. The first such write of ``clk_reset`` is held for two edges
+and goes to slice 1, which the slice's draw does not mutate. The second was
+meant to be held for an odd number, but since the node refuses frames while
+``rst_n`` is low (``1124ee2``), it comes back busy and is taken after the
+release.
+
+Mutant 19 inverts the select of the middle shift for the saturation flag of
+the in-phase update in lane 3. For ``G`` from 64 to 127 the flag then checks
+3 top bits instead of 4. That cannot show, because at this shift the update
+never leaves 12 bits: the step scales ``h`` by at most 15/16 in size and adds
+at most 96. For ``G`` from 128 on the flag checks 4 bits instead of 3, so
+every in-phase update outside -1,024 to 1,023 saturates to 2047 or -2048.
+The settled estimate is ``256 a / G`` for ``a`` sample units a constellation
+unit, which is at most about 60 for ``G`` from 128 on with 8-bit samples.
+Only a pilot far above it gives such an update. Slice 0's users had ``G`` of
+85 at most in every run, and no lane 3 in any slice made such an update with
+``G`` from 128 on.
+
+Mutant 25 inverts bit 9 of the overflow limit of a finger that is ahead, on
+stream 0. The limit is ``ridx - 1888`` and counts only while ``ridx`` is
+1888 or more, because below that every write of a finger that is ahead
+overflows. The mutant raises it by 512, so an overflow of a finger on stream
+0 that is ahead is not counted in the last 32 read indices of a slot (outside
+the in-flight case, which has its own limit). Replaying every case through
+the model showed that the only such overflows came from finger 3 of user 7
+of slice 1 in ``idle``, on stream 1 (37 of them).
+
+Fix
+~~~
+
+Three runs get stimulus in slice 0, and each checks in the model's result
+that it shows what the stimulus is for:
+
+* ``clk_reset`` ends with a gain write of 0x5A to user 2 of slice 0 whose
+  request rises 1.2 ns before ``rst_n`` falls for 4 cycles. The generator
+  chooses the length so that the ``clk`` side carries the write out an odd
+  number of ``clk_ring`` edges after the request (here 1). The frame must
+  come back done, and a later read must return 0x5A. Only lines are added at
+  the end of the run.
+* ``ring_reset`` runs user 2 of slice 0 beside the final scale test of slice
+  2, with ``G`` of 200, scale 0x0040 and 24 words every 16 cycles. Its
+  fingers 3 and 7, which share lane 3, take pilots with an in-phase estimate
+  of 1,800, and the other fingers take their channels. Lane 3 must update at
+  least 8 in-phase estimates to values outside -1,024 to 1,023, none of them
+  saturated. The model gives 10, from 1,073 to 1,627. The five added ring
+  writes start the slice 2 test later, and its check still holds.
+* ``idle`` gives finger 1 of user 6 of slice 0, on stream 0, the burst of
+  finger 3 of user 7 of slice 1: its last 31 words of slot 0, its pilot and
+  40 words of slot 1 as fast as its stream allows. That finger must overflow
+  at least 8 times while it is ahead and its user reads index 1,888 or later,
+  and the final counter read must count them. The model gives 35 (``ridx``
+  1,893 to 1,897), and the read returns 0x0023. Slice 0 now also counts 46
+  forced reads and 46 missing fingers, as slice 1 does. Only stream 0 changes,
+  in cycles 72,906 to 75,455.
+
+Each new check was seen to fail on a copy of the generator: with ``rst_n``
+falling 2 cycles before the request (the frame came back busy), with a
+pilot estimate of 900 (no update outside the range) and without the burst
+(no overflow). The generator's probe now also records the model's overflows
+and estimate updates. The RTL, the model and the testbench are unchanged.
+
+Each mutant was made by hand in a copy of ``rtl/`` outside the repository,
+with slice 0 alone given renamed copies of ``rake_slice`` and of the mutated
+module (for mutant 19 lane 3 alone), and the testbench was built with
+Verilator 5.046 on each copy and on the real RTL. The draw's own bench, built
+on its mutated netlist, was run with ``+signoff_mutant`` on the same cases.
+Both gave the same verdicts:
+
+============================ ============= ============== =============
+Run                          Mutant 13     Mutant 19      Mutant 25
+============================ ============= ============== =============
+Its run, old case            BENCH PASS    BENCH PASS     BENCH PASS
+Its run, new case            4 ring errors 47 LLR errors  1 ring error
+Other 11 runs, new cases     BENCH PASS    BENCH PASS     BENCH PASS
+============================ ============= ============== =============
+
+Its run is ``clk_reset``, ``ring_reset`` and ``idle`` in turn. Every run of
+the real RTL, and of the draw's bench with no mutant, passed on the new
+cases. The first lines of the failing runs:
+
+::
+
+  mutant 13: BENCH FAIL ring cycle 1913: expected 82, observed 84
+  mutant 19: BENCH FAIL LLR cycle 9295 stream 0: expected 7f007f01, observed 7f027f01
+  mutant 25: BENCH FAIL ring cycle 14152: expected 23, observed 00
+
+With mutant 13 the ``clk`` side carried the write out as a read. The read
+that follows then found its address in the read buffer and came back done
+with 0x0040 at its first frame, where it should come back busy and return
+0x005A at its second.
+
+Both draws on the new stimulus (``signoff run -j 4 signoff/rake_slice.toml
+--only mutants``, 463 s, and the same for ``rake_top.toml``, 710 s):
+
+::
+
+  slice: pass all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+         pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+         note: survivor 3 (all): rtl/rake_deskew_buffer.sv:23: u_deskew.second_half is never reset
+  top:   pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+         pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+         note: survivor 28 (all): rtl/rake_scheduler.sv:239: u_slice_2.u_scheduler.user_started is never reset
+         note: survivor 98 (control): rtl/rake_finger_state.sv:117: the value after 'if (select[j]) begin'
+               stuck at 0 in 'cur_sync | finger_sync[finger_of(s, j)]', in the logic of
+               u_slice_0.u_finger_state.g_stream[0].cur_sync
+
+Both draws chose the same mutants as in ``y-rtl``. Mutants 13, 19 and 25
+were caught by ``clk_reset``, ``ring_reset`` and ``idle``, and no other
+verdict changed. For 23 caught mutants of the slice's draw and 16 of the
+top's, the run named as the one that caught them moved from ``latency`` to
+``few_users``, as it did before.
+
+============================== =============== ===============
+Figure                         Before          After
+============================== =============== ===============
+Slice's draw, all modules      26 of 30        29 of 30
+Slice's draw, control logic    20 of 20        20 of 20
+Top's draw, all modules        29 of 30        29 of 30
+Top's draw, control logic      19 of 20        19 of 20
+``clk_reset`` cycles           10,687          11,136
+``ring_reset`` cycles          9,778           9,928
+``idle`` cycles                82,357          82,357
+Cycles of the twelve runs      389,168         389,767
+Top's bench check              40.7 and 46.1 s 43.5 and 46.0 s
+Twelve runs in that check      34.6 and 36.4 s 31.6 and 42.6 s
+Lines covered, top and slice   99.75%, 100%    99.75%, 100%
+Branches covered, top, slice   99.40%, 99.62%  99.40%, 99.62%
+============================== =============== ===============
+
+The bench times come from ``signoff run -j 4 signoff/rake_top.toml --only
+bench``, alternating a copy of the previous commit with this one, on a
+machine with a load of 14 to 16. The runs grew by 599 cycles (0.15%), and the
+difference is lost in that spread. The bench check stays above the 40 s that
+sign-off asks for on such a machine, as it was before.
+
+The design, bench and coverage checks pass on both levels with the new
+stimulus (``--only design,bench,coverage``), with 57.604 Msym/s and a latency
+of 26 cycles. There the bench check took 82.2 s at the top and 78.2 s at the
+slice, beside the coverage build, and the twelve runs 36.1 s and 34.7 s.
+Coverage is the same as before. The gate-level simulation was not run on
+this change.
+
+The finger-state lookup
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 98 of the top's draw changes no output. The lookup of
+``g_stream[0]`` in ``rtl/rake_finger_state.sv`` walks the 32 select bits in
+order and ORs the state of each selected finger into ``cur_sync``. In the
+mutated netlist the mutant sits in the last step. With ``select[31]`` set,
+the new value is ``finger_sync[61]`` (finger 5 of user 7) ORed with the value
+left by bits 0 to 30, and the mutant holds that term at 0. It can change
+``cur_sync`` only in a cycle in which bit 31 and an earlier bit are both set.
+
+``word_select`` never has two bits set. It is a register of ``rake_input``,
+cleared by the slice's ``rst_n`` and loaded at every ``clk`` edge from
+``select_next``. Bit ``j`` of stream ``s`` of that decoder is ``sym_valid[s]``
+and finger bit 1 equal to ``s`` and ``{user, finger[2], finger[0]}`` equal to
+``j``, and one 5-bit value equals at most one of the 32 constants. So after a
+reset or an edge at most one bit is set. With bit 31 set, bits 0 to 30 are 0,
+the earlier steps leave ``cur_sync`` at its start value of 0, and the held
+term is 0 with or without the mutant.
+
+The reasoning needs no input sequence and no minimum pulse length, so it
+also holds in test mode, where ``rst_n`` reaches the slice without the
+synchronizer. Before the first reset the register may hold any value (the
+draw's runs start from all ones), but ``rst_n`` is low from the first line,
+before the first ``clk`` edge, so nothing is taken into any register from
+that time, and the testbench judges no output before the reset. In the
+netlist a scan shift can load any pattern into the register, but the RTL that
+the draw mutates has no scan path. The tool's proof gave no verdict (its log
+for this mutant is empty), so the mutant stays a survivor.
+
+Mutants 3, 28 and 98 have no formal proof. The pending row for the slice's
+survivors and the README's figures still give the draws of ``y-rtl``.
