@@ -205,3 +205,51 @@ reaches directly. The final database adds 20 endpoints to either count, the
 antenna diodes on the reset nets: ``y-rtl``'s final top lists 330 in
 ``func`` and 251 in ``shift``, 581 in all. The listing of the old RTL's
 final top was not run, because its build is gone.
+
+Flat hold into the slices
+-------------------------
+
+``y-rtl``'s flat timing (``scripts/flat/timing.tcl``) failed hold at the
+slow corner in both modes, on one endpoint, while the top's sign-off on the
+slice's views had passed:
+
+::
+
+  flat: func slow setup wns 0.153 ns tns 0.000 ns, hold wns -0.014 ns tns -0.014 ns, 0 unannotated nets
+  flat: shift slow setup wns 0.442 ns tns 0.000 ns, hold wns -0.014 ns tns -0.014 ns, 0 unannotated nets
+
+The path runs from the port ``ring_in_data[3]`` through the top's two
+delay cells and three repeaters to ``u_slice_0/u_ring_node.in_data_reg[3]``.
+The top's sign-off read the same path at +0.046 ns. The difference lies in
+the slice's timing view. Its hold constraint for the pin was 0.0035 ns
+(falling), while in flat timing the pin needs 0.070 ns. The view is written
+without port drivers, so its clock ports see ideal edges, but the top drives
+``clk_ring`` into the slice's 0.18 pF port from a ``sg13g2_buf_8`` at a
+slew of 0.168 ns. The slice's first clock buffer is slower with that edge,
+which delays every ``clk_ring`` register of the slice by 0.068 ns at the
+slow corner (0.055 ns for ``clk``, whose port has 0.11 pF). The next
+endpoints in flat timing were the other ring inputs of slices 0 and 2, at
++0.04 to +0.07 ns.
+
+``c5586c3`` writes each corner's view in two sessions. The first extracts
+the level and times the clock ports behind the SDC's driving cells, which
+are the same ``sg13g2_buf_8`` that ends the top's chains, and writes their
+slews. The second reads the SDC without drivers, sets those slews as the
+clock ports' input transitions and writes the model. On ``y-rtl``'s slice,
+the views changed as follows (probe sessions on its final database):
+
+================================================ ============ ============
+View of ``y-rtl``'s slice                        Slow         Fast
+================================================ ============ ============
+Slew at ``clk`` and ``clk_ring``, rising         0.119 and    0.034 and
+                                                 0.167 ns     0.047 ns
+Hold constraints of ``clk_ring`` pins            +0.068 ns    +0.016 ns
+Hold constraints of ``clk`` pins                 +0.055 ns    +0.013 ns
+Setup constraints                                less by the  less by the
+                                                 same         same
+``ring_in_data[3]`` hold, falling                0.0035 to    0.097 to
+                                                 0.0720 ns    0.113 ns
+================================================ ============ ============
+
+The clock-to-output arcs move by the same amounts. The top's floorplan
+reads the views, so the whole top is built again on them.
