@@ -253,3 +253,62 @@ Setup constraints                                less by the  less by the
 
 The clock-to-output arcs move by the same amounts. The top's floorplan
 reads the views, so the whole top is built again on them.
+
+Run ``z``
+---------
+
+``z`` was ``make signoff THREADS=8`` in a fresh clone of ``c5586c3`` on a
+copy of ``y-rtl``'s build folder. Make found every slice stage up to the
+final database unchanged in content and wrote the slice's views again in the
+two sessions, which moved the slice's clock insertion as in the table above:
+
+::
+
+  views: clk slew at the slow corner 0.1191 rise, 0.1057 fall
+  views: clk_ring slew at the slow corner 0.1673 rise, 0.1417 fall
+
+The top was built again from synthesis. Its chain tuning aimed each slice's
+``clk`` pin 0.06 ns earlier than in ``y-rtl`` (2.282 against 2.344 ns for
+slice 0), since the views now carry the longer insertion. After routing, the
+top's extracted hold was -0.618 ns before its repair rounds, which brought it
+to +0.027 and +0.046 ns, with setup at +0.358 and +0.359 ns.
+
+The slice's sign-off was run again at ``005e96e``, whose stimulus catches the
+mended lines' mutants, in a second clone on a copy of the slice's build,
+and its results were carried into ``z``'s build. The top's sign-off and the
+project's own checks ran at ``a27b3fc``, whose flow, constraints and RTL
+equal ``c5586c3``'s, and ``make signoff`` found the top's databases up to date
+(the slice's sign-off power, 107.3 mW, had not changed). Every step passed:
+
+::
+
+  SIGNOFF PASS rake_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS rake_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  flat: func slow setup wns 0.153 ns tns 0.000 ns, hold wns 0.091 ns tns 0.000 ns, 0 unannotated nets
+  flat: func fast setup wns 3.093 ns tns 0.000 ns, hold wns 0.046 ns tns 0.000 ns, 0 unannotated nets
+  flat: shift slow setup wns 0.564 ns tns 0.000 ns, hold wns 0.091 ns tns 0.000 ns, 0 unannotated nets
+  flat: shift fast setup wns 6.146 ns tns 0.000 ns, hold wns 0.046 ns tns 0.000 ns, 0 unannotated nets
+  flat: clk window 4.517 to 5.024 ns, skew 0.507 ns, 0 of 34527 pins outside 4.5 to 5.1 ns
+  ir_sum: 0 budgets exceeded
+  signoff: 16 passed, 0 failed
+
+============================ ============== ==============
+Top                          ``y-rtl``      ``z``
+============================ ============== ==============
+Setup, sign-off              +0.290 ns      +0.319 ns
+Hold, sign-off               +0.031 ns      +0.046 ns
+Flat hold, slow corner       -0.014 ns      +0.091 ns
+Flat hold, fast corner       +0.031 ns      +0.046 ns
+Flat clock window            not measured   4.517 to 5.024 ns
+Power with its slices        481.6 mW       481.6 mW
+Drop, VDD and VSS            0.610, 0.603%  0.608, 0.603%
+Clock pin slew               82.3 ps        82.6 ps
+Excepted endpoints           581            581
+============================ ============== ==============
+
+The top's worst hold in sign-off is now a ring path into slice 2
+(``ring_data[19]_reg`` to ``u_slice_2/ring_in_data[3]``, +0.065 ns at the
+slow corner). The slice's draw caught 29 of 30 and 20 of 20 mutants, the
+top's 29 of 30 and 19 of 20. The twelve runs took 35.1 s in the slice's
+bench check and 31.2 s in the top's. The figures are within 2% of
+``runs/signoff.csv``, so the record check passed without recording again.
