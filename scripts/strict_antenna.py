@@ -97,11 +97,13 @@ def main():
     with open(deck, "w") as handle:
         handle.write(stricter_deck(text, os.path.dirname(kit_deck)))
 
-    report = os.path.join(args.out_dir, "%s.lyrdb" % args.topcell)
+    # Pass absolute paths, because KLayout takes a relative report path from
+    # the folder of the layout it reads, which differs behind a linked build
+    report = os.path.abspath(os.path.join(args.out_dir, "%s.lyrdb" % args.topcell))
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", "threads=%d" % args.threads,
-               "-rd", "input=%s" % args.gds, "-rd", "topcell=%s" % args.topcell,
+               "-rd", "input=%s" % os.path.abspath(args.gds), "-rd", "topcell=%s" % args.topcell,
                "-rd", "report=%s" % report]
     with open(os.path.join(args.out_dir, "%s.log" % args.topcell), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
