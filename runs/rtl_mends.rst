@@ -312,3 +312,17 @@ slow corner). The slice's draw caught 29 of 30 and 20 of 20 mutants, the
 top's 29 of 30 and 19 of 20. The twelve runs took 35.1 s in the slice's
 bench check and 31.2 s in the top's. The figures are within 2% of
 ``runs/signoff.csv``, so the record check passed without recording again.
+
+``make strict-antenna``'s script, run on ``z``'s GDS (4 threads a level),
+first failed both levels for a missing report, because KLayout took the
+relative report path from the folder of the layout behind the linked build
+folder. ``f87cf50`` passes absolute paths. Run again, it found no gate over
+the rule in the slice and two gates in the top's band, as in ``x-rel``,
+where the top has no diodes at its state SRAMs' pins:
+
+::
+
+  strict_antenna: build/rake_slice/final.gds (rake_slice), 0 gates over a rule
+  strict_antenna: build/rake_top/final.gds (rake_top), 2 gates over a rule
+    polygon: (2699.6,2168.92;2699.6,2169.48;2699.73,2169.48;2699.73,2168.92)  worst cumulative ratio 212.18  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+    polygon: (2699.6,2170.52;2699.6,2171.505;2699.73,2171.505;2699.73,2170.52)  worst cumulative ratio 212.18  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2

@@ -55,7 +55,7 @@ inputs changes:
   the project's own checks at `a27b3fc`, whose flow and constraints equal
   `c5586c3`'s.
 
-CI passed 11 of 11 steps at `a27b3fc`, in a clean clone with an empty home.
+CI passed 11 of 11 steps at `a27b3fc` and at `3960de3`, in clean clones with an empty home; later commits change the README, records, `signoff/pending` and `scripts/strict_antenna.py`, which CI does not run.
 
 Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, signed
 off at both levels in its own clean run `u-rel` ([the release 1.1
@@ -131,13 +131,13 @@ channels, which the top's cells are kept out of.
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
 * `make strict-antenna` counts a diode only where the layer being etched
-  already joins it, which the kit's deck and sign-off do not. On release
-  1.1's GDS (`t-rel`) it failed on three nets just over 200. On `x-rel`'s
-  GDS the slice passes, with the final stage's margin and the diodes at the
-  deskew SRAM address pins, and the top fails on one input of
-  `u_llr_1`'s state SRAM at 254.32 from Metal3 up: the top has no diodes
-  at its state SRAMs' pins. `signoff/pending` lists sign-off's count as a
-  `tool:` row with this check standing in.
+  already joins it, which the kit's deck and sign-off do not. On run `z`'s
+  GDS the slice passes with no gate over the rule, and the top fails on two
+  gates in the band at a cumulative ratio of 212.18 from Metal4 up (200
+  allowed), as `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
+  at 254.32: the top has no diodes at its state SRAMs' pins.
+  `signoff/pending` lists sign-off's count as a `tool:` row with this check
+  standing in.
 * The flat clock window holds in `z` (4.517 to 5.024 ns), but with little
   room. The slice's own clock insertion spans about 0.5 ns of the window's
   0.6, so each slice's pin has a band of about 0.1 ns, which the top's
