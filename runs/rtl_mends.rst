@@ -317,7 +317,8 @@ bench check and 31.2 s in the top's. The figures are within 2% of
 first failed both levels for a missing report, because KLayout took the
 relative report path from the folder of the layout behind the linked build
 folder. ``f87cf50`` passes absolute paths. Run again, it found no gate over
-the rule in the slice and two gates in the top's band, as in ``x-rel``,
+the rule in the slice and two gates inside ``u_llr_1``'s state SRAM
+(placed at 2,330.4, 2,155.2 um, 702.83 by 136.97 um), as in ``x-rel``,
 where the top has no diodes at its state SRAMs' pins:
 
 ::

@@ -133,7 +133,7 @@ channels, which the top's cells are kept out of.
 * `make strict-antenna` counts a diode only where the layer being etched
   already joins it, which the kit's deck and sign-off do not. On run `z`'s
   GDS the slice passes with no gate over the rule, and the top fails on two
-  gates in the band at a cumulative ratio of 212.18 from Metal4 up (200
+  gates inside `u_llr_1`'s state SRAM at a cumulative ratio of 212.18 from Metal4 up (200
   allowed), as `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
   at 254.32: the top has no diodes at its state SRAMs' pins.
   `signoff/pending` lists sign-off's count as a `tool:` row with this check
