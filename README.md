@@ -67,10 +67,15 @@ state SRAM. Main has moved past both with the RTL mends, spare cells at both
 levels, the final stage's antenna margin and the chain tuning of
 `f4f8b57`.
 
-Closed in run `z`: every target in the table below. Open: the items under
-Open items and the rows of `signoff/pending`, which lists sign-off's
-antenna count and the deskew SRAMs' write energy as `tool:` rows, and the
-project's own misses with their figures.
+The table's figures come from run `z`: the slice's sign-off at `005e96e`
+on `y-rtl`'s slice layout (`fb69b00`, repair rounds at `84a4aa4`), and the
+top's layout at `c5586c3` with its sign-off and the project's own checks at
+`a27b3fc`. Closed in run `z`: every target in the table below, at both
+levels. Open: the items under Open items and the rows of `signoff/pending`,
+which lists sign-off's antenna count and the deskew SRAMs' write energy as
+`tool:` rows, and the project's own misses with their figures: the top's
+strict antenna gates (212.18 against 200), the lost byte repeatability and
+the mended RTL's layout not yet built from an empty build folder in one run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
