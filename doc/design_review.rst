@@ -8,7 +8,7 @@ findings 13 to 16 from a second review of the plan after those fixes.
 Findings 17 to 23 come from a review of the LLR placement contract, the
 placement generator and the host rules for finger map writes, and finding
 24 from writing the placement generator from the documents alone. Findings
-25 to 30 come from probes of the finished RTL against the requirements and
+25 to 31 come from probes of the finished RTL against the requirements and
 the Interface specification, each with a stimulus that showed the fault on
 the bench. The fixes are
 in the Design plan, the Interface specification and the Integration notes.
@@ -308,7 +308,7 @@ IR runs marked "to be run" do not exist yet.
        before it is collected.
      - High
      - A read starts a transfer only into an empty buffer, which keeps its
-       data for 64 ``clk_ring`` edges. Transfers states the bound of ``2n``
+       data until its read collects it. Transfers states the bound of ``2n``
        passes for ``n`` reads in flight.
      - ``ring`` (four pairs at spacings 6, 7, 8 and 11), model self-check
    * - 27
@@ -348,3 +348,14 @@ IR runs marked "to be run" do not exist yet.
        ``C`` behind a code-1 pick, counts a rejoined finger from index 32,
        and no longer counts an old finger's words.
      - ``overwrite`` (case a), ``idle`` (case b)
+   * - 31
+     - A read sent again more than about 37 ring cycles after it came back
+       busy never completes, at every node: the read buffer emptied itself
+       64 ``clk_ring`` edges after the fill, before the read came back, and
+       the next pass started the transfer again.
+     - High
+     - The buffer keeps its data until its read collects it, or until
+       ``rst_ring_n``. Transfers sets no resend deadline and states what
+       frees a buffer whose read is not sent again.
+     - ``ring`` (a lone read to each node, sent again 40 to 200 ring cycles
+       late), model self-check

@@ -334,8 +334,8 @@ update), where ``c`` is the finger's channel in sample units per unit of the
 bits, that is ``G > |c| / 8`` on each axis. With ``G`` = 0 the reference ``R``
 is 0, so the slicer decides every axis as an outer level by its sign alone,
 and the update has no restoring term. Each contributing finger's estimate
-then grows by ``p >>> 10`` at every symbol until it saturates, and the LLRs
-are of no use. Set ``G`` = 0 only for a user whose LLRs you discard.
+then grows by ``(256*p) >>> 10`` at every symbol until it saturates, and the
+LLRs are of no use. Set ``G`` = 0 only for a user whose LLRs you discard.
 
 Scheduler
 ~~~~~~~~~
@@ -980,17 +980,20 @@ both low and its ready bit is high (Clocks, cycles and resets).
   the node is idle and the buffer is empty, the read starts a transfer of its
   address.
 
-The buffer is filled when the read transfer completes and waits for its read.
-A read of its address that the node decides at any of the 64 ``clk_ring``
-edges after the fill collects the data, and at the 64th edge the buffer is
-emptied if no read has. Until then every read of another address leaves busy
-and starts no transfer, so the node serves reads one at a time and no read
-loses its data to another. Send every read that comes back busy again so that
-its byte 0 is at ``ring_in`` at most 26 ring cycles after it came back at
-``ring_out``. With no write to the node in flight, a read that finds the node
-idle and its buffer empty is then done on its next pass, and each of ``n``
-reads in flight to one node is done within ``2n`` passes. A read that you stop
-sending keeps the other reads waiting for up to 64 ring cycles.
+The buffer is filled when the read transfer completes and keeps its data
+until a read of its address collects it, or until ``rst_ring_n``. While it
+holds data, every read of another address leaves busy and starts no
+transfer, so the node serves reads one at a time and no read loses its data
+to another. With no write to the node in flight, a read that finds the node
+idle and its buffer empty is done on its next pass, however long after it
+came back busy you send it again. Each of ``n`` reads in flight to one node,
+all sent again at one interval after they come back busy, whatever that
+interval, is done within ``2n`` passes. A read that you stop sending keeps
+the buffer full, and every other read to the node leaves busy, until you
+send a read of that address again, which collects the data, or until
+``rst_ring_n``. The data is what the register held when the read's transfer
+was made; a write that the node takes while the buffer holds it does not
+change it.
 
 A transfer raises the request from a register, with address, data and
 direction in registers that have no reset and stay stable until the

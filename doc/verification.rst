@@ -197,8 +197,12 @@ ring            28,795    Every register of every node written and read back,
                           writes to read-only and unused addresses, busy frames
                           sent again, frames that no node takes, noise reads
                           during traffic that skip noise updates, and a scale
-                          write held pending with the top busy behind it. The
-                          users also reach the corners of both LLR units: samples
+                          write held pending with the top busy behind it. A
+                          lone read to each node is sent again 40, 45, 70, 100
+                          or 200 ring cycles after it comes back busy, and must
+                          be done on its second frame, a gain or map read with
+                          the value written.
+                          The users also reach the corners of both LLR units: samples
                           of pure noise, whose noise samples saturate at 65535
                           while the average climbs through many values, read
                           back once it has settled; small channels with scales

@@ -29,7 +29,6 @@ RING_WRITE = 1
 RING_READ = 2
 DONE_BIT = 0x04
 BUSY_BIT = 0x02
-READ_HOLD = 64
 
 SEQUENCE_ERRORS = 0
 MISSING_FINGERS = 1
@@ -162,7 +161,6 @@ class RingNode:
         self.ack_meta = 0
         self.ack_sync = 0
         self.buffer = None
-        self.buffer_age = 0
         self.collected = False
         self.loaded = None
 
@@ -180,17 +178,14 @@ class RingNode:
             else:
                 self.loaded = self.decide(self.in_data, idle)
 
-        # Finish a transfer once the acknowledge is seen, and age the read
-        # buffer until its read collects it
+        # Finish a transfer once the acknowledge is seen. The read buffer
+        # keeps its data until its read collects it.
         if request and ack_sync:
             self.request = 0
         if request and ack_sync and not self.held_write:
             self.buffer = (self.held_address, port.read_data)
-            self.buffer_age = 0
-        elif self.collected or self.buffer_age == READ_HOLD - 1:
+        elif self.collected:
             self.buffer = None
-        elif self.buffer is not None:
-            self.buffer_age += 1
 
         # Shift the output register
         if self.loaded is not None:

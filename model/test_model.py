@@ -153,21 +153,23 @@ def test_reads_in_flight():
         (20, 0x10), (26, 0x0B),    # two reads, each sent again 29 cycles later
         (49, 0x10), (55, 0x0B),
         (78, 0x10), (84, 0x0B),
-        (150, 0x11),               # a read that is never sent again
-        (170, 0x12), (217, 0x12),  # decided while the buffer still holds 0x11
-        (221, 0x13),               # decided after the buffer has aged out
-        (250, 0x13), (254, 0x12),
+        (150, 0x11),               # a read that is not sent again for a while
+        (170, 0x12), (217, 0x12),  # decided while the buffer holds 0x11
+        (221, 0x13),               # and still, long after the fill
+        (300, 0x11),               # 0x11 sent again 121 cycles after its busy pass
+        (330, 0x13), (444, 0x13),  # the next read, sent again 85 cycles later
     ]
     frames = [(start, [0x88, address, 0x00, 0x00]) for start, address in sends]
-    result = rake_model.simulate(clk, ring_lines(320, frames))
+    result = rake_model.simulate(clk, ring_lines(520, frames))
     returned = returned_frames(result)
     seen = [outcome(returned, start) for start, address in sends]
     print("  outcomes", seen)
     assert seen == ["busy", "busy", "done", "busy", "busy", "done",
-                    "busy", "busy", "busy", "busy", "done", "busy"]
+                    "busy", "busy", "busy", "busy", "done", "busy", "done"]
     assert returned[78 + 25][2:] == [0x00, 0x00]
     assert returned[84 + 25][2:] == [0x00, 0xFF]
-    assert returned[250 + 25][2:] == [0x00, 0x00]
+    assert returned[300 + 25][2:] == [0x00, 0x00]
+    assert returned[444 + 25][2:] == [0x00, 0x00]
 
 
 def test_busy_while_clk_in_reset():

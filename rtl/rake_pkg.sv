@@ -21,7 +21,4 @@ package rake_pkg;
   localparam logic [1:0] RING_WRITE = 2'd1;
   localparam logic [1:0] RING_READ = 2'd2;
 
-  // Ring cycles for which a read buffer waits for its read to come back
-  localparam int READ_HOLD = 64;
-
 endpackage

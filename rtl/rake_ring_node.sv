@@ -18,7 +18,6 @@ module rake_ring_node (
 
   import rake_pkg::RING_WRITE;
   import rake_pkg::RING_READ;
-  import rake_pkg::READ_HOLD;
 
   logic        in_valid_reg;
   logic [7:0]  in_data_reg;
@@ -29,7 +28,6 @@ module rake_ring_node (
 
   logic        ack_sync;
   logic        read_valid;
-  logic [5:0]  read_age;
   logic [7:0]  read_address;
   logic [15:0] read_data;
 
@@ -44,7 +42,6 @@ module rake_ring_node (
   logic        taken;
   logic        idle;
   logic        read_hit;
-  logic        read_expired;
   logic        start_write;
   logic        start_read;
   logic        return_read;
@@ -92,7 +89,6 @@ module rake_ring_node (
   assign taken = (hop == 3'd0) && (command == RING_WRITE || command == RING_READ) && !done_bit && !busy_bit;
   assign idle = !xfer_req && !ack_sync && xfer_ready;
   assign read_hit = read_valid && (read_address == frame_address);
-  assign read_expired = (read_age == 6'(READ_HOLD - 1));
 
   // Start a read only into an empty buffer. Replacing data that its read
   // has not collected lets two reads in flight evict each other forever.
@@ -170,22 +166,19 @@ module rake_ring_node (
     end
   end
 
-  // Fill the read buffer, empty it on return or when it has aged out
+  // Fill the read buffer. It holds its data until a read of its address
+  // collects it, or until rst_ring_n.
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       read_valid <= 1'b0;
-      read_age <= 6'd0;
       read_address <= 8'd0;
       read_data <= 16'd0;
     end else if (xfer_req && ack_sync && !xfer_write) begin
       read_valid <= 1'b1;
-      read_age <= 6'd0;
       read_address <= xfer_addr;
       read_data <= xfer_rdata;
-    end else if (return_read || read_expired) begin
+    end else if (return_read) begin
       read_valid <= 1'b0;
-    end else if (read_valid) begin
-      read_age <= read_age + 6'd1;
     end
   end
 

@@ -46,6 +46,9 @@ MISSING_FINGERS = 0x11
 FORCED_READS = 0x12
 OVERFLOWS = 0x13
 SKIP_BASE = 0x80
+LATE_READS = (("slice0", GAIN_BASE + 2, 40), ("slice1", MAP_BASE + 0, 45), ("top", SKIP_BASE, 70),
+              ("slice2", GAIN_BASE + 4, 100), ("slice3", MAP_BASE + 7, 200))
+LATE_PASSES = 4
 
 LEVELS = (-3, -1, 1, 3)
 OUTER_LEVELS = (-3, 3)
@@ -577,10 +580,10 @@ class Case:
             ops.append(op)
         return ops
 
-    def resend_at_once(self, ops, passes):
-        """Send each frame of `ops` again in the ring cycle after its last
-        byte comes back busy, found by running the model, until it is done
-        or has gone round `passes` times."""
+    def resend_at_once(self, ops, passes, delay=0):
+        """Send each frame of `ops` again `delay` ring cycles after its last
+        byte comes back busy (at once for 0), found by running the model,
+        until it is done or has gone round `passes` times."""
         for op in ops:
             op.tries = len(op.attempts)
         while True:
@@ -591,12 +594,13 @@ class Case:
             if not again:
                 return
             for op in again:
-                start = op.attempts[-1] + RING_DELAY + 4
+                start = op.attempts[-1] + RING_DELAY + 4 + delay
                 if not self.free_at(start):
                     raise ValueError("%s: no room on the ring for %s at ring cycle %d" % (self.name, op.label, start))
                 self.occupy(op, start)
                 op.tries += 1
-            print("%s: %d busy reads sent again at once" % (self.name, len(again)), flush=True)
+            print("%s: %d busy reads sent again %d ring cycles after they came back"
+                  % (self.name, len(again), delay), flush=True)
 
     def add_users(self, members, gains=(22, 34), scales=(80, 200), noisy=(), styles=None, full=False):
         """Make the fingers of users given as (slice, user, map) and return
@@ -2010,6 +2014,21 @@ def case_ring():
     settled = case.read_block(max(cursor, ring_at(first + 16 * 1000)), jammed, spacing=16)
     case.settle_ring()
 
+    # A lone read to each node, sent again long after each busy pass: the
+    # read buffer keeps the data until the read comes back for it
+    cursor = max(op.attempts[-1] for op in case.ops) + 40
+    written = {(op.frame()[0], op.address): op.data & 0xFF for op in case.ops
+               if op.command == WRITE and op.reply is not None}
+    lone = []
+    for index, (node, address, delay) in enumerate(LATE_READS):
+        op = case.read(node, address, cursor + 12 * index, pinned=True, resend=False,
+                       label="%s read 0x%02x sent again %d ring cycles late" % (node, address, delay))
+        op.tries = 1
+        case.lay_out()
+        lone.append((op, delay, written.get((WRITE << 6 | HOPS[node] << 3, address))))
+    for delay in sorted({delay for node, address, delay in LATE_READS}):
+        case.resend_at_once([op for op, late, value in lone if late == delay], LATE_PASSES, delay)
+
     # Skip counters once more. Then a scale write to a running user-code,
     # which stays pending, and a second one, whose transfer waits for the
     # pending register, so that a read finds the top busy.
@@ -2067,6 +2086,16 @@ def case_ring():
             and all(reply_value(reads[1]) == value for node, spacing, reads, value in flights)
     case.check("two reads in flight to one node, each sent again as soon as it comes back busy, are done within "
                "%d passes, and a gain or map read returns the value written" % FLIGHT_BOUND, flights_done)
+
+    def late_done(result):
+        for op, delay, value in lone:
+            print("ring: %s: %s" % (op.label, ", ".join(state for state, frame in op.outcomes)), flush=True)
+        return all([state for state, frame in op.outcomes] == ["busy", "done"]
+                   and (op.byte0 >> 3 & 7 == HOPS["top"] or reply_value(op) == value) for op, delay, value in lone)
+    case.check("a lone read to each node, sent again from %d to %d ring cycles after it comes back busy, is done "
+               "on its second pass, and a gain or map read returns the value written"
+               % (min(delay for node, address, delay in LATE_READS), max(delay for node, address, delay in LATE_READS)),
+               late_done)
     return case
 
 

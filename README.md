@@ -20,18 +20,22 @@ groups marked.
 
 ## Status
 
-Main holds the RTL with six faults mended (Design review, findings 25 to
-30): the decision-directed update diverged for gain factors from about 150
+Main holds the RTL with seven faults mended (Design review, findings 25 to
+31): the decision-directed update diverged for gain factors from about 150
 up, two reads in flight to one ring node could livelock, a node took
 transfers while the `clk` logic behind it was in reset, a read cut by
 `rst_n` could return 0, `rst_ring_n` alone could drop a top scale write that
-had come back done, and the overflow counter missed two kinds of overwrite.
-Each has a check in one of the bench's twelve runs, and the RTL before the
-mends fails five of those runs against the new expected outputs ([the
-record of the mends](runs/rtl_mends.rst)).
+had come back done, the overflow counter missed two kinds of overwrite, and
+a ring read sent again more than about 37 ring cycles after it came back
+busy never completed. Each has a check in one of the bench's twelve runs,
+and the RTL before each mend fails its run against the new expected outputs
+([the record of the mends](runs/rtl_mends.rst)).
 
-The mended RTL signs off at both levels in run `z`, whose figures fill the
-table below: SIGNOFF PASS at `rake_slice` (29 checks) and `rake_top` (30
+The last mend (finding 31) changes the ring node, which all four slices and
+the top contain, so the layout of main's RTL is being built again in run
+`rb`; until its figures are in, the table below holds run `z`'s, which
+predate that mend. The RTL of findings 25 to 30 signs off at both levels in
+run `z`: SIGNOFF PASS at `rake_slice` (29 checks) and `rake_top` (30
 checks), and every one of the project's own checks in `make signoff` passed
 (flat timing of both modes at both corners, the flat clock window, the summed
 drop, the spare groups, the scan shift, the chains' clock domains, the
@@ -67,7 +71,7 @@ state SRAM. Main has moved past both with the RTL mends, spare cells at both
 levels, the final stage's antenna margin and the chain tuning of
 `f4f8b57`.
 
-The table's figures come from run `z`: the slice's sign-off at `005e96e`
+The table's figures come from run `z`, before finding 31's mend: the slice's sign-off at `005e96e`
 on `y-rtl`'s slice layout (`fb69b00`, repair rounds at `84a4aa4`), and the
 top's layout at `c5586c3` with its sign-off and the project's own checks at
 `a27b3fc`. Closed in run `z`: every target in the table below, at both
