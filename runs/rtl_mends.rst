@@ -1,5 +1,5 @@
-Mends of six RTL faults
-=======================
+Mends of RTL faults
+===================
 
 Probes of the RTL at ``5692d65`` showed six faults, listed with their fixes
 as findings 25 to 30 of the Design review. The mends change
@@ -327,3 +327,38 @@ where the top has no diodes at its state SRAMs' pins:
   strict_antenna: build/rake_top/final.gds (rake_top), 2 gates over a rule
     polygon: (2699.6,2168.92;2699.6,2169.48;2699.73,2169.48;2699.73,2168.92)  worst cumulative ratio 212.18  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
     polygon: (2699.6,2170.52;2699.6,2171.505;2699.73,2171.505;2699.73,2170.52)  worst cumulative ratio 212.18  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+
+Finding 31: the read buffer's hold
+----------------------------------
+
+At ``c2eabe5`` the ring node emptied its read buffer 64 ``clk_ring`` edges
+after the fill. A read sent again more than about 37 ring cycles after it
+came back busy found the buffer empty, started its transfer again and left
+busy, at every pass and every node. ``299ae35`` removes the age counter:
+the buffer keeps its data until a read of its address collects it, or until
+``rst_ring_n``, and the node still serves reads one at a time. The model
+drops its age in the same way, and the Interface specification's Transfers
+no longer asks the host to send busy reads again within 26 ring cycles.
+
+Tests:
+
+* The ``ring`` run sends a lone read to each node (gain 2 of slice 0, map 0
+  of slice 1, the top's first skip counter, gain 4 of slice 2, map 7 of
+  slice 3) and sends each again 40, 45, 70, 100 or 200 ring cycles after
+  it comes back busy. The generator's check asks that each be done on its
+  second frame, with the value written for a gain or map. Placed at the
+  end of the run, the top's read stayed busy, because the top's node is
+  never idle behind the scale write that the run holds pending, so the
+  lone reads go before that write. The four pairs in flight stay, with the
+  bound of four passes.
+* The model self-check's test of reads in flight now keeps a read unsent
+  for 121 ring cycles while three reads of other addresses come back busy,
+  and then collects it; another read, sent again 85 ring cycles late, is
+  done on its second pass. With the model of ``c2eabe5`` that test fails
+  (the late reads stay busy) and 8 of 9 pass; with ``299ae35``'s, 9 of 9.
+* The bench (``signoff run signoff/rake_top.toml --only lock,design,bench``)
+  with the new expected outputs: the RTL of ``c2eabe5`` fails the ``ring``
+  run with 10 ring errors, the first at ring cycle 3853 (expected 0x84,
+  done, observed 0x82, busy), and passes the other eleven runs, whose
+  expected outputs held no read for 64 edges; the RTL of ``299ae35`` passes
+  16 of 16 items. Both runs took 41 to 45 s beside a layout run.
