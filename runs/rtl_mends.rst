@@ -362,3 +362,81 @@ Tests:
   done, observed 0x82, busy), and passes the other eleven runs, whose
   expected outputs held no read for 64 edges; the RTL of ``299ae35`` passes
   16 of 16 items. Both runs took 41 to 45 s beside a layout run.
+
+Layout run ``rb``
+-----------------
+
+``rb`` was ``make -j6 cases && make signoff THREADS=8`` in a fresh clone of
+``299ae35`` with an empty build folder, started at 11:29 and ended at 16:17
+(4.8 hours). Stage times (s), from ``build/*/logs/wall_time.txt``:
+
+========== ======= ===========================================================
+Level      Total   Stages
+========== ======= ===========================================================
+Slice      8,364   synth 111, floorplan 8, pdn 19, global place 358, place
+                   305, cts 260, route 2,414, hot spot 1,531, repair rounds
+                   2,169, final 750, views 378
+Top        4,360   synth 37, floorplan 5, pdn 63, global place 181, place 174,
+                   cts 586, route 1,326, hot spot 301, repair rounds 916,
+                   final 772
+========== ======= ===========================================================
+
+What ``make signoff`` reported, and what followed:
+
+* The slice's sign-off failed two checks. ``crossings`` found the last scan
+  chain ending on ``bus_wdata[3]_reg``, the ring node's write data, which
+  synthesis names at the slice level, so the static entry to ``scan_out``
+  that named ``u_ring_node.*_reg`` matched nothing; ``ae09689`` lets it take
+  any flop, as the top's entry does. ``record`` found setup at +0.330 ns
+  against the recorded +0.153 ns; ``137c049`` records the slice's figures
+  (``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``
+  on ``rb``'s slice databases). The slice's sign-off then ran again at
+  ``137c049`` in a second clone on a copy of ``rb``'s slice build (make
+  found every layout stage unchanged in content): ``SIGNOFF PASS rake_slice:
+  29 passed``, and its own checks (utilization, spares, scan shift, chain
+  domains, four-state reset) passed. Its report was copied into ``rb``'s
+  build.
+* The top's sign-off passed 28 checks and failed two. ``levels`` read the
+  slice's report while it still said FAIL. ``record`` found 583 excepted
+  endpoints against 581. ``scripts/exception_endpoints.tcl`` on the final
+  tops of ``z`` and ``rb`` gives 330 and 332 in ``func`` and 251 in
+  ``shift`` for both; the two are ``ANTENNA_58/A``, a diode that the final
+  stage's antenna repair put on ``rst_ring_n``, under the reset bound and its
+  hold false path. The removed age counter's six flops leave only the timed
+  endpoints (5,866 to 5,849 in ``func``). The top's sign-off ran again with
+  ``--record`` at ``137c049`` in a third clone on a copy of ``rb``'s build,
+  with the slice's passing report in place: ``SIGNOFF PASS rake_top: 29
+  passed; not applicable: lock, frozen, rebuilt, faults, record``, +0.294 ns
+  setup, +0.061 ns hold, 480.6 mW with its slices, drop 0.612% VDD and
+  0.614% VSS, clock pin slew 77.2 ps, mutants 29 of 30 and 19 of 20. The
+  twelve runs took 33.5 s in the slice's bench check and 29.4 s in the
+  top's.
+* The project's own checks passed except the clock window:
+
+============================ ==============================================
+Check                        ``rb``
+============================ ==============================================
+Flat func, slow corner       +0.294 ns setup, +0.125 ns hold
+Flat func, fast corner       +0.060 ns hold
+Flat shift, slow corner      +0.807 ns setup, +0.125 ns hold
+Flat shift, fast corner      +0.060 ns hold
+Flat clock window            FAIL: 4.435 to 5.026 ns, 40 of 34,527 pins
+                             before 4.5 ns
+Summed drop                  0.616% rail (VSS, slice 2), 0.558% SRAM pins
+Utilization, spares, scan    pass (53.8%; every spare group; all chains
+shift, chain domains, reset  shift; each ``clk`` to ``clk_ring`` hop passes a
+simulation                   lockup latch; no unknown after reset)
+============================ ==============================================
+
+The clock window's miss comes from the slice. Its slow view puts the
+``clk`` pin's insertion at 2.271 to 2.844 ns, a spread of 0.573 ns, where
+``z``'s slice had 2.293 to 2.743 ns (0.450 ns). The latest registers are in
+the scheduler (``u_scheduler.g_ready[7].g_finger[5].word_pilot_hit_reg``),
+on the leaf with the slice's worst clock pin slew, 101.6 ps against 84.1 ps
+in ``z``; the earliest pins are the deskew SRAMs' ``A_CLK``. The top's
+repair rounds tune each slice's chain for a band 0.02 ns inside the 0.6 ns
+window and 0.04 ns earlier, which leaves such a slice 0.007 ns of room: the
+rounds report each slice 0.000 to 0.017 ns outside their band, and the flat
+check finds the slices' SRAM clock pins 0.047 to 0.065 ns before 4.5 ns.
+The mend belongs in the slice's clock tree, whose late tail has to come in
+by about 0.1 ns; it needs a new slice layout and has not been made.

@@ -12,7 +12,7 @@ OpenROAD Tcl, driven by make.
 
 ![Routed slice](doc/pictures/slice_routed.png)
 
-The routed slice of run `y-rtl`, signed off in run `z`, 3,015 by 926 um:
+The routed slice of run `rb`, 3,015 by 926 um:
 the four deskew SRAMs at the west end with their pins facing the channel
 between them, the logic to the east, the Metal5 straps over rows and SRAMs,
 the TopMetal1 straps that are the slice's supply pins, and the spare
@@ -31,35 +31,30 @@ busy never completed. Each has a check in one of the bench's twelve runs,
 and the RTL before each mend fails its run against the new expected outputs
 ([the record of the mends](runs/rtl_mends.rst)).
 
-The last mend (finding 31) changes the ring node, which all four slices and
-the top contain, so the layout of main's RTL is being built again in run
-`rb`; until its figures are in, the table below holds run `z`'s, which
-predate that mend. The RTL of findings 25 to 30 signs off at both levels in
-run `z`: SIGNOFF PASS at `rake_slice` (29 checks) and `rake_top` (30
-checks), and every one of the project's own checks in `make signoff` passed
-(flat timing of both modes at both corners, the flat clock window, the summed
-drop, the spare groups, the scan shift, the chains' clock domains, the
-four-state reset simulation and the slice's utilization). The layout was
-built in two runs, because make redoes a stage only when the content of its
-inputs changes:
+The layout of main's RTL was built from an empty build folder in one run,
+`rb` (`make -j6 cases && make signoff THREADS=8` in a fresh clone of
+`299ae35`, 4.8 hours), whose figures fill the table below ([the run
+record](runs/rtl_mends.rst), section Layout run `rb`). Both levels sign off:
+SIGNOFF PASS at `rake_slice` (29 checks passed) and `rake_top` (29 checks
+passed; `record` not applicable, since that run wrote the figures). Two
+sign-off runs were repeated on copies of `rb`'s build, with no layout stage
+built again: the slice's, after `ae09689` let its static crossing to
+`scan_out` take the flop that now ends the last chain and `137c049`
+recorded its new figures; and the top's, with `--record` at `137c049`,
+because its first run read the slice's report while it still failed and
+found two more excepted endpoints (one antenna diode on `rst_ring_n`,
+traced in the run record).
 
-* `y-rtl` was `make signoff THREADS=8` in a fresh clone of `fb69b00` with an
-  empty build folder. Its first repair round put the slice at -0.991 ns,
-  because repair_design took delay cells as buffers; `84a4aa4` keeps them
-  out, and the build went on from the repair rounds. Its slice is the one
-  signed off here. Its top signed off too, but flat timing then failed hold
-  by 0.014 ns at the slow corner, into slice 0's ring inputs, because the
-  slice's timing views timed its clock ports with ideal edges.
-* `z` was `make signoff THREADS=8` in a fresh clone of `c5586c3`, on a copy
-  of `y-rtl`'s build folder. `c5586c3` gives the views' clock ports the
-  slews of the buf_8 that drives them at the top, so the slice's views and
-  the whole top, from synthesis to GDS, were built again; none of the
-  slice's stages was. The slice's sign-off ran again with the stimulus that
-  catches the mended lines' mutants (`005e96e`), and the top's sign-off and
-  the project's own checks at `a27b3fc`, whose flow and constraints equal
-  `c5586c3`'s.
+Of the project's own checks in `make signoff`, all pass but one: the flat
+clock window fails, with 40 of 34,527 `clk` pins (the slices' deskew SRAM
+clock pins) between 4.435 and 4.453 ns, before the window's 4.5 ns. The
+slice's own clock insertion now spans 0.573 ns of the window's 0.6 (0.450
+ns in the previous layout, run `z`), so the top's tuning of the slices'
+clock chains has no room left; the mend is in the slice's clock tree and
+needs a new slice layout. It is listed in `signoff/pending` as
+`own:clock_window`.
 
-CI passed 11 of 11 steps at `a27b3fc` and at `3960de3`, in clean clones with an empty home; later commits change the README, records, `signoff/pending` and `scripts/strict_antenna.py`, which CI does not run.
+CI passed 11 of 11 steps at `340e2b1`, in a clean clone with an empty home.
 
 Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, signed
 off at both levels in its own clean run `u-rel` ([the release 1.1
@@ -71,51 +66,51 @@ state SRAM. Main has moved past both with the RTL mends, spare cells at both
 levels, the final stage's antenna margin and the chain tuning of
 `f4f8b57`.
 
-The table's figures come from run `z`, before finding 31's mend: the slice's sign-off at `005e96e`
-on `y-rtl`'s slice layout (`fb69b00`, repair rounds at `84a4aa4`), and the
-top's layout at `c5586c3` with its sign-off and the project's own checks at
-`a27b3fc`. Closed in run `z`: every target in the table below, at both
-levels. Open: the items under Open items and the rows of `signoff/pending`,
-which lists sign-off's antenna count and the deskew SRAMs' write energy as
-`tool:` rows, and the project's own misses with their figures: the top's
-strict antenna gates (212.18 against 200), the lost byte repeatability and
-the mended RTL's layout not yet built from an empty build folder in one run.
+The table's figures come from run `rb`: its layout of `299ae35` at both
+levels, the slice's sign-off at `137c049` and the top's sign-off at
+`137c049` on that layout, and the project's own checks in `rb`. Closed in
+run `rb`: every target in the table below except the clock window, at both
+levels. Open: the clock window, the items under Open items and the rows of
+`signoff/pending`, which lists sign-off's antenna count and the deskew
+SRAMs' write energy as `tool:` rows, and the project's own misses with
+their figures: the clock window, the top's strict antenna gates and the
+lost byte repeatability.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | sign-off's bench (`+test=workload`) in `z` | met |
-| Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | sign-off's bench (`+test=latency`) in `z` | met |
-| LLRs equal to the model, bit and cycle | every word | all twelve runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes | sign-off's bench and gatesim in `z` | met |
-| LLR placement by arrival cycle | every word placeable | the placement generator places every word of six cases as the reference model picked it | `make placement` in CI at `a27b3fc` | met for the cases run; see Open items |
-| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 52,940 synthesized | `z` | within the limit; 2.9 times the first estimate |
-| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,989 synthesized | `z` | within the limit; 2.0 times the first estimate |
-| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `z` | met |
-| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `z` | met |
-| Slice utilization | 52% +- 2 | 53.8% final | `scripts/check_utilization.tcl` in `z` | met |
-| Slice setup and hold, every corner and mode | no negative slack | +0.153 ns setup (slow), +0.039 ns hold (fast) | `z` | met |
-| Slice slew, capacitance, clock pins | Liberty limits, 150 ps clock pin slew (typical) | none over; 84.1 ps worst clock pin | `z` | met |
-| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `z` | met |
-| Slice static IR drop, virus window | 0.8% per level | 0.086% VDD, 0.079% VSS at 107.3 mW | `z` | met |
-| Top setup and hold, every corner and mode | no negative slack | +0.319 ns setup (slow), +0.046 ns hold | `z` | met |
-| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `z` | met |
-| Top clock pin slew | at most 150 ps (typical) | 82.6 ps worst | `z` | met |
-| Top structure, equivalence, crossings | clean | all pass | `z` | met |
-| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `z` | met |
-| Top power, virus window | reported | 481.6 mW with its slices | `z` | |
-| Top IR drop, virus window | 0.8% | 0.608% VDD, 0.603% VSS, worst over the top's cells | `z` | met |
-| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.635% rail (VDD, slice 2), 0.559% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` in `z` | met |
-| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `z` | met; `second_half` without reset stays a survivor, argued equivalent in Verification |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `z` | met; `user_started` without reset and a finger-state term stay survivors, argued unobservable in [the mutant record](runs/mutants.rst) |
-| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.517 to 5.024 ns flat, 0 of 34,527 pins outside | `scripts/flat/clock_window.tcl` in `z` | met |
-| Flat timing, both modes and corners | no negative slack | func +0.153 ns setup, +0.091 ns hold (slow), +0.046 ns hold (fast); shift +0.564 ns setup (slow), +0.046 ns hold (fast) | `scripts/flat/timing.tcl` in `z` | met |
-| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all chains of both levels shift; the hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` in `z` | met |
-| Four-state reset simulation | no unknown on a control output after reset | none unknown | `tests/xsim` in `z` | met |
-| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice 66 straps and 264 stacks (`y-rtl`), routed clean; the top's rails have no hot segment, so it has none; timing met at sign-off | `y-rtl` and `z` | met |
-| Virus drop maps before and after | drawn for both levels | `doc/pictures/hotspot/`: the stage's maps of `t-rel`, and sign-off's maps of releases 1.0 and 1.1, each with its scale in mV | `t-rel`, `s-base`, `s-rc` | met for release 1.1; not drawn again for `z` |
+| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | sign-off's bench (`+test=workload`) in `rb` | met |
+| Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | sign-off's bench (`+test=latency`) in `rb` | met |
+| LLRs equal to the model, bit and cycle | every word | all twelve runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes | sign-off's bench and gatesim in `rb` | met |
+| LLR placement by arrival cycle | every word placeable | the placement generator places every word of six cases as the reference model picked it | `make placement` in CI at `340e2b1` | met for the cases run; see Open items |
+| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 52,739 synthesized | `rb` | within the limit; 2.9 times the first estimate |
+| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,928 synthesized | `rb` | within the limit; 2.0 times the first estimate |
+| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `rb` | met |
+| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `rb` | met |
+| Slice utilization | 52% +- 2 | 53.8% final | `scripts/check_utilization.tcl` in `rb` | met |
+| Slice setup and hold, every corner and mode | no negative slack | +0.330 ns setup (slow), +0.060 ns hold (fast) | `rb` | met |
+| Slice slew, capacitance, clock pins | Liberty limits, 150 ps clock pin slew (typical) | none over; 101.6 ps worst clock pin | `rb` | met |
+| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `rb` | met |
+| Slice static IR drop, virus window | 0.8% per level | 0.067% VDD, 0.067% VSS at 107.2 mW | `rb` | met |
+| Top setup and hold, every corner and mode | no negative slack | +0.294 ns setup (slow), +0.061 ns hold (fast) | `rb` | met |
+| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `rb` | met |
+| Top clock pin slew | at most 150 ps (typical) | 77.2 ps worst | `rb` | met |
+| Top structure, equivalence, crossings | clean | all pass | `rb` | met |
+| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `rb` | met |
+| Top power, virus window | reported | 480.6 mW with its slices | `rb` | |
+| Top IR drop, virus window | 0.8% | 0.612% VDD, 0.614% VSS, worst over the top's cells | `rb` | met |
+| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.616% rail (VSS, slice 2), 0.558% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` in `rb` | met |
+| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `rb` | met; `second_half` without reset stays a survivor, argued equivalent in Verification |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `rb` | met; `user_started` without reset and a finger-state term stay survivors, argued unobservable in [the mutant record](runs/mutants.rst) |
+| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.435 to 5.026 ns flat, 40 of 34,527 pins (the slices' deskew SRAM clock pins) before 4.5 ns | `scripts/flat/clock_window.tcl` in `rb` | not met; the slice's own insertion spans 0.573 ns (0.450 in `z`), see Open items |
+| Flat timing, both modes and corners | no negative slack | func +0.294 ns setup, +0.125 ns hold (slow), +0.060 ns hold (fast); shift +0.807 ns setup (slow), +0.060 ns hold (fast) | `scripts/flat/timing.tcl` in `rb` | met |
+| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all chains of both levels shift; the hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` in `rb` | met |
+| Four-state reset simulation | no unknown on a control output after reset | none unknown | `tests/xsim` in `rb` | met |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice 72 straps and 288 stacks, routed clean (stage drop 2.32% to 0.69% on VDD at four times the virus power); the top's rails have no hot segment, so it has none; timing met at sign-off | `rb` | met |
+| Virus drop maps before and after | drawn for both levels | `doc/pictures/hotspot/`: the stage's maps of `t-rel`, and sign-off's maps of releases 1.0 and 1.1, each with its scale in mV | `t-rel`, `s-base`, `s-rc` | met for release 1.1; not drawn again for `rb` |
 
 ![Routed top](doc/pictures/top_routed.png)
 
-The routed top of run `z`, 3,296 by 4,284 um, with its supply mesh drawn
+The routed top of run `rb`, 3,296 by 4,284 um, with its supply mesh drawn
 thin: four slices in the stack with the band between slices 1 and 2, the
 60 um strip to their west and the corridor to their east. The state SRAMs
 and the top's own cells (the LLR units and the ring node) lie in the band,
@@ -140,19 +135,23 @@ channels, which the top's cells are kept out of.
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
 * `make strict-antenna` counts a diode only where the layer being etched
-  already joins it, which the kit's deck and sign-off do not. On run `z`'s
-  GDS the slice passes with no gate over the rule, and the top fails on two
+  already joins it, which the kit's deck and sign-off do not. On run `rb`'s
+  GDS the slice passes with no gate over the rule. On run `z`'s GDS the top
+  fails on two
   gates inside `u_llr_1`'s state SRAM at a cumulative ratio of 212.18 from Metal4 up (200
   allowed), as `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
   at 254.32: the top has no diodes at its state SRAMs' pins.
   `signoff/pending` lists sign-off's count as a `tool:` row with this check
   standing in.
-* The flat clock window holds in `z` (4.517 to 5.024 ns), but with little
-  room. The slice's own clock insertion spans about 0.5 ns of the window's
-  0.6, so each slice's pin has a band of about 0.1 ns, which the top's
-  chain tuning (`f4f8b57`) meets. `x-rel`, before that tuning, missed it
-  (4.571 to 5.169 ns). Narrowing the slice's own spread would give more
-  room.
+* The flat clock window fails in `rb`: 4.435 to 5.026 ns, with the 40
+  deskew SRAM clock pins of the four slices 0.047 to 0.065 ns before 4.5 ns.
+  The slice's own `clk` insertion spans 0.573 ns in its slow view (2.271 to
+  2.844 ns), against 0.450 ns in `z`; its latest registers sit in the
+  scheduler on the leaf with the slice's worst clock pin slew (101.6 ps).
+  The top's repair rounds tune each slice's chain into a band 0.02 ns
+  inside the window, which leaves such a slice 0.007 ns of room. Bringing
+  the slice's late tail in by about 0.1 ns in its own clock tree needs a
+  new slice layout; it has not been made.
 * The flow no longer repeats to the byte at 8 threads: `w-rel` and `x-rel`,
   on the same flow, part at the slice's detailed placement (24,700 and
   24,698 cells mirrored), after which every stage differs a little. The
@@ -172,7 +171,7 @@ channels, which the top's cells are kept out of.
   argued equivalent in Verification, section Mutation check. The tool's
   proofs of all three did not finish.
 * Sign-off asks for the bench's twelve runs to take under 40 s together.
-  In `z` they took 35.1 s at the slice and 31.2 s at the top, but 42 s in
+  In `rb` they took 33.5 s at the slice and 29.4 s at the top, but 42 s in
   `y-rtl`'s checks on a busier machine, so the margin depends on the load.
 * Four or more users forced at once can overflow the deskew ring
   (run `dense`, five users overflow once); the Interface specification
