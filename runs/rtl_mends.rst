@@ -440,3 +440,8 @@ rounds report each slice 0.000 to 0.017 ns outside their band, and the flat
 check finds the slices' SRAM clock pins 0.047 to 0.065 ns before 4.5 ns.
 The mend belongs in the slice's clock tree, whose late tail has to come in
 by about 0.1 ns; it needs a new slice layout and has not been made.
+
+``scripts/strict_antenna.py`` on ``rb``'s GDS (3 and 5 threads): the slice
+has no gate over the rule; the top has two, inside ``u_llr_1``'s state SRAM
+at 2,680.3, 2,202.5 to 2,205.1 um, at a cumulative ratio of 211.11 from
+Metal2 up, where ``z``'s top had two there at 212.18.

@@ -54,7 +54,7 @@ clock chains has no room left; the mend is in the slice's clock tree and
 needs a new slice layout. It is listed in `signoff/pending` as
 `own:clock_window`.
 
-CI passed 11 of 11 steps at `340e2b1`, in a clean clone with an empty home.
+CI passed 11 of 11 steps at `340e2b1` and at `7c51bcf`, in clean clones with an empty home.
 
 Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, signed
 off at both levels in its own clean run `u-rel` ([the release 1.1
@@ -136,10 +136,9 @@ channels, which the top's cells are kept out of.
   power in its analysis is the slice's own sign-off figure.
 * `make strict-antenna` counts a diode only where the layer being etched
   already joins it, which the kit's deck and sign-off do not. On run `rb`'s
-  GDS the slice passes with no gate over the rule. On run `z`'s GDS the top
-  fails on two
-  gates inside `u_llr_1`'s state SRAM at a cumulative ratio of 212.18 from Metal4 up (200
-  allowed), as `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
+  GDS the slice passes with no gate over the rule, and the top fails on two
+  gates inside `u_llr_1`'s state SRAM at a cumulative ratio of 211.11 from
+  Metal2 up (200 allowed), as `z`'s top did at 212.18 and `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
   at 254.32: the top has no diodes at its state SRAMs' pins.
   `signoff/pending` lists sign-off's count as a `tool:` row with this check
   standing in.
