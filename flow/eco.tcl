@@ -148,6 +148,143 @@ proc balance_clock_gates {tolerance cell} {
   puts "eco: $added buffers balance the gated branches"
 }
 
+# Narrow the slice's insertion of clk at both ends
+# The Design plan (Clocks and resets) takes every clk
+# register and SRAM clock pin of the top and the slices between 4.5 and
+# 5.1 ns at the slow corner, so a slice's own insertion must span well under
+# 0.6 ns. Run rb's slice spanned 0.573 ns in its sign-off extraction: its
+# deskew SRAMs 0 and 2 came 0.043 ns before its first register, on the end
+# of the tree builder's macro branch, and the registers of five leaves came
+# last, behind one sg13g2_buf_8 that drove 0.246 pF of leaf wires at a slew
+# of 0.206 ns. The SRAM clock pins that arrive well before the registers'
+# median get buffers ahead of them, as the early gated branches do, and the
+# tree buffer with the highest output slew on the clock path of the latest
+# register is sized up, one at a time, while that register stays beyond the
+# limit; a size that gains it nothing is put back. On run rb's routed slice
+# this gave 2.495 to 2.942 ns of register insertion (0.447 ns, derated, in
+# the first round's own estimate) with one buffer and two sizes.
+
+# Registers' clock pins of clk with their late arrivals, sorted by arrival
+proc clk_register_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(sdf|df)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    lappend arrivals [list [get_property $pin arrival_max_rise] $inst]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# Speed up the branches of clk whose registers come last, until the latest
+# arrives within ABOVE of the registers' median
+proc speed_late_clock_branches {above cell changes} {
+  set arrivals [clk_register_arrivals]
+  set limit [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}] 0] + $above}]
+  set db [ord::get_db]
+  set tried {}
+  set resized 0
+  for {set step 0} {$step < $changes} {incr step} {
+    lassign [lindex [clk_register_arrivals] end] latest inst
+    if {$latest <= $limit} {
+      break
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set net [[$inst findITerm CLK] getNet]
+    set best ""
+    set best_slew 0.0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^sg13g2_buf_} $master]} {
+        break
+      }
+      set slew [get_property [get_pins [$buffer getName]/X] slew_max]
+      if {$master ne $cell && [$buffer getName] ni $tried && $slew > $best_slew} {
+        set best $buffer
+        set best_slew $slew
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s/CLK at %.3f ns has no clock buffer left to size up" [$inst getName] $latest]
+      break
+    }
+    set original [[$best getMaster] getName]
+    lappend tried [$best getName]
+    replace_cell [$best getName] $cell
+    set after [get_property $pin arrival_max_rise]
+    if {$after >= $latest - 0.005} {
+      replace_cell [$best getName] $original
+      puts [format "eco: %s from %s to %s gains %s/CLK nothing, kept" [$best getName] $original $cell [$inst getName]]
+      continue
+    }
+    incr resized
+    puts [format "eco: %s from %s to %s (output slew %.3f ns): %s/CLK %.3f -> %.3f ns" \
+      [$best getName] $original $cell $best_slew [$inst getName] $latest $after]
+  }
+  return $resized
+}
+
+# Delay SRAM clock pins of clk that come well before the registers
+proc delay_early_sram_clocks {tolerance cell} {
+  set block [ord::get_db_block]
+  set arrivals [clk_register_arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set clocks [get_property $pin clocks]
+      if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
+        continue
+      }
+      dict lappend groups [[$iterm getNet] getName] $pin
+    }
+  }
+  set added 0
+  dict for {name pins} $groups {
+    set before [mean_arrival $pins]
+    set count 0
+    while {[mean_arrival $pins] < $median - $tolerance && $count < 4} {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clk_sram_delay_$added \
+        -net_name clk_sram_delay_net -location [list $x $y]
+      [[$block findITerm [get_full_name [lindex $pins 0]]] getNet] setSigType CLOCK
+      incr added
+      incr count
+    }
+    if {$count} {
+      puts [format "eco: SRAM clock pins on %s %.3f -> %.3f ns with %d buffers" $name $before [mean_arrival $pins] $count]
+    }
+  }
+  return $added
+}
+
 # Drive the SRAMs' inputs from strong buffers where their slew is high
 # The SRAMs allow 0.595 ns at their inputs, against 1.0 ns elsewhere, and
 # the single-size buffers that repair puts on their long address nets were
@@ -251,6 +388,10 @@ if {$level eq "rake_top"} {
   puts "eco: $added registers buffered off slow clock nets"
 }
 balance_clock_eco
+if {$level eq "rake_slice"} {
+  delay_early_sram_clocks 0.15 sg13g2_buf_8
+  speed_late_clock_branches 0.25 sg13g2_buf_16 30
+}
 # Slews above 60% of the limit mark the long nets on weak single-size
 # gates (a 177 fF net on an a22oi_1 at 2.27 ns), which only a buffer mends
 # The single-size buffers are kept out of this repair: their wires are
