@@ -8,14 +8,14 @@ rake_slice,core_area_um2,2.76444e+06
 rake_slice,die_area_um2,2.79252e+06
 rake_slice,excepted_endpoints,653
 rake_slice,exceptions,14
-rake_slice,hold_slack_ns,0.060015
+rake_slice,hold_slack_ns,0.049612
 rake_slice,max_delays_ns,28.68
 rake_slice,period_ns,8.68
-rake_slice,power_mw,107.184
-rake_slice,setup_slack_ns,0.330008
+rake_slice,power_mw,107.214
+rake_slice,setup_slack_ns,0.31281
 rake_slice,synth_cells,52739
 rake_slice,timed_endpoints,42241
-rake_slice,wire_length_um,3.95755e+06
+rake_slice,wire_length_um,3.95797e+06
 rake_top,bench_llr_latency_cycles,26
 rake_top,bench_slice_msym_per_s,57.604
 rake_top,bench_virus_from_ns,98926
