@@ -87,7 +87,12 @@ build/%/synth.v: build/%/synth.stamp
 build/%/floorplan.stamp: build/%/synth.v flow/floorplan.tcl $(FLOW) flow/%.tcl constraints/%.func.sdc FORCE
 	$(call stamp,THREADS=$(THREADS))
 
-build/rake_top/floorplan.stamp: $(SLICE_VIEWS)
+# Every stage of the top reads the slice's abstract and timing views, so each
+# stage's stamp hashes them: a slice whose clock insertion changed but whose
+# abstract did not left the top's floorplan database equal, and stages from
+# the power grid on, stamped only on their input database, were kept
+$(foreach stage,floorplan pdn global_place place cts route hotspot eco final,build/rake_top/$(stage).stamp): \
+  $(SLICE_VIEWS)
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	LEVEL=$* THREADS=$(THREADS) $(TIMED) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl \
