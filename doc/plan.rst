@@ -240,7 +240,12 @@ the flat design.
 
 The flow builds the window as follows. Each slice builds an ordinary tree
 from its ``clk`` pin, and its timing view carries that tree's insertion delay
-as ``min_clock_tree_path`` and ``max_clock_tree_path``. At the top, the
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. The slice's repair rounds,
+on extracted parasitics, narrow that insertion at both ends: they delay the
+gated branches and the SRAM clock pins that come well before the registers'
+median, and size up the tree buffers ahead of the latest registers while
+those stay more than 0.25 ns (derated) after the median, so that a slice
+leaves the top room within the 0.6 ns window. At the top, the
 slices' clock pins are taken off the clock nets before the tree builder
 runs, because the builder buffers long wires where they cross a slice and
 the legalizer then moves those buffers far away. The builder therefore

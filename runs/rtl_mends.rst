@@ -445,3 +445,101 @@ by about 0.1 ns; it needs a new slice layout and has not been made.
 has no gate over the rule; the top has two, inside ``u_llr_1``'s state SRAM
 at 2,680.3, 2,202.5 to 2,205.1 um, at a cumulative ratio of 211.11 from
 Metal2 up, where ``z``'s top had two there at 212.18.
+
+The slice's clock insertion and layout run ``rc``
+-------------------------------------------------
+
+The flat clock window failed in ``rb`` at both of the slice's ends. On the
+slice's sign-off extraction at the slow corner, without derates
+(``sta`` on ``rb``'s slice netlist and SPEF, nominal arrivals as in
+``scripts/flat/clock_window.tcl``), deskew SRAMs 0 and 2 came at 2.336 ns,
+0.043 ns before the first register, at the end of the tree builder's macro
+branch (``delaybuf_24_clk``), and the latest registers at 2.909 ns, on five
+leaves behind ``clkbuf_7_38_0_clk_regs``, a ``sg13g2_buf_8`` driving
+0.246 pF of leaf wires at a slew of 0.206 ns; the registers' median was
+2.568 ns. Neither end is a leaf's own slew: the latest leaf drives its
+eight registers at 0.060 ns.
+
+``b3bf974`` adds two steps to the slice's repair rounds (``flow/eco.tcl``),
+after the gated branches are balanced and on the same extracted
+parasitics. SRAM clock pins whose mean arrival lies more than 0.15 ns
+before the registers' median get a ``sg13g2_buf_8`` ahead of them, one at
+a time, as the early gated branches do. Then, while the latest register
+lies more than 0.25 ns after the median, the tree buffer with the highest
+output slew on its clock path is sized up to ``sg13g2_buf_16``; a size that
+gains that register less than 5 ps is put back. The SRAM read paths that
+start at the delayed pins had 1.2 ns or more of setup slack in ``rb``, and
+the SRAM inputs 0.735 ns of hold.
+
+``rc`` took ``rb``'s build folder (copied) in a fresh clone of main with
+that change. make found the slice's stages up to the hot-spot straps
+unchanged in content and ran the repair rounds, the final stage and the
+views again:
+
+* First round: one buffer ahead of SRAMs 0 and 2 (2.462 to 2.568 ns,
+  derated, in the round's own estimate), ``clkbuf_7_38_0_clk_regs`` and
+  then ``clkbuf_1_0_2_clk_regs`` sized up (latest register 3.067 to 2.942
+  ns, derated). The second round found the registers at 2.498 to 2.933 ns
+  on the first round's extraction and changed no clock buffer.
+* The slice's slow view gives ``min_clock_tree_path`` 2.314 ns and
+  ``max_clock_tree_path`` 2.729 ns on its ``clk`` pin (rise), against
+  2.271 and 2.844 ns in ``rb``.
+* On the slice's sign-off extraction, nominal: registers 2.380 to 2.794 ns
+  (0.415 ns, against 0.530 in ``rb``), SRAM clock pins 2.508 to 2.680 ns.
+  Sign-off's own clock skew figure is 0.415 ns.
+* Repair rounds +0.323 and +0.370 ns setup, +0.021 and +0.049 ns hold, on
+  their extractions; ``rb`` had +0.316/+0.342 and +0.020/+0.060.
+
+The first make of the top ran only its floorplan, whose database came out
+equal, and kept every later stage: the top's stamps from the power grid on
+hashed only their input database, and the slice's abstract had not
+changed. ``f516fb0`` makes every stage of the top hash the slice's abstract
+and timing views, and the top then ran from its power grid on. The slice's
+figures were recorded first (``1402db0``, ``signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on ``rc``'s slice databases), and its sign-off and own checks
+(``scripts/signoff.sh slice``) ran beside the top's stages. The top's
+sign-off ran with ``--record``, and the project's own checks
+(``scripts/signoff.sh --own``) after it.
+
+Stage times (s) that ``rc`` ran, from ``build/*/logs/wall_time.txt``:
+slice extraction 60, repair rounds 1,209 and 966, final 803, views 351;
+top pdn 57, global place 169, place 149, cts 638, route 1,560, hot spot
+262, extraction 29, repair rounds 474 and 392, final 662. The slice's
+sign-off took 2,432 s and the top's 2,591 s.
+
+* ``SIGNOFF PASS rake_slice: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults``: +0.313 ns setup, +0.050 ns hold, 107.21 mW,
+  drop 0.068% VDD and 0.067% VSS, clock pin slew 102.8 ps, clock skew
+  0.415 ns, mutants 29 of 30 and 20 of 20. Utilization 53.8%.
+* ``SIGNOFF PASS rake_top: 29 passed; not applicable: lock, frozen,
+  rebuilt, faults, record``: +0.279 ns setup, +0.050 ns hold, 481.1 mW with
+  its slices, drop 0.618% VDD and 0.610% VSS, clock pin slew 72.9 ps,
+  mutants 29 of 30 and 19 of 20, 581 excepted endpoints (583 in ``rb``,
+  whose final stage put a diode on ``rst_ring_n``; ``rc``'s did not).
+* The bench's twelve runs took 34.6 s in the slice's sign-off and 28.4 s in
+  the top's.
+* The top's repair rounds put the slices' registers at 4.552 to 5.042 ns on
+  their own extraction; no slice's chain needed tuning.
+
+============================ ==============================================
+Check                        ``rc``
+============================ ==============================================
+Flat func, slow corner       +0.279 ns setup, +0.147 ns hold
+Flat func, fast corner       +0.050 ns hold
+Flat shift, slow corner      +0.822 ns setup, +0.147 ns hold
+Flat shift, fast corner      +0.050 ns hold
+Flat clock window            PASS: 4.532 to 5.030 ns, skew 0.498 ns, 0 of
+                             34,527 pins outside; top 4.739 to 5.030 ns,
+                             slices 0.415 ns each (4.532 to 4.947 ns in
+                             slice 3, 4.606 to 5.021 ns in slice 0)
+Summed drop                  0.616% rail (VDD and VSS, slice 2), 0.558%
+                             SRAM pins (VSS, slice 2)
+Utilization, spares, scan    pass (53.8%; every spare group; all chains
+shift, chain domains, reset  shift; each ``clk`` to ``clk_ring`` hop passes a
+simulation                   lockup latch; no unknown after reset)
+============================ ==============================================
+
+In every slice the earliest pin is now a lane register
+(``u_datapath.g_lane[1].u_lane.delayed_sample_q[2]_reg``) and the latest
+is still ``u_scheduler.g_ready[7].g_finger[5].word_pilot_hit_reg``.

@@ -20,16 +20,16 @@ rake_top,bench_llr_latency_cycles,26
 rake_top,bench_slice_msym_per_s,57.604
 rake_top,bench_virus_from_ns,98926
 rake_top,bench_virus_to_ns,157256
-rake_top,cell_area_um2,437214
+rake_top,cell_area_um2,440567
 rake_top,core_area_um2,1.40671e+07
 rake_top,die_area_um2,1.41221e+07
-rake_top,excepted_endpoints,583
+rake_top,excepted_endpoints,581
 rake_top,exceptions,14
-rake_top,hold_slack_ns,0.060925
+rake_top,hold_slack_ns,0.049684
 rake_top,max_delays_ns,28.68
 rake_top,period_ns,8.68
-rake_top,power_mw,480.626
-rake_top,setup_slack_ns,0.294108
+rake_top,power_mw,481.059
+rake_top,setup_slack_ns,0.278565
 rake_top,synth_cells,23928
-rake_top,timed_endpoints,9970
-rake_top,wire_length_um,2.46141e+06
+rake_top,timed_endpoints,9969
+rake_top,wire_length_um,2.46032e+06

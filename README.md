@@ -12,7 +12,7 @@ OpenROAD Tcl, driven by make.
 
 ![Routed slice](doc/pictures/slice_routed.png)
 
-The routed slice of run `rb`, 3,015 by 926 um:
+The routed slice of run `rc`, 3,015 by 926 um:
 the four deskew SRAMs at the west end with their pins facing the channel
 between them, the logic to the east, the Metal5 straps over rows and SRAMs,
 the TopMetal1 straps that are the slice's supply pins, and the spare
@@ -33,28 +33,23 @@ and the RTL before each mend fails its run against the new expected outputs
 
 The layout of main's RTL was built from an empty build folder in one run,
 `rb` (`make -j6 cases && make signoff THREADS=8` in a fresh clone of
-`299ae35`, 4.8 hours), whose figures fill the table below ([the run
-record](runs/rtl_mends.rst), section Layout run `rb`). Both levels sign off:
-SIGNOFF PASS at `rake_slice` (29 checks passed) and `rake_top` (29 checks
-passed; `record` not applicable, since that run wrote the figures). Two
-sign-off runs were repeated on copies of `rb`'s build, with no layout stage
-built again: the slice's, after `ae09689` let its static crossing to
-`scan_out` take the flop that now ends the last chain and `137c049`
-recorded its new figures; and the top's, with `--record` at `137c049`,
-because its first run read the slice's report while it still failed and
-found two more excepted endpoints (one antenna diode on `rst_ring_n`,
-traced in the run record).
+`299ae35`, 4.8 hours). Its flat clock window failed, because the slice's
+own `clk` insertion spanned 0.573 ns of the window's 0.6. `b3bf974` adds
+two steps to the slice's repair rounds that narrow that insertion at both
+ends, and run `rc` took `rb`'s build folder through them: make ran the
+slice's repair rounds, final stage and views again, and, after `f516fb0`
+made every stage of the top hash the slice's views, the whole top from its
+power grid on (2.9 hours to both sign-offs). `rc`'s figures fill the table
+below ([the run record](runs/rtl_mends.rst), sections Layout run `rb` and
+The slice's clock insertion and layout run `rc`). Both levels sign off:
+SIGNOFF PASS at `rake_slice` (29 checks passed, `record` among them, on the
+figures that `1402db0` recorded from `rc`'s slice) and at `rake_top` (29
+checks passed; `record` not applicable, since that run wrote the figures).
+The slice's insertion now spans 0.415 ns (sign-off's clock skew figure),
+and every project check in `make signoff` passes, the flat clock window
+with 4.532 to 5.030 ns.
 
-Of the project's own checks in `make signoff`, all pass but one: the flat
-clock window fails, with 40 of 34,527 `clk` pins (the slices' deskew SRAM
-clock pins) between 4.435 and 4.453 ns, before the window's 4.5 ns. The
-slice's own clock insertion now spans 0.573 ns of the window's 0.6 (0.450
-ns in the previous layout, run `z`), so the top's tuning of the slices'
-clock chains has no room left; the mend is in the slice's clock tree and
-needs a new slice layout. It is listed in `signoff/pending` as
-`own:clock_window`.
-
-CI passed 11 of 11 steps at `340e2b1` and at `7c51bcf`, in clean clones with an empty home.
+CI passed 11 of 11 steps at `b3bf974`, in a clean clone with an empty home.
 
 Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, signed
 off at both levels in its own clean run `u-rel` ([the release 1.1
@@ -66,51 +61,51 @@ state SRAM. Main has moved past both with the RTL mends, spare cells at both
 levels, the final stage's antenna margin and the chain tuning of
 `f4f8b57`.
 
-The table's figures come from run `rb`: its layout of `299ae35` at both
-levels, the slice's sign-off at `137c049` and the top's sign-off at
-`137c049` on that layout, and the project's own checks in `rb`. Closed in
-run `rb`: every target in the table below except the clock window, at both
-levels. Open: the clock window, the items under Open items and the rows of
-`signoff/pending`, which lists sign-off's antenna count and the deskew
-SRAMs' write energy as `tool:` rows, and the project's own misses with
-their figures: the clock window, the top's strict antenna gates and the
-lost byte repeatability.
+The table's figures come from run `rc` (the flow of `f516fb0`, with the
+figures of `runs/signoff.csv` as `1402db0` and the top's sign-off left
+them): its slice layout, which is `rb`'s through the hot-spot straps, its
+top layout, both levels' sign-off and the project's own checks. Closed in
+run `rc`: every target in the table below, at both levels. Open: the items
+under Open items and the rows of `signoff/pending`, which lists sign-off's
+antenna count and the deskew SRAMs' write energy as `tool:` rows, and the
+project's own misses with their figures: the top's strict antenna gates
+and the lost byte repeatability.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | sign-off's bench (`+test=workload`) in `rb` | met |
-| Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | sign-off's bench (`+test=latency`) in `rb` | met |
-| LLRs equal to the model, bit and cycle | every word | all twelve runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes | sign-off's bench and gatesim in `rb` | met |
+| Throughput, sustained workload | at least 57.6 Msym/s a slice | 57.604 Msym/s | sign-off's bench (`+test=workload`) in `rc` | met |
+| Latency, last finger in to LLR out, both codes | at most 26 cycles | 26 cycles | sign-off's bench (`+test=latency`) in `rc` | met |
+| LLRs equal to the model, bit and cycle | every word | all twelve runs pass on RTL; gate-level simulation of both levels' synthesized and final netlists passes | sign-off's bench and gatesim in `rc` | met |
 | LLR placement by arrival cycle | every word placeable | the placement generator places every word of six cases as the reference model picked it | `make placement` in CI at `340e2b1` | met for the cases run; see Open items |
-| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 52,739 synthesized | `rb` | within the limit; 2.9 times the first estimate |
-| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,928 synthesized | `rb` | within the limit; 2.0 times the first estimate |
-| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `rb` | met |
-| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `rb` | met |
-| Slice utilization | 52% +- 2 | 53.8% final | `scripts/check_utilization.tcl` in `rb` | met |
-| Slice setup and hold, every corner and mode | no negative slack | +0.330 ns setup (slow), +0.060 ns hold (fast) | `rb` | met |
-| Slice slew, capacitance, clock pins | Liberty limits, 150 ps clock pin slew (typical) | none over; 101.6 ps worst clock pin | `rb` | met |
-| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `rb` | met |
-| Slice static IR drop, virus window | 0.8% per level | 0.067% VDD, 0.067% VSS at 107.2 mW | `rb` | met |
-| Top setup and hold, every corner and mode | no negative slack | +0.294 ns setup (slow), +0.061 ns hold (fast) | `rb` | met |
-| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `rb` | met |
-| Top clock pin slew | at most 150 ps (typical) | 77.2 ps worst | `rb` | met |
-| Top structure, equivalence, crossings | clean | all pass | `rb` | met |
-| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `rb` | met |
-| Top power, virus window | reported | 480.6 mW with its slices | `rb` | |
-| Top IR drop, virus window | 0.8% | 0.612% VDD, 0.614% VSS, worst over the top's cells | `rb` | met |
-| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.616% rail (VSS, slice 2), 0.558% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` in `rb` | met |
-| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `rb` | met; `second_half` without reset stays a survivor, argued equivalent in Verification |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `rb` | met; `user_started` without reset and a finger-state term stay survivors, argued unobservable in [the mutant record](runs/mutants.rst) |
-| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.435 to 5.026 ns flat, 40 of 34,527 pins (the slices' deskew SRAM clock pins) before 4.5 ns | `scripts/flat/clock_window.tcl` in `rb` | not met; the slice's own insertion spans 0.573 ns (0.450 in `z`), see Open items |
-| Flat timing, both modes and corners | no negative slack | func +0.294 ns setup, +0.125 ns hold (slow), +0.060 ns hold (fast); shift +0.807 ns setup (slow), +0.060 ns hold (fast) | `scripts/flat/timing.tcl` in `rb` | met |
-| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all chains of both levels shift; the hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` in `rb` | met |
-| Four-state reset simulation | no unknown on a control output after reset | none unknown | `tests/xsim` in `rb` | met |
-| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice 72 straps and 288 stacks, routed clean (stage drop 2.32% to 0.69% on VDD at four times the virus power); the top's rails have no hot segment, so it has none; timing met at sign-off | `rb` | met |
-| Virus drop maps before and after | drawn for both levels | `doc/pictures/hotspot/`: the stage's maps of `t-rel`, and sign-off's maps of releases 1.0 and 1.1, each with its scale in mV | `t-rel`, `s-base`, `s-rc` | met for release 1.1; not drawn again for `rb` |
+| Slice cells (limit 104,000, planned 52,000) | first estimate 18,000 | 52,739 synthesized | `rc` | within the limit; 2.9 times the first estimate |
+| Top cells without slices (limit 48,000, planned 24,000) | first estimate 12,000 | 23,928 synthesized | `rc` | within the limit; 2.0 times the first estimate |
+| Slice outline | at most 2,810,000 um2 | 3,015.36 x 926.10 um, 2,792,525 um2 | `rc` | met |
+| Top outline | 1.3 times as tall as wide, at most 14,700,000 um2 | 3,296.16 x 4,284.40 um, 1.300, 14,122,068 um2 | `rc` | met |
+| Slice utilization | 52% +- 2 | 53.8% final | `scripts/check_utilization.tcl` in `rc` | met |
+| Slice setup and hold, every corner and mode | no negative slack | +0.313 ns setup (slow), +0.050 ns hold (fast) | `rc` | met |
+| Slice slew, capacitance, clock pins | Liberty limits, 150 ps clock pin slew (typical) | none over; 102.8 ps worst clock pin | `rc` | met |
+| Slice DRC, LVS, antennas, routing | clean | all clean; DRC with the kit's main rules (extra rules left out, as at a release of over 10,000 cells) | `rc` | met |
+| Slice static IR drop, virus window | 0.8% per level | 0.068% VDD, 0.067% VSS at 107.2 mW | `rc` | met |
+| Top setup and hold, every corner and mode | no negative slack | +0.279 ns setup (slow), +0.050 ns hold (fast) | `rc` | met |
+| Top slew, capacitance, antennas | Liberty limits, antenna rules | none over | `rc` | met |
+| Top clock pin slew | at most 150 ps (typical) | 72.9 ps worst | `rc` | met |
+| Top structure, equivalence, crossings | clean | all pass | `rc` | met |
+| Top LVS, DRC | clean | both clean; DRC with the kit's main rules, the slices and SRAMs as checked black boxes | `rc` | met |
+| Top power, virus window | reported | 481.1 mW with its slices | `rc` | |
+| Top IR drop, virus window | 0.8% | 0.618% VDD, 0.610% VSS, worst over the top's cells | `rc` | met |
+| IR drop summed over both levels | 1.6% rail, 1.2% SRAM pins | 0.616% rail (VDD and VSS, slice 2), 0.558% SRAM pins (VSS, slice 2) | `scripts/ir_sum.py` in `rc` | met |
+| Mutants caught, slice's draw | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `rc` | met; `second_half` without reset stays a survivor, argued equivalent in Verification |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `rc` | met; `user_started` without reset and a finger-state term stay survivors, argued unobservable in [the mutant record](runs/mutants.rst) |
+| Clock window | every `clk` sink within 4.5 to 5.1 ns | 4.532 to 5.030 ns flat, 0 of 34,527 pins outside | `scripts/flat/clock_window.tcl` in `rc` | met; each slice spans 0.415 ns, the top's own pins 4.739 to 5.030 ns |
+| Flat timing, both modes and corners | no negative slack | func +0.279 ns setup, +0.147 ns hold (slow), +0.050 ns hold (fast); shift +0.822 ns setup (slow), +0.050 ns hold (fast) | `scripts/flat/timing.tcl` in `rc` | met |
+| Scan shift, chains' clock domains | every chain shifts, no hop under an exemption | all chains of both levels shift; the hops from `clk` to `clk_ring` each pass a lockup latch | `scripts/scan_shift` in `rc` | met |
+| Four-state reset simulation | no unknown on a control output after reset | none unknown | `tests/xsim` in `rc` | met |
+| Hot-spot straps with timing closed after | straps over the hot spots in the final database | slice 72 straps and 288 stacks, routed clean (stage drop 2.32% to 0.69% on VDD at four times the virus power); the top's rails have no hot segment, so it has none; timing met at sign-off | slice `rb`, kept in `rc`; top `rc` | met |
+| Virus drop maps before and after | drawn for both levels | `doc/pictures/hotspot/`: the stage's maps of `t-rel`, and sign-off's maps of releases 1.0 and 1.1, each with its scale in mV | `t-rel`, `s-base`, `s-rc` | met for release 1.1; not drawn again for `rc` |
 
 ![Routed top](doc/pictures/top_routed.png)
 
-The routed top of run `rb`, 3,296 by 4,284 um, with its supply mesh drawn
+The routed top of run `rc`, 3,296 by 4,284 um, with its supply mesh drawn
 thin: four slices in the stack with the band between slices 1 and 2, the
 60 um strip to their west and the corridor to their east. The state SRAMs
 and the top's own cells (the LLR units and the ring node) lie in the band,
@@ -142,15 +137,6 @@ channels, which the top's cells are kept out of.
   at 254.32: the top has no diodes at its state SRAMs' pins.
   `signoff/pending` lists sign-off's count as a `tool:` row with this check
   standing in.
-* The flat clock window fails in `rb`: 4.435 to 5.026 ns, with the 40
-  deskew SRAM clock pins of the four slices 0.047 to 0.065 ns before 4.5 ns.
-  The slice's own `clk` insertion spans 0.573 ns in its slow view (2.271 to
-  2.844 ns), against 0.450 ns in `z`; its latest registers sit in the
-  scheduler on the leaf with the slice's worst clock pin slew (101.6 ps).
-  The top's repair rounds tune each slice's chain into a band 0.02 ns
-  inside the window, which leaves such a slice 0.007 ns of room. Bringing
-  the slice's late tail in by about 0.1 ns in its own clock tree needs a
-  new slice layout; it has not been made.
 * The flow no longer repeats to the byte at 8 threads: `w-rel` and `x-rel`,
   on the same flow, part at the slice's detailed placement (24,700 and
   24,698 cells mirrored), after which every stage differs a little. The
@@ -170,7 +156,7 @@ channels, which the top's cells are kept out of.
   argued equivalent in Verification, section Mutation check. The tool's
   proofs of all three did not finish.
 * Sign-off asks for the bench's twelve runs to take under 40 s together.
-  In `rb` they took 33.5 s at the slice and 29.4 s at the top, but 42 s in
+  In `rc` they took 34.6 s at the slice and 28.4 s at the top, but 42 s in
   `y-rtl`'s checks on a busier machine, so the margin depends on the load.
 * Four or more users forced at once can overflow the deskew ring
   (run `dense`, five users overflow once); the Interface specification
