@@ -543,3 +543,8 @@ simulation                   lockup latch; no unknown after reset)
 In every slice the earliest pin is now a lane register
 (``u_datapath.g_lane[1].u_lane.delayed_sample_q[2]_reg``) and the latest
 is still ``u_scheduler.g_ready[7].g_finger[5].word_pilot_hit_reg``.
+
+``scripts/strict_antenna.py`` on ``rc``'s GDS (2 and 5 threads): the slice
+has no gate over the rule; the top has two, inside ``u_llr_0``'s state SRAM
+at 2,227.9, 2,168.9 to 2,171.5 um, at a cumulative ratio of 214.18 from
+Metal3 up, where ``rb``'s top had two inside ``u_llr_1``'s at 211.11.

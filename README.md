@@ -39,15 +39,16 @@ two steps to the slice's repair rounds that narrow that insertion at both
 ends, and run `rc` took `rb`'s build folder through them: make ran the
 slice's repair rounds, final stage and views again, and, after `f516fb0`
 made every stage of the top hash the slice's views, the whole top from its
-power grid on (2.9 hours to both sign-offs). `rc`'s figures fill the table
+power grid on (18:29 to 22:26, with both sign-offs and the own checks). `rc`'s figures fill the table
 below ([the run record](runs/rtl_mends.rst), sections Layout run `rb` and
 The slice's clock insertion and layout run `rc`). Both levels sign off:
 SIGNOFF PASS at `rake_slice` (29 checks passed, `record` among them, on the
 figures that `1402db0` recorded from `rc`'s slice) and at `rake_top` (29
 checks passed; `record` not applicable, since that run wrote the figures).
 The slice's insertion now spans 0.415 ns (sign-off's clock skew figure),
-and every project check in `make signoff` passes, the flat clock window
-with 4.532 to 5.030 ns.
+and every own check of `make signoff` passes (run in `rc` by
+`scripts/signoff.sh slice` and `scripts/signoff.sh --own`), the flat clock
+window with 4.532 to 5.030 ns.
 
 CI passed 11 of 11 steps at `b3bf974`, in a clean clone with an empty home.
 
@@ -65,7 +66,8 @@ The table's figures come from run `rc` (the flow of `f516fb0`, with the
 figures of `runs/signoff.csv` as `1402db0` and the top's sign-off left
 them): its slice layout, which is `rb`'s through the hot-spot straps, its
 top layout, both levels' sign-off and the project's own checks. Closed in
-run `rc`: every target in the table below, at both levels. Open: the items
+run `rc`: every target in the table below, at both levels (the virus drop
+maps as drawn for release 1.1). Open: the items
 under Open items and the rows of `signoff/pending`, which lists sign-off's
 antenna count and the deskew SRAMs' write energy as `tool:` rows, and the
 project's own misses with their figures: the top's strict antenna gates
@@ -130,11 +132,12 @@ channels, which the top's cells are kept out of.
   (the slice's ratio of sign-off to stage power), an estimate; the slices'
   power in its analysis is the slice's own sign-off figure.
 * `make strict-antenna` counts a diode only where the layer being etched
-  already joins it, which the kit's deck and sign-off do not. On run `rb`'s
+  already joins it, which the kit's deck and sign-off do not. On run `rc`'s
   GDS the slice passes with no gate over the rule, and the top fails on two
-  gates inside `u_llr_1`'s state SRAM at a cumulative ratio of 211.11 from
-  Metal2 up (200 allowed), as `z`'s top did at 212.18 and `x-rel`'s top failed on one input of `u_llr_1`'s state SRAM
-  at 254.32: the top has no diodes at its state SRAMs' pins.
+  gates inside `u_llr_0`'s state SRAM at a cumulative ratio of 214.18 from
+  Metal3 up (200 allowed), as `rb`'s top did inside `u_llr_1`'s at 211.11,
+  `z`'s at 212.18 and `x-rel`'s on one input of `u_llr_1`'s state SRAM at
+  254.32: the top has no diodes at its state SRAMs' pins.
   `signoff/pending` lists sign-off's count as a `tool:` row with this check
   standing in.
 * The flow no longer repeats to the byte at 8 threads: `w-rel` and `x-rel`,
