@@ -50,7 +50,7 @@ and every own check of `make signoff` passes (run in `rc` by
 `scripts/signoff.sh slice` and `scripts/signoff.sh --own`), the flat clock
 window with 4.532 to 5.030 ns.
 
-CI passed 11 of 11 steps at `b3bf974`, in a clean clone with an empty home.
+CI passed 11 of 11 steps at `b3bf974` and at `50f6d96`, in clean clones with an empty home.
 
 Release 1.1 is the second commit titled "Release 1.1", `d0c0a5e`, signed
 off at both levels in its own clean run `u-rel` ([the release 1.1
