@@ -62,16 +62,18 @@ state SRAM. Main has moved past both with the RTL mends, spare cells at both
 levels, the final stage's antenna margin and the chain tuning of
 `f4f8b57`.
 
-The table's figures come from run `rc` (the flow of `f516fb0`, with the
-figures of `runs/signoff.csv` as `1402db0` and the top's sign-off left
-them): its slice layout, which is `rb`'s through the hot-spot straps, its
-top layout, both levels' sign-off and the project's own checks. Closed in
-run `rc`: every target in the table below, at both levels (the virus drop
-maps as drawn for release 1.1). Open: the items
-under Open items and the rows of `signoff/pending`, which lists sign-off's
-antenna count and the deskew SRAMs' write energy as `tool:` rows, and the
-project's own misses with their figures: the top's strict antenna gates
-and the lost byte repeatability.
+The table's figures come from run `rc`, whose checkout held the files of
+`f516fb0` that the flow and sign-off read (the slice's sign-off compared
+`runs/signoff.csv` as `1402db0` left it; the top's sign-off wrote the
+top's rows that `50f6d96` holds): its slice layout, which is `rb`'s
+through the hot-spot straps, its top layout, both levels' sign-off and the
+project's own checks. Closed in run `rc`: every target in the table below,
+at both levels, but one partly: the virus drop maps stand as drawn for
+release 1.1 and were not drawn for `rc`. Open: the items under Open items
+and the rows of `signoff/pending`, which lists sign-off's antenna count and
+the deskew SRAMs' write energy as `tool:` rows, and the project's own
+misses with their figures: the top's strict antenna gates, the lost byte
+repeatability and the drop maps not drawn for `rc`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
